@@ -1,0 +1,1 @@
+"""Arbutus-RSU reference model."""

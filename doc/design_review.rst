@@ -1,0 +1,172 @@
+=========================
+Arbutus-RSU design review
+=========================
+
+The plan was reviewed against the requirements before design work began, and
+a second review later worked four more cases through it (R2 rows). Each row is
+a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
+or *Arbutus-RSU implementation plan*, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A full leaf puts two records in each slice, and eight tokens reach the
+       top in one cycle. With four hits among them, two still wait for
+       insertion when the ray's count reads zero, so the list leaves without
+       them.
+     - high
+     - A miss retires on arrival and a hit on insertion, and the count falls
+       only at retirement.
+     - same_list run, RTL assertion that no list leaves with a test unretired
+   * - DR-2
+     - At MULS = 4 an all-hit ray brings more hits than two insertions a cycle
+       can take. With credits returned when a record leaves the slice queue,
+       nothing slows the lanes and hits are lost.
+     - high
+     - Tokens cross on credits returned at retirement, and the lane holds
+       while its token queue is full.
+     - all_hit run, RTL assertion that no token buffer or queue overflows
+   * - DR-3
+     - A fill beat or a ray broadcast reaching an idle slice meets a closed
+       gate on its input register and is lost. From a random start state a
+       closed gate keeps reset from its flops.
+     - high
+     - Every bus carries its valid a cycle ahead, each register group has its
+       own gate opened by its load condition, and reset and test_mode force
+       every gate open.
+     - fill and reset_length runs, sign-off gatesim from random and all-ones
+       starts
+   * - DR-4
+     - With gates only on the lane and the bank interface, about 13,600 of
+       some 30,000 flops run free, and idle power is about 28% of full load.
+     - high
+     - Every data register group has its own gate, and only about 3% of the
+       flops run free.
+     - Idle power script, with its count of free-running flops
+   * - DR-5
+     - Four rays hold every context while the first job of a fifth waits at
+       the head of the link in front of their last leaves, so no ray ever
+       closes. A tag reused while its first list is pending lets the second
+       list leave first.
+     - high
+     - The traversal unit's two rules are specified, and a job whose tag
+       matches a closing ray or a pending list waits until that list has
+       left.
+     - tags run, testbench assertions of the two rules
+   * - DR-6
+     - A ray from the origin along +x into a unit sphere centred at x = -0.5
+       hits at 0.5. With the centre at +0.5 it gets -0.5 and misses, although
+       the cases mirror each other.
+     - medium
+     - The distance is the entry when it is positive and otherwise the exit,
+       so a ray from inside reports its exit.
+     - special run, with both signs of b
+   * - DR-7
+     - A sphere at (2e-20, 0, 0) with radius 1e-20 misses in the lane, which
+       flushes subnormals, while numpy keeps them and the model reports a
+       hit.
+     - medium
+     - The model flushes every operand and result after each operation,
+       keeping the sign, and takes sign(b) from the sign bit.
+     - special run
+   * - DR-8
+     - Four rays sent round robin hold every context until their lists
+       drain, and the lanes idle for the closing latency, about 88% of peak
+       at an estimated 49 cycles.
+     - medium
+     - A finished list moves to the output buffer and frees its context at
+       once. The measured workload sends each ray's leaves back to back, and
+       round robin is reported without a goal.
+     - workload and round_robin runs
+   * - DR-9
+     - 250 ps to the slice pin and 300 ps inside give 602 ps with the 5%
+       derate and the clock port's driver, over 595 ps.
+     - medium
+     - 230 ps and 285 ps are budgeted as derated latency from the port with
+       its driver (566 ps), and skew is shared as 25, 35 and 40 ps.
+     - Clock measurement script
+   * - DR-10
+     - The slice's analysis fed its M6 pins along their whole length and the
+       top's ended at the V6 landings, so the M6 between M7 straps was in
+       neither share. An SRAM at 4 mW midway between straps 60 um apart adds
+       about 1.1%, for 4.1% in all.
+     - medium
+     - The slice is fed only at the V6 landing points, and the M7 strap pitch
+       divides the column pitch.
+     - Sign-off ir check of the slice and of the top
+   * - DR-11
+     - Slices of 125 x 90 um give a die of 536 x 225 um, which is 2.4:1, not
+       2:1.
+     - medium
+     - Slices of about 114 x 99 um at the same area give a die of about
+       496 x 247 um.
+     - Floorplan check
+   * - DR-12
+     - rst_core_n falls 200 ps before an edge with job_valid and job_ready
+       high. job_ready comes from a flop with a synchronous reset and stays
+       high, so the sender counts a job that the reset then clears.
+     - medium
+     - job_ready, fill_ready, res_valid and cfg_ack are gated by the
+       synchronized reset of their domain, and a list cut off by a reset ends
+       without a last beat.
+     - resets run
+   * - DR-13
+     - A column pitch of 137 um puts the pins of three columns 8, 16 and
+       24 nm off the top's M5 tracks.
+     - low
+     - The column pitch is a multiple of 0.192 um.
+     - Floorplan check
+   * - DR-14
+     - A one-cycle error pulse through a two-flop synchronizer is usually
+       missed. A job with first index 4090 and 16 records runs past the last
+       record.
+     - low
+     - ERROR bits are sticky in clk_core and are read and cleared by
+       handshake. Indices wrap at 4096 and set ERROR[1].
+     - errors run
+   * - R2-1
+     - A ray from (5, 0, 0) along +x starts inside a swept sphere from
+       (0, 0, 0) to (10, 0, 0) of radius 1. The second cap gives 4 and 6, and
+       the smallest positive root, 4, lies inside the solid. The ray leaves
+       at 6.
+     - medium
+     - The swept result is the entry of the union of body and caps, or its
+       final exit when the origin is inside, taken from the minimum and the
+       maximum of all valid candidates. This costs two additions and the
+       compares, and no multiply.
+     - swept run, with the worked example and other inside-origin cases
+   * - R2-2
+     - A fill beat accepted in cycle 0 is cleared by a core reset in cycle 1
+       and never resent, so a later job tests the old record. The
+       asynchronous assertion can also leave a write enable high while
+       address bits clear, which overwrites another row.
+     - medium
+     - A core reset leaves every record undefined, and L1 must refill the
+       records before jobs use them.
+     - resets run, with every bank randomized at each core reset
+   * - R2-3
+     - A counter read loads 0x0000FFFF into the holding register, and a core
+       reset clears it within the setup window of the clk_cfg capture, which
+       can return a mix such as 0x000030F1. The ERROR clear mask has the same
+       fault under a register-port reset.
+     - medium
+     - The holding registers of both crossings have no reset and change only
+       on a new request. A synchronized core-reset flag in clk_cfg selects 0
+       during a core reset.
+     - registers and resets runs, sign-off crossings check
+   * - R2-4
+     - A last-leaf swept job with first index 6 and a count of 3 is
+       discarded, so its ray never closes. After four such jobs every context
+       is held and the job link hangs.
+     - high
+     - The job always runs and its last-leaf flag counts. Bit 0 of the first
+       index is cleared, bit 0 of the count-minus-one field is set, and
+       ERROR[0] is set.
+     - errors run, with the malformed job as a last leaf

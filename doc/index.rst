@@ -1,0 +1,13 @@
+===========
+Arbutus-RSU
+===========
+
+Arbutus-RSU is the sphere and swept-sphere intersection unit of a GPU
+ray-tracing core, built in ASAP7.
+
+* `Arbutus-RSU interface <interface.html>`_ specifies what is seen at the
+  ports and registers.
+* `Arbutus-RSU implementation plan <plan.html>`_ specifies the
+  microarchitecture, floorplan, clocks, power, scan, verification and ECO.
+* `Arbutus-RSU design review <design_review.html>`_ lists the faults found in
+  the plan, their fixes and the runs that cover them.

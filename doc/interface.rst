@@ -1,0 +1,694 @@
+=====================
+Arbutus-RSU interface
+=====================
+
+Arbutus-RSU tests rays against spheres and swept spheres for one RT core.
+You send it jobs, each an FP32 ray with a leaf of up to 16 contiguous primitive
+records, and it returns for every ray a sorted list of the eight nearest hits.
+The records are loaded from L1 over a fill link. Eight slices each hold 512
+records in two SRAM banks and test them in one lane. The shared top dispatches
+records to the slices and keeps one hit list for each ray in flight. A register
+port on its own clock holds the enables, status, errors and counters.
+
+The job, result and fill links are sampled and driven on the rising edge of
+clk_core. The register port runs on clk_cfg, which is asynchronous to clk_core.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - Core clock
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - Register-port clock
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     - Register-port reset, active low
+   * - job_valid
+     - in
+     - 1
+     - clk_core
+     - A job is offered
+   * - job_data
+     - in
+     - 256
+     - clk_core
+     - Job word
+   * - job_ready
+     - out
+     - 1
+     - clk_core
+     - The unit takes the job
+   * - res_valid
+     - out
+     - 1
+     - clk_core
+     - A result beat is offered
+   * - res_data
+     - out
+     - 64
+     - clk_core
+     - Result word
+   * - res_ready
+     - in
+     - 1
+     - clk_core
+     - The traversal unit takes the beat
+   * - fill_valid
+     - in
+     - 1
+     - clk_core
+     - A fill beat is offered
+   * - fill_addr
+     - in
+     - 11
+     - clk_core
+     - Record-pair index
+   * - fill_data
+     - in
+     - 256
+     - clk_core
+     - Two records
+   * - fill_ready
+     - out
+     - 1
+     - clk_core
+     - The unit takes the beat
+   * - cfg_req
+     - in
+     - 1
+     - clk_cfg
+     - Register request
+   * - cfg_write
+     - in
+     - 1
+     - clk_cfg
+     - 1 for a write, 0 for a read
+   * - cfg_addr
+     - in
+     - 8
+     - clk_cfg
+     - Byte address
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     - Write data
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - Register acknowledge
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - Read data
+   * - test_mode
+     - in
+     - 1
+     -
+     - Opens every clock gate and disables the SRAMs
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - scan_in
+     - in
+     - 9
+     -
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 9
+     -
+     - Scan chain outputs
+
+Keep test_mode and scan_en at 0 in functional operation. Scan chains 0 to 7
+are clocked by clk_core and chain 8 by clk_cfg. After a scan test, apply both
+resets and refill the records before you send jobs.
+
+The job, result and fill links are valid/ready links. A beat transfers on a
+rising clk_core edge at which valid and ready are both 1. Once the unit raises
+res_valid, it holds res_valid and res_data until the beat transfers, unless a
+core reset asserts.
+
+
+Records and fill beats
+======================
+
+A record is one sphere, four FP32 values in 128 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - Centre x
+   * - [63:32]
+     - Centre y
+   * - [95:64]
+     - Centre z
+   * - [127:96]
+     - Radius
+
+The unit holds 4096 records. Record index i is stored in slice i[3:1], bank
+i[0] (0 is the even bank) and row i[11:4]. A swept sphere is the record pair
+(2k, 2k+1), in which record 2k is end 0 and record 2k+1 is end 1. Both records
+of a pair lie in one row of one slice.
+
+A fill beat writes one pair. fill_addr carries the pair index p (0 to 2047),
+fill_data[127:0] is record 2p and fill_data[255:128] is record 2p+1. fill_ready
+is 1 except during a core reset and while CONTROL.fill_enable is 0. Fill writes
+take the SRAM banks ahead of lane reads, so a fill stream slows the tests but is
+never held back by them.
+
+
+Jobs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [95:0]
+     - Origin x [31:0], y [63:32], z [95:64]
+   * - [191:96]
+     - Direction x [127:96], y [159:128], z [191:160], unit length
+   * - [223:192]
+     - tmax
+   * - [237:224]
+     - Ray tag
+   * - [238]
+     - Swept leaf
+   * - [239]
+     - Last leaf of the ray
+   * - [251:240]
+     - First record index
+   * - [255:252]
+     - Record count minus one
+
+A leaf covers the records from the first index to first + count - 1. A sphere
+leaf gives one test per record. A swept leaf gives one test per pair (first +
+2j, first + 2j + 1), so it must have an even first index and an even count. A
+ray can mix sphere and swept leaves.
+
+Rays and tags
+-------------
+
+The unit tracks up to four rays, each in its own context (0 to 3). A job is
+handled as follows:
+
+* A job whose tag matches an open ray adds its leaf to that ray. Its ray
+  fields are ignored.
+* A job with any other tag opens a new ray in the lowest-numbered free
+  context, and its ray fields become the ray of that context.
+* When the last-leaf job of a ray is accepted, the ray closes and no longer
+  matches its tag. A later job with the same tag starts a new ray.
+
+Jobs are taken in order. job_ready stays 0, and holds back every job behind
+it, while the job at the head needs a new context and all four are in use, or
+while its tag equals that of a closing ray or of a list that has not fully
+left. job_ready is also 0 while CONTROL.job_enable is 0.
+
+The traversal unit must keep two rules, or the job link can deadlock:
+
+1. It sends the first job of a fifth ray only after one of the four open rays
+   has had its last-leaf job accepted.
+2. It takes results without waiting to send a job (res_ready never waits for
+   job_ready).
+
+The unit does not check these rules. The testbench asserts both at the ports.
+
+Tests and finishing
+-------------------
+
+Every test ends in a hit or a miss, and every hit of a ray goes into that
+ray's list. A ray finishes when its last-leaf job has been accepted and every
+test of every one of its leaves has ended and its hit, if any, is in the list.
+Its list then moves into the output buffer, which holds one list, as soon as
+the buffer is free, and the ray's context is free in the same cycle. A context
+can therefore take a new ray while the previous list is still leaving.
+
+Lists leave in the order in which rays finish, and the beats of one list are
+contiguous. The finishing cycle depends on internal timing, so match lists to
+rays by tag. Only the lists of one tag have a fixed order, which is the order
+of their rays.
+
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - Distance (FP32)
+   * - [43:32]
+     - Primitive index
+   * - [57:44]
+     - Ray tag
+   * - [60:58]
+     - Entry number
+   * - [61]
+     - Overflow
+   * - [62]
+     - Hit
+   * - [63]
+     - Last beat of the list
+
+A list holds the eight nearest hits of its ray, one beat per entry, entry
+numbers 0 up to 7 in ascending order. Entries are sorted by distance ascending,
+then by primitive index ascending. Distances are positive FP32 values and are
+compared as unsigned integers. The primitive index of a sphere hit is its
+record index, and that of a swept hit is the even index 2k of its pair. Hit is
+1 on every beat of a list that holds hits, and last is 1 on its final beat.
+
+A ray whose tests found more than eight hits keeps the eight nearest, and
+overflow is 1 on every beat of its list. Hits with equal distance and equal
+index are separate entries, and both are kept.
+
+A ray without a hit returns one beat with hit = 0, last = 1, distance 0,
+primitive index 0, entry 0, overflow 0 and the ray tag.
+
+
+Throughput
+==========
+
+Each slice's lane starts one sphere test every 12 / MULS cycles and one swept
+test every 36 / MULS cycles, where MULS is read from CONFIG. The eight lanes
+together therefore peak at 8000 x MULS / 12 sphere tests per thousand clk_core
+cycles. With leaves of 16 sphere records sent back to back, up to four rays in
+flight, about a quarter of the tests hitting, no fill and res_ready held at 1,
+the unit sustains at least 90% of that peak.
+
+
+Lane arithmetic
+===============
+
+Every value is FP32, and every add, subtract, multiply, divide and square root
+rounds to nearest even. Square root and divide are correctly rounded. Every
+subnormal operand, including every field of the ray and the records, and every
+subnormal result is replaced by zero of the same sign. A result is first the
+IEEE 754 result with gradual underflow and is flushed afterwards, so a result
+that rounds up to 2^-126 is kept. Negation and copysign(s, b) only change a
+sign bit. copysign takes the sign bit of b, so a zero of either sign gives its
+sign. A sum of three terms is ((x + y) + z), and "a - b" is one subtraction.
+Vector operations act on x, y and z separately.
+
+The arithmetic assumes a unit direction. For any other direction the unit
+performs exactly the same operations, and the result is what they give.
+
+Sphere test
+-----------
+
+The record gives centre c and radius r, and the ray gives origin o, direction
+d and tmax. 11 multiplies, 1 square root and 1 divide:
+
+::
+
+    f    = c - o                 vector subtract
+    p    = f * d                 vector multiply
+    b    = (px + py) + pz
+    e    = b * d                 vector multiply
+    l    = f - e                 vector subtract
+    s    = l * l                 vector multiply
+    ll   = (sx + sy) + sz
+    rr   = r * r
+    disc = rr - ll
+    bb   = b * b
+    cc   = bb - disc
+    sq   = sqrt(disc)
+    q    = b + copysign(sq, b)
+    t2   = cc / q
+
+    candidates, in this order     valid when
+    q                             disc >= 0
+    t2                            disc >= 0
+
+Swept test
+----------
+
+End 0 is centre c0 with radius r0 (even record), end 1 is centre c1 with
+radius r1 (odd record). 36 multiplies, 3 square roots and 3 divides:
+
+::
+
+    f0   = c0 - o                vector subtract
+    p    = f0 * d                vector multiply
+    b0   = (px + py) + pz
+    e    = b0 * d                vector multiply
+    l0   = f0 - e                vector subtract
+    s    = l0 * l0               vector multiply
+    ll0  = (sx + sy) + sz
+    rsq0 = r0 * r0
+    disc0 = rsq0 - ll0
+
+    ba   = c1 - c0               vector subtract
+    g    = l0 + ba               vector add
+    w    = ba * d                vector multiply
+    m2   = (wx + wy) + wz
+    h3   = m2 * d                vector multiply
+    l1   = g - h3                vector subtract
+    v    = l1 * l1               vector multiply
+    ll1  = (vx + vy) + vz
+    rsq1 = r1 * r1
+    disc1 = rsq1 - ll1
+    m2sq = m2 * m2
+    cc1  = m2sq - disc1
+
+    a    = ba * ba               vector multiply
+    m0   = (ax + ay) + az
+    z    = ba * l0               vector multiply
+    mp   = (zx + zy) + zz
+    rd   = r0 - r1
+    rdsq = rd * rd
+    d2   = m0 - rdsq
+    k2   = d2 - m2sq
+    rda  = rd * r0
+    u    = rda + mp
+    k1   = m2 * u
+    dd   = d2 * disc0
+    uu   = u * u
+    k0   = (-dd) - uu
+    k1sq = k1 * k1
+    kk   = k0 * k2
+    hq   = k1sq - kk
+
+    s0   = sqrt(disc0)
+    s1   = sqrt(disc1)
+    sh   = sqrt(hq)
+    q1   = m2 + copysign(s1, m2)
+    t1   = cc1 / q1
+    qb   = (-k1) - copysign(sh, k1)
+    ta   = qb / k2
+    tb   = k0 / qb
+    ya   = (ta * m2) - u
+    yb   = (tb * m2) - u
+
+    candidates, in this order     valid when
+    -s0                           disc0 >= 0
+    +s0                           disc0 >= 0
+    q1                            disc1 >= 0
+    t1                            disc1 >= 0
+    ta                            hq >= 0 and ya > 0 and ya < d2
+    tb                            hq >= 0 and yb > 0 and yb < d2
+
+The swept candidates are distances from the point o + b0 d, not from the
+origin.
+
+Result rule
+-----------
+
+A candidate is valid only when its condition holds and it is not NaN. All
+comparisons are IEEE ordered comparisons, so a comparison with NaN is false
+and -0 equals +0.
+
+::
+
+    lo    = minimum of the valid candidates
+    hi    = maximum of the valid candidates
+    t_in  = lo                   sphere
+    t_out = hi                   sphere
+    t_in  = b0 + lo              swept, one add
+    t_out = b0 + hi              swept, one add
+    dist  = t_in  if t_in > 0
+            t_out otherwise
+    hit   = at least one valid candidate and dist > 0 and dist <= tmax
+
+Among candidates of equal value, the minimum and the maximum are each the one
+listed first. A hit reports dist as its distance.
+
+t_in and t_out are the entry and the exit of the solid. A ray that starts
+inside a sphere therefore reports the exit. A swept sphere is the convex hull
+of its two end spheres, so the minimum and maximum over body and caps are the
+entry and the final exit of their union. A ray that starts inside a swept
+sphere reports that final exit, never a cap surface buried in the body.
+
+Worked example
+--------------
+
+A swept sphere has ends c0 = (0, 0, 0) and c1 = (10, 0, 0) with r0 = r1 = 1.
+The ray starts inside it at o = (5, 0, 0), with d = (1, 0, 0) and tmax = 100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - b0, disc0
+     - -5, 1
+   * - m2, disc1, cc1
+     - 10, 1, 99
+   * - k2, k1, k0, hq
+     - 0, 0, -100, 0
+   * - Cap 0 candidates (-s0, +s0)
+     - -1, +1
+   * - Cap 1 candidates (q1, t1)
+     - 11, 9
+   * - Body candidates (ta, tb)
+     - NaN (qb = -0, -0 / 0), +inf (-100 / -0), both invalid
+   * - lo, hi
+     - -1, 11
+   * - t_in, t_out
+     - -6, 6
+   * - Result
+     - hit, distance 6 (0x40C00000)
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on clk_cfg:
+
+1. You raise cfg_req with cfg_write, cfg_addr and cfg_wdata, and hold them
+   stable while cfg_req is 1.
+2. The unit performs the access and raises cfg_ack. After a read, cfg_rdata
+   holds the value while cfg_ack is 1. After a write, cfg_rdata has no meaning.
+3. You lower cfg_req.
+4. The unit lowers cfg_ack. You start the next request only after cfg_ack is 0.
+
+ID, CONFIG, CONTROL and unmapped addresses are answered in clk_cfg. STATUS,
+ERROR and the counters live in clk_core. A read of one of them is carried to
+clk_core and back by a handshake. The value is a snapshot from one clk_core
+cycle between the rise of cfg_req and the rise of cfg_ack. A write to ERROR
+clears its bits in clk_core before cfg_ack rises.
+
+A write to CONTROL takes effect in clk_cfg when cfg_ack rises and reaches
+clk_core through synchronizers a few clk_core cycles later. Transfers on the
+core links in between may see either value.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses, and cfg_addr[1:0] must be 0. Bits not
+listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 9 14 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0x52535501
+     - Constant
+   * - 0x04
+     - CONFIG
+     - RO
+     - 0x00008483
+     - [3:0] MULS (value for MULS = 3 shown), [7:4] slices (8), [11:8]
+       contexts (4), [15:12] list depth (8)
+   * - 0x08
+     - CONTROL
+     - RW
+     - 0x7
+     - [0] job_enable, [1] fill_enable, [2] clock-gating enable (0 holds
+       every clock gate open)
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0x40
+     - [3:0] open or closing rays, bit k for context k, [4] output buffer
+       busy, [5] core in reset, [6] idle (no ray, no pending list, no test in
+       flight)
+   * - 0x10
+     - ERROR
+     - RW1C
+     - 0
+     - [0] malformed swept job, [1] index wrap. Writing 1 clears a bit.
+   * - 0x14
+     - JOBS
+     - RO
+     - 0
+     - Jobs accepted
+   * - 0x18
+     - TESTS
+     - RO
+     - 0
+     - Tests completed (a hit once it is in its list, a swept pair once)
+   * - 0x1C
+     - HITS
+     - RO
+     - 0
+     - Hits put into a list, including those later dropped by overflow
+   * - 0x20
+     - LISTS
+     - RO
+     - 0
+     - Lists whose last beat has transferred
+
+An unmapped address, including one with cfg_addr[1:0] other than 0, reads 0,
+ignores writes and is acknowledged. Writes to RO registers are ignored. The
+counters count modulo 2^32. ERROR bits stay set until they are cleared. The
+counters and ERROR are cleared only by the core reset, and CONTROL only by the
+register-port reset.
+
+
+Errors
+======
+
+A swept job whose first index is odd or whose count is odd is malformed. It
+still runs, and its last-leaf flag counts. The unit clears bit 0 of the first
+index, sets bit 0 of the count-minus-one field and sets ERROR[0]. For example,
+a swept job with first index 6 and a count of 3 runs as the pairs (6, 7) and
+(8, 9).
+
+When first + count - 1 exceeds 4095, after the swept correction, the indices
+wrap modulo 4096 and ERROR[1] is set. A job with first index 4090 and 16
+records tests records 4090 to 4095 and 0 to 9.
+
+
+Resets
+======
+
+Both resets are asserted asynchronously and released synchronously to their
+own clock. job_ready, fill_ready and res_valid fall as soon as rst_core_n
+falls, and cfg_ack falls as soon as rst_cfg_n falls, without waiting for a
+clock edge. No transfer therefore completes at an edge at which the reset of
+its domain is low. job_ready and fill_ready rise again a fixed number of
+clk_core cycles after the release, once every slice has left reset. These four
+outputs are never unknown once their reset has
+been asserted, whatever the state before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - Core alone
+     - Clears every ray, list, queue and lane, the output buffer, the
+       counters and ERROR. Jobs accepted before the reset give no list, and a
+       list that is leaving stops without a last beat. Every record becomes
+       undefined. job_ready, fill_ready and res_valid stay 0. The register
+       port keeps working as described below.
+   * - Register port alone
+     - Returns CONTROL to 0x7 and abandons a register access in progress
+       (cfg_ack stays 0). An ERROR clear in progress may or may not take
+       effect. Core traffic goes on, and the new CONTROL value reaches
+       clk_core like a write. Counters, ERROR and records are kept.
+   * - Both
+     - Both of the above.
+
+A core reset can lose fill beats in flight and, because it asserts
+asynchronously, can corrupt any row of the SRAMs. You must refill every record
+after a core reset before a job uses it.
+
+During a core reset, a read of STATUS returns 0x20 (only bit 5 set) and reads
+of ERROR and the counters return 0, all without waiting for clk_core. A write
+to ERROR is acknowledged without effect. ID, CONFIG and CONTROL are read and
+written as usual. The register port sees the core reset through a synchronizer,
+so a read that is in progress when the core reset asserts returns either the
+value from before the reset or 0, and a read close to the release returns
+either the in-reset answer or the live value. Every such access completes.
+
+Each reset must stay asserted for at least 16 clk_core cycles and 6 clk_cfg
+cycles, whether it is asserted alone or together with the other, and both
+clocks must run during that time. After the release, a job, fill beat or
+register request that you present in the first cycle waits for job_ready,
+fill_ready or cfg_ack and then transfers normally.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A fill beat and a job that reads one of its records
+     - A job accepted in a later cycle than the beat reads the new record. A
+       job accepted in the same cycle or earlier reads either the old or the
+       new record. A swept test sees both ends from the same beat, because
+       a pair is written and read in one row in one cycle.
+   * - Two fill beats to one pair
+     - The beat accepted later wins.
+   * - Two hits into one list in one cycle
+     - The list is the same as if they had been inserted one after the other,
+       in either order.
+   * - Hits at equal distance
+     - Ordered by primitive index. Hits equal in both are separate entries.
+   * - More than eight hits for a ray
+     - The eight nearest are kept, and overflow is set on every beat.
+   * - A job whose tag equals a closing ray or a list not yet left
+     - The job waits until that list's last beat has transferred. Two lists
+       with one tag never interleave and leave in the order of their rays.
+   * - A job with a new tag while four rays are open or closing
+     - The job waits for a free context.
+   * - Two rays finishing in one cycle
+     - The ray in the lower-numbered context leaves first.
+   * - A ray finishing while the output buffer is busy
+     - The ray keeps its context until the buffer is free.
+   * - A record index past 4095
+     - Wraps modulo 4096 and sets ERROR[1] (see Errors).
+   * - An error event and an ERROR clear in one clk_core cycle
+     - The bit stays set.
+   * - A CONTROL write while jobs or fills are offered
+     - Transfers around the change may see either value.
+   * - A register read during a core reset
+     - STATUS reads 0x20, ERROR and counters read 0, and the read completes.
+   * - A register read in progress when the core reset asserts
+     - Returns the value from before the reset or 0, and completes.
+   * - A register access in progress when the register-port reset asserts
+     - Abandoned. You start it again after the release.
+   * - A fill beat accepted shortly before a core reset
+     - May be lost. Every record is undefined after a core reset.

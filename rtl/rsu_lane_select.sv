@@ -1,0 +1,100 @@
+// Lane candidate select
+
+module rsu_lane_select (
+  input  logic        clk,
+  input  logic        swept,
+  input  logic [31:0] root0,
+  input  logic [31:0] near1,
+  input  logic [31:0] far1,
+  input  logic [31:0] ta,
+  input  logic [31:0] tb,
+  input  logic [31:0] ya,
+  input  logic [31:0] yb,
+  input  logic [31:0] d2,
+  output logic [31:0] low,
+  output logic [31:0] high
+);
+
+  localparam logic [31:0] QUIET_NAN = 32'h7fc00000;
+
+  function automatic logic is_nan(input logic [31:0] x);
+    return (x[30:23] == 8'hff) && (x[22:0] != 23'd0);
+  endfunction
+
+  // Ordered IEEE compare x < y, false when either is NaN
+  function automatic logic less(input logic [31:0] x, input logic [31:0] y);
+    logic both_zero;
+    logic result;
+    both_zero = (x[30:0] == 31'd0) && (y[30:0] == 31'd0);
+    if (x[31] != y[31]) begin
+      result = x[31] & ~both_zero;
+    end else if (!x[31]) begin
+      result = x[30:0] < y[30:0];
+    end else begin
+      result = x[30:0] > y[30:0];
+    end
+    return result & ~is_nan(x) & ~is_nan(y);
+  endfunction
+
+  function automatic logic positive(input logic [31:0] x);
+    return ~x[31] && (x[30:0] != 31'd0) && ~is_nan(x);
+  endfunction
+
+  // Interval word: [64] valid, [63:32] high, [31:0] low. A later interval replaces a bound
+  // only when strictly beyond it, so the first of equal candidates is kept.
+  function automatic logic [64:0] merge(input logic [64:0] first, input logic [64:0] second);
+    logic take_low;
+    logic take_high;
+    take_low = second[64] & (~first[64] | less(second[31:0], first[31:0]));
+    take_high = second[64] & (~first[64] | less(first[63:32], second[63:32]));
+    return {first[64] | second[64],
+            take_high ? second[63:32] : first[63:32],
+            take_low ? second[31:0] : first[31:0]};
+  endfunction
+
+  // Stage 1: candidate validity and the three pairs
+
+  logic cap0_valid;
+  logic near1_valid;
+  logic far1_valid;
+  logic ta_valid;
+  logic tb_valid;
+  logic [64:0] cap0_q;
+  logic [64:0] cap1_q;
+  logic [64:0] body_q;
+
+  assign cap0_valid = swept & ~is_nan(root0);
+  assign near1_valid = ~is_nan(near1);
+  assign far1_valid = ~is_nan(far1);
+  assign ta_valid = swept & positive(ya) & less(ya, d2);
+  assign tb_valid = swept & positive(yb) & less(yb, d2);
+
+  always_ff @(posedge clk) begin
+    cap0_q <= merge({cap0_valid, {~root0[31], root0[30:0]}, {~root0[31], root0[30:0]}},
+                    {cap0_valid, root0, root0});
+    cap1_q <= merge({near1_valid, near1, near1}, {far1_valid, far1, far1});
+    body_q <= merge({ta_valid, ta, ta}, {tb_valid, tb, tb});
+  end
+
+  // Stage 2: end caps together
+
+  logic [64:0] caps_q;
+  logic [64:0] body_2_q;
+
+  always_ff @(posedge clk) begin
+    caps_q <= merge(cap0_q, cap1_q);
+    body_2_q <= body_q;
+  end
+
+  // Stage 3: add the body, NaN bounds when nothing is valid
+
+  logic [64:0] all;
+
+  assign all = merge(caps_q, body_2_q);
+
+  always_ff @(posedge clk) begin
+    low <= all[64] ? all[31:0] : QUIET_NAN;
+    high <= all[64] ? all[63:32] : QUIET_NAN;
+  end
+
+endmodule

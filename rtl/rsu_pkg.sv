@@ -3,7 +3,7 @@
 package rsu_pkg;
 
   // size parameter: FP32 multipliers per lane (2 to 4)
-  localparam int MULS = 3;
+  localparam int MULS = 2;
 
   // organisation
   localparam int SLICES = 8;

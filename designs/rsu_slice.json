@@ -1,0 +1,96 @@
+{
+  "top": "rsu_slice",
+  "files": [
+    "rtl/rsu_pkg.sv",
+    "rtl/rsu_fp_pkg.sv",
+    "rtl/rsu_lane_pkg.sv",
+    "rtl/rsu_fp_add.sv",
+    "rtl/rsu_fp_mul.sv",
+    "rtl/rsu_fp_sqrt.sv",
+    "rtl/rsu_fp_div.sv",
+    "rtl/rsu_icg.sv",
+    "rtl/rsu_sram.sv",
+    "rtl/rsu_lane_select.sv",
+    "rtl/rsu_lane_decide.sv",
+    "rtl/rsu_lane.sv",
+    "rtl/rsu_slice_ray_regs.sv",
+    "rtl/rsu_slice_rec_queue.sv",
+    "rtl/rsu_slice_banks.sv",
+    "rtl/rsu_slice_tok_queue.sv",
+    "rtl/rsu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "arbutus_rsu_tb",
+    "files": [
+      "rtl/rsu_sync.sv",
+      "rtl/rsu_reset_sync.sv",
+      "rtl/rsu_top_reset.sv",
+      "rtl/rsu_top_counter.sv",
+      "rtl/rsu_top_regs.sv",
+      "rtl/rsu_top_status.sv",
+      "rtl/rsu_top_intake.sv",
+      "rtl/rsu_top_dispatch.sv",
+      "rtl/rsu_top_fill.sv",
+      "rtl/rsu_top_tokens.sv",
+      "rtl/rsu_top_retire.sv",
+      "rtl/rsu_top_list.sv",
+      "rtl/rsu_top_output.sv",
+      "rtl/arbutus_rsu.sv",
+      "tb/arbutus_rsu_port_rules.sv",
+      "tb/arbutus_rsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "instance": "dut.g_slice[0].u_slice",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=round_robin",
+      "+test=swept",
+      "+test=all_hit",
+      "+test=same_list",
+      "+test=fill",
+      "+test=tags",
+      "+test=special",
+      "+test=errors",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_length"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rsu_arith.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rsu_slice/config.mk",
+    "sdc": [
+      "flow/rsu_slice/rsu_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,21 @@
+// Clock gate cell model for simulation
+
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable;
+
+  // Latch the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

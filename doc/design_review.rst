@@ -5,7 +5,7 @@ Arbutus-RSU design review
 The plan was reviewed against the requirements before design work began, and
 a second review later worked four more cases through it (R2 rows). Each row is
 a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
-or *Arbutus-RSU implementation plan*, and the run that covers it.
+or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - high
      - A miss retires on arrival and a hit on insertion, and the count falls
        only at retirement.
-     - same_list run, RTL assertion that no list leaves with a test unretired
+     - same_list and all_hit runs, which compare every list with the model
    * - DR-2
      - At MULS = 4 an all-hit ray brings more hits than two insertions a cycle
        can take. With credits returned when a record leaves the slice queue,
@@ -32,7 +32,8 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - high
      - Tokens cross on credits returned at retirement, and the lane holds
        while its token queue is full.
-     - all_hit run, RTL assertion that no token buffer or queue overflows
+     - all_hit run, slice assertions that neither the record queue nor the
+       token queue overflows, tests/slice (credits, backpressure)
    * - DR-3
      - A fill beat or a ray broadcast reaching an idle slice meets a closed
        gate on its input register and is lost. From a random start state a
@@ -42,14 +43,16 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
        own gate opened by its load condition, and reset and test_mode force
        every gate open.
      - fill and reset_length runs, sign-off gatesim from random and all-ones
-       starts
+       starts, tests/slice (fill, rays, reset, nogate)
    * - DR-4
      - With gates only on the lane and the bank interface, about 13,600 of
        some 30,000 flops run free, and idle power is about 28% of full load.
      - high
-     - Every data register group has its own gate, and only about 3% of the
-       flops run free.
-     - Idle power script, with its count of free-running flops
+     - Every data register group has its own gate, and only valid,
+       handshake, count, pointer, credit and synchronizer flops run free.
+       The first synthesis counts are in *Arbutus-RSU implementation plan*,
+       section *Clock gating*.
+     - Idle power script, planned for the next milestone
    * - DR-5
      - Four rays hold every context while the first job of a fifth waits at
        the head of the link in front of their last leaves, so no ray ever
@@ -59,7 +62,7 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - The traversal unit's two rules are specified, and a job whose tag
        matches a closing ray or a pending list waits until that list has
        left.
-     - tags run, testbench assertions of the two rules
+     - tags run, testbench checks of the two rules
    * - DR-6
      - A ray from the origin along +x into a unit sphere centred at x = -0.5
        hits at 0.5. With the centre at +0.5 it gets -0.5 and misses, although
@@ -69,13 +72,16 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
        so a ray from inside reports its exit.
      - special run, with both signs of b
    * - DR-7
-     - A sphere at (2e-20, 0, 0) with radius 1e-20 misses in the lane, which
-       flushes subnormals, while numpy keeps them and the model reports a
-       hit.
+     - A ray from the origin along +x meets a sphere at (2e-20, 0, 0) with
+       radius 1e-20. In the lane every square flushes to zero, so disc = 0
+       and the ray is a tangent hit at 2e-20. numpy keeps the subnormals
+       and puts the hit at 1e-20, so the model and the lane disagree.
      - medium
      - The model flushes every operand and result after each operation,
-       keeping the sign, and takes sign(b) from the sign bit.
-     - special run
+       keeping the sign, and takes sign(b) from the sign bit. It now matches
+       the lane bit for bit on this case.
+     - special run, tests/test_model.py, tests/lane (small spheres in the
+       flush range)
    * - DR-8
      - Four rays sent round robin hold every context until their lists
        drain, and the lanes idle for the closing latency, about 88% of peak
@@ -83,7 +89,8 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - medium
      - A finished list moves to the output buffer and frees its context at
        once. The measured workload sends each ray's leaves back to back, and
-       round robin is reported without a goal.
+       round robin is reported without a goal. The round_robin run measures
+       86.5% of peak with a lane latency of 83 cycles.
      - workload and round_robin runs
    * - DR-9
      - 250 ps to the slice pin and 300 ps inside give 602 ps with the 5%
@@ -91,7 +98,7 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - medium
      - 230 ps and 285 ps are budgeted as derated latency from the port with
        its driver (566 ps), and skew is shared as 25, 35 and 40 ps.
-     - Clock measurement script
+     - Clock measurement script, planned for the next milestone
    * - DR-10
      - The slice's analysis fed its M6 pins along their whole length and the
        top's ended at the V6 landings, so the M6 between M7 straps was in
@@ -100,14 +107,14 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - medium
      - The slice is fed only at the V6 landing points, and the M7 strap pitch
        divides the column pitch.
-     - Sign-off ir check of the slice and of the top
+     - Sign-off IR check of the slice and of the top
    * - DR-11
      - Slices of 125 x 90 um give a die of 536 x 225 um, which is 2.4:1, not
        2:1.
      - medium
      - Slices of about 114 x 99 um at the same area give a die of about
        496 x 247 um.
-     - Floorplan check
+     - Floorplan check (scripts/check_floorplan.py)
    * - DR-12
      - rst_core_n falls 200 ps before an edge with job_valid and job_ready
        high. job_ready comes from a flop with a synchronous reset and stays
@@ -116,13 +123,13 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
      - job_ready, fill_ready, res_valid and cfg_ack are gated by the
        synchronized reset of their domain, and a list cut off by a reset ends
        without a last beat.
-     - resets run
+     - resets and reset_length runs, with the bench's port checks
    * - DR-13
      - A column pitch of 137 um puts the pins of three columns 8, 16 and
        24 nm off the top's M5 tracks.
      - low
      - The column pitch is a multiple of 0.192 um.
-     - Floorplan check
+     - Floorplan check (scripts/check_floorplan.py)
    * - DR-14
      - A one-cycle error pulse through a two-flop synchronizer is usually
        missed. A job with first index 4090 and 16 records runs past the last
@@ -141,7 +148,8 @@ or *Arbutus-RSU implementation plan*, and the run that covers it.
        final exit when the origin is inside, taken from the minimum and the
        maximum of all valid candidates. This costs two additions and the
        compares, and no multiply.
-     - swept run, with the worked example and other inside-origin cases
+     - swept run, with the worked example and other inside-origin cases,
+       tests/test_model.py
    * - R2-2
      - A fill beat accepted in cycle 0 is cleared by a core reset in cycle 1
        and never resent, so a later job tests the old record. The

@@ -10,4 +10,4 @@ ray-tracing core, built in ASAP7.
 * `Arbutus-RSU implementation plan <plan.html>`_ specifies the
   microarchitecture, floorplan, clocks, power, scan, verification and ECO.
 * `Arbutus-RSU design review <design_review.html>`_ lists the faults found in
-  the plan, their fixes and the runs that cover them.
+  the plan, their fixes and the runs and tests that cover them.

@@ -154,7 +154,9 @@ resets and refill the records before you send jobs.
 The job, result and fill links are valid/ready links. A beat transfers on a
 rising clk_core edge at which valid and ready are both 1. Once the unit raises
 res_valid, it holds res_valid and res_data until the beat transfers, unless a
-core reset asserts.
+core reset asserts. Once you raise job_valid, you must likewise hold job_valid
+and job_data unchanged until the job transfers, because the unit decides on the
+job at the port before it raises job_ready.
 
 
 Records and fill beats
@@ -233,10 +235,13 @@ handled as follows:
 * When the last-leaf job of a ray is accepted, the ray closes and no longer
   matches its tag. A later job with the same tag starts a new ray.
 
-Jobs are taken in order. job_ready stays 0, and holds back every job behind
-it, while the job at the head needs a new context and all four are in use, or
-while its tag equals that of a closing ray or of a list that has not fully
-left. job_ready is also 0 while CONTROL.job_enable is 0.
+Jobs are taken in order. The unit raises job_ready in the cycle after it sees
+job_valid with a job that it can take, and job_ready is 0 in the cycle after
+every transfer, so at most one job transfers every two cycles. job_ready stays
+0, and holds back every job behind it, while the job at the port needs a new
+context and all four are in use, or while its tag equals that of a closing ray
+or of a list that has not fully left. job_ready is also 0 while
+CONTROL.job_enable is 0.
 
 The traversal unit must keep two rules, or the job link can deadlock:
 
@@ -301,6 +306,10 @@ index are separate entries, and both are kept.
 A ray without a hit returns one beat with hit = 0, last = 1, distance 0,
 primitive index 0, entry 0, overflow 0 and the ray tag.
 
+res_valid rises at the edge at which a list moves into the output buffer (see
+STATUS[4]). After the last beat of a list, res_valid is 0 for at least one
+cycle before the next list starts.
+
 
 Throughput
 ==========
@@ -310,7 +319,9 @@ test every 36 / MULS cycles, where MULS is read from CONFIG. The eight lanes
 together therefore peak at 8000 x MULS / 12 sphere tests per thousand clk_core
 cycles. With leaves of 16 sphere records sent back to back, up to four rays in
 flight, about a quarter of the tests hitting, no fill and res_ready held at 1,
-the unit sustains at least 90% of that peak.
+the unit sustains at least 90% of that peak. A lane changes between sphere and
+swept tests only when it is empty, so leaves that alternate between the two
+kinds run below the peak.
 
 
 Lane arithmetic
@@ -495,15 +506,31 @@ The register port is a four-phase request and acknowledge on clk_cfg:
 1. You raise cfg_req with cfg_write, cfg_addr and cfg_wdata, and hold them
    stable while cfg_req is 1.
 2. The unit performs the access and raises cfg_ack. After a read, cfg_rdata
-   holds the value while cfg_ack is 1. After a write, cfg_rdata has no meaning.
+   holds the value while cfg_ack is 1. After a write, cfg_rdata reads 0.
 3. You lower cfg_req.
-4. The unit lowers cfg_ack. You start the next request only after cfg_ack is 0.
+4. The unit lowers cfg_ack at the first clk_cfg edge that samples cfg_req = 0.
+   You start the next request only after cfg_ack is 0.
 
 ID, CONFIG, CONTROL and unmapped addresses are answered in clk_cfg. STATUS,
 ERROR and the counters live in clk_core. A read of one of them is carried to
-clk_core and back by a handshake. The value is a snapshot from one clk_core
+clk_core and back by a handshake. The value is a snapshot taken in one clk_core
 cycle between the rise of cfg_req and the rise of cfg_ack. A write to ERROR
 clears its bits in clk_core before cfg_ack rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Access
+     - cfg_ack rises
+   * - ID, CONFIG, CONTROL, an unmapped address, a write to a read-only
+       register
+     - At the first clk_cfg edge that samples cfg_req = 1
+   * - Read of STATUS, ERROR or a counter, write to ERROR
+     - 3 to 4 clk_cfg cycles after that edge
+   * - The same during a core reset
+     - At that edge, or up to the third edge if the core reset asserted
+       less than about 2 clk_cfg cycles before it
 
 A write to CONTROL takes effect in clk_cfg when cfg_ack rises and reaches
 clk_core through synchronizers a few clk_core cycles later. Transfers on the
@@ -532,9 +559,9 @@ listed read 0 and ignore writes.
    * - 0x04
      - CONFIG
      - RO
-     - 0x00008483
-     - [3:0] MULS (value for MULS = 3 shown), [7:4] slices (8), [11:8]
-       contexts (4), [15:12] list depth (8)
+     - 0x00008482
+     - [3:0] MULS (2 in this build), [7:4] slices (8), [11:8] contexts (4),
+       [15:12] list depth (8)
    * - 0x08
      - CONTROL
      - RW
@@ -546,8 +573,7 @@ listed read 0 and ignore writes.
      - RO
      - 0x40
      - [3:0] open or closing rays, bit k for context k, [4] output buffer
-       busy, [5] core in reset, [6] idle (no ray, no pending list, no test in
-       flight)
+       busy, [5] core in reset, [6] idle (see below)
    * - 0x10
      - ERROR
      - RW1C
@@ -580,6 +606,38 @@ counters count modulo 2^32. ERROR bits stay set until they are cleared. The
 counters and ERROR are cleared only by the core reset, and CONTROL only by the
 register-port reset.
 
+A counter changes at the second clk_core edge after its event, which is the
+transfer of a job (JOBS), the retirement of a test (TESTS), the insertion of a
+hit (HITS) or the transfer of the last beat of a list (LISTS). An ERROR bit is
+set at the second clk_core edge after the offending job transfers.
+
+The STATUS bits change at these points, with edges of clk_core unless stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Bit
+     - Set
+     - Cleared
+   * - [k], k = 0 to 3
+     - At the transfer edge of the job that opens context k
+     - At the edge at which its list moves into the output buffer
+   * - [4]
+     - At the edge at which a list moves into the output buffer
+     - At the transfer edge of the last beat of that list
+   * - [5]
+     - 2 to 3 clk_cfg edges after rst_core_n falls
+     - At the 5th clk_core edge after the release, counted from the first
+       edge that samples rst_core_n = 1. Reads give the in-reset answer
+       until the register port sees the release, up to 3 clk_cfg edges after
+       the 2nd of these clk_core edges.
+   * - [6]
+     - One cycle after no context is open or closing, the output buffer is
+       free, the dispatcher holds no record, every record credit has returned
+       and no token is on its way to a list
+     - One cycle after any of these ends
+
 
 Errors
 ======
@@ -602,10 +660,16 @@ Both resets are asserted asynchronously and released synchronously to their
 own clock. job_ready, fill_ready and res_valid fall as soon as rst_core_n
 falls, and cfg_ack falls as soon as rst_cfg_n falls, without waiting for a
 clock edge. No transfer therefore completes at an edge at which the reset of
-its domain is low. job_ready and fill_ready rise again a fixed number of
-clk_core cycles after the release, once every slice has left reset. These four
-outputs are never unknown once their reset has
+its domain is low. These four outputs are never unknown once their reset has
 been asserted, whatever the state before.
+
+After the release the ports open at fixed edges. Counted from the first
+clk_core edge that samples rst_core_n = 1, fill_ready rises at the 6th edge
+(with CONTROL.fill_enable = 1), so the first fill beat can transfer at the 7th.
+A job that is already offered sees job_ready rise at the same 6th edge.
+Counted from the first clk_cfg edge that samples rst_cfg_n = 1, a register
+request that is already waiting is taken at the 3rd edge, and cfg_ack then
+rises as given in the table of section *Register port*.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +700,9 @@ of ERROR and the counters return 0, all without waiting for clk_core. A write
 to ERROR is acknowledged without effect. ID, CONFIG and CONTROL are read and
 written as usual. The register port sees the core reset through a synchronizer,
 so a read that is in progress when the core reset asserts returns either the
-value from before the reset or 0, and a read close to the release returns
-either the in-reset answer or the live value. Every such access completes.
+value from before the reset or the in-reset answer, and a read close to the
+release returns either the in-reset answer or the live value. Every such access
+completes.
 
 Each reset must stay asserted for at least 16 clk_core cycles and 6 clk_cfg
 cycles, whether it is asserted alone or together with the other, and both
@@ -656,10 +721,10 @@ Concurrent requests
    * - Case
      - Outcome
    * - A fill beat and a job that reads one of its records
-     - A job accepted in a later cycle than the beat reads the new record. A
-       job accepted in the same cycle or earlier reads either the old or the
-       new record. A swept test sees both ends from the same beat, because
-       a pair is written and read in one row in one cycle.
+     - A job transferred in the same cycle as the beat or later reads the new
+       record. A job transferred earlier reads either the old or the new
+       record. A swept test sees both ends from the same beat, because a pair
+       is written and read in one row in one cycle.
    * - Two fill beats to one pair
      - The beat accepted later wins.
    * - Two hits into one list in one cycle
@@ -687,7 +752,8 @@ Concurrent requests
    * - A register read during a core reset
      - STATUS reads 0x20, ERROR and counters read 0, and the read completes.
    * - A register read in progress when the core reset asserts
-     - Returns the value from before the reset or 0, and completes.
+     - Returns the value from before the reset or the in-reset answer, and
+       completes.
    * - A register access in progress when the register-port reset asserts
      - Abandoned. You start it again after the release.
    * - A fill beat accepted shortly before a core reset

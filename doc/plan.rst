@@ -4,10 +4,10 @@ Arbutus-RSU implementation plan
 
 Arbutus-RSU is built as a top level, arbutus_rsu, around eight copies of one
 hardened partition, rsu_slice. The top's logic lies in a horizontal spine
-between two rows of four slices. Jobs enter at the north edge into the job
-stage, which matches their tags against the four contexts, corrects and checks
-the leaf and splits it into records. The broadcast register sends each new ray
-to all eight slices, and the dispatcher sends each record to the slice that
+between two rows of four slices. Jobs enter at the north edge into the intake,
+which matches their tags against the four contexts and corrects and checks the
+leaf. The intake register sends each new ray to all eight slices, and the
+dispatcher splits the leaf into records and sends each record to the slice that
 owns it. Fill beats enter at the west edge and pass two spine registers before
 they reach their slice. A slice reads its banks, runs the test in its lane and
 returns one token per test. The top collects the tokens in one buffer per
@@ -40,7 +40,7 @@ interface*. This plan specifies how it is built.
      - rsu_sync (two flops per bit), rsu_reset_sync (asynchronous assertion,
        release after two edges)
    * - Shared parameters
-     - rsu_pkg, with MULS = 3 (2 to 4 accepted)
+     - rsu_pkg, with MULS = 2 (2 to 4 accepted)
    * - Clocks
      - clk_core at 980 ps (940 ps after the ECO), clk_cfg at 4 ns
    * - Modes
@@ -53,40 +53,58 @@ Top
 
 The top is pipelined as follows, in the order of the data flow:
 
-* The job register in the spine takes job_data from the north pins. The job
-  stage compares the tag with the four contexts and with the tags of closing
-  rays and of the list in the output buffer, applies the swept correction and
-  the wrap check (which raise the ERROR events), and allocates the lowest free
-  context to a new tag.
+* The intake decides on the job offered at the north pins. It compares the tag
+  with the four contexts, with the tags of closing rays and with the tag of the
+  list in the output buffer, applies the swept correction and the wrap check
+  (which raise the ERROR events), and picks the lowest free context for a new
+  tag. job_ready is a register loaded from that decision, so it follows
+  job_valid by one cycle. Nothing but an accepted job opens or closes a
+  context, and a context that frees in between only helps, so the decision
+  still holds when the job transfers.
+* At the transfer the intake register takes the ray fields and drives
+  ray_data to all eight slices, and ray_pre and ray_pre_ctx leave at the same
+  edge. The next job can transfer two edges later at the earliest, so
+  ray_data is stable through the cycle after ray_pre, in which the slices
+  capture it. A ray is broadcast before the first record of its context, and
+  the slice's copy is not replaced until the context is free.
 * The context table holds, for each context, the tag, the state (free, open,
   closing), the overflow flag and the count of outstanding tests.
-* The broadcast register drives ray_pre and ray_pre_ctx, then ray_data, to all
-  eight slices. A ray is broadcast before the first record of its context and
-  is not replaced until the context is free.
-* The dispatcher sends record index i to slice i[3:1] as bank i[0] and row
-  i[11:4], at most one record to each slice a cycle and only with a record
-  credit. A leaf of 16 contiguous sphere records puts exactly two records in
-  each slice, so it is dispatched in two cycles. A swept leaf of 8 pairs puts
-  one pair in each slice.
-* The fill path has an input register at the west pins and a second register
-  in the middle of the spine, because the path crosses the whole die. The
-  second register drives fill_pre of slice p[2:0] and the shared fill_row and
-  fill_data.
+* The dispatcher takes the leaf at the transfer edge and sends record index i
+  to slice i[3:1] as bank i[0] and row i[11:4], only with a record credit. The
+  first rec_pre leaves one edge after the transfer. Each record bus register
+  holds rec_data for two cycles, so a slice receives at most one record every
+  second cycle. A leaf of 16 contiguous sphere records puts two records in each
+  slice, sent two cycles apart. A swept leaf of 8 pairs puts one pair in each
+  slice.
+* The fill path has a port stage at the west pins and a second stage in the
+  middle of the spine, because the path crosses the whole die. fill_pre of
+  slice p[2:0] is registered at the acceptance edge together with the port
+  stage, and the mid-spine stage drives the shared fill_row and fill_data one
+  edge later.
 * Each slice has a token buffer of TOK_CREDITS = 4 entries. A miss retires as
-  it enters the buffer. A selector with rotating priority takes up to two hits
-  a cycle from the eight buffers and registers them. Every retirement returns
-  a tok_credit pulse to the slice.
-* In the next cycle each registered hit is inserted into its list. An
-  insertion compares the hit with all eight entries and with the other new
-  hit, selects a position and shifts, in one cycle for the list, so two hits
-  into one list land together. The four lists hold 4 x 8 x 44 = 1,408 bits.
-* The count of outstanding tests of a ray rises when its tests are dispatched
-  and falls only at retirement. When a closing ray's count reaches zero and the
-  output buffer is free, the list is copied into the buffer and the context is
-  freed in the same cycle.
-* The output buffer holds one list and drives res_valid and res_data from
-  registers.
+  it arrives and is not stored. A selector with rotating priority takes up to
+  two hits a cycle from the heads of the eight buffers and registers them.
+  Every retirement returns a tok_credit pulse to its slice, and when a slice
+  retires two tokens in one cycle the second pulse follows a cycle later.
+* List insertion has a compare stage and an insert stage. In the compare
+  stage each selected hit is compared with all eight entries of its list and
+  with the other hit, against the list as the insertion in that same cycle
+  will leave it, and the results are registered. The insert stage then picks
+  the new content of each slot. Each list therefore still takes one insertion
+  cycle for a pair of hits, even when both go to one list. The four lists hold
+  4 x 8 x 44 = 1,408 bits.
+* The count of outstanding tests of a ray rises by the leaf's test count one
+  cycle after the job transfers and falls only at retirement. When a closing
+  ray's count reaches zero and the output buffer is free, the list is copied
+  into the buffer and the context is freed at the same edge. Rays that finish
+  while the buffer is busy keep their finishing order.
+* The output buffer holds one list. res_valid comes from its busy flag, gated
+  by the synchronized reset, and res_data from the buffered entry of the
+  current beat through a multiplexer.
 * The counters and ERROR are kept in clk_core next to the register crossings.
+  Each counter is 32 bits, built as two 16-bit halves with a registered carry
+  that the read value adds back, so the value is exact in every cycle. The
+  events reach the counters and ERROR through one register stage.
 
 No ready signal crosses the boundary to a slice. Records go on credits (the
 top starts with REC_CREDITS = 8 for each slice, the depth of the slice's record
@@ -99,21 +117,29 @@ Slice
 
 The slice registers every input and every output at its boundary. Every bus
 from the spine carries its early valid (``*_pre``) one cycle ahead of its data,
-so the gate of the input register is open in the cycle in which the data
-arrives. Behind the input registers the slice holds:
+so the gate of the boundary register is open in the cycle in which the data
+arrives. There is no separate ray input register. ray_data loads straight into
+the ray register of the context given by ray_pre_ctx, rec_data into the tail
+entry of the record queue and the fill beat into the fill register in front of
+the banks, each behind its own gate. The slice holds:
 
-* four ray registers, one for each context, loaded from the ray input register
-  by ray_pre_ctx,
-* the record queue of REC_CREDITS entries, which returns one rec_credit pulse
-  for each entry freed,
+* four ray registers, one for each context,
+* the record queue of REC_CREDITS = 8 entries, which returns one rec_credit
+  pulse for each entry read,
 * the bank interface, which writes a fill beat into both banks at fill_row in
   one cycle, reads one bank for a sphere and both banks at one row for a swept
-  pair, gives fills priority over reads and registers the read data in the
-  cycle after the read, because the macro's output is undefined once its
-  enable falls,
+  pair, gives fills priority over reads and starts at most one read every
+  second cycle,
+* the test holding register, which takes the read data in the cycle after the
+  read, together with the ray of the test's context, because the macro's
+  output is undefined once its enable falls. It is also the lane's input
+  register, so the read data is registered only once.
 * the lane,
-* the token queue, which sends a token only while it holds a token credit and
-  raises the lane's hold while it is full.
+* the token queue of 4 entries, which sends a token only while it holds a token
+  credit and holds the lane while it is full.
+
+The slice registers rst_n once before use, and every gate in the slice is
+forced open while that register is low.
 
 .. list-table::
    :header-rows: 1
@@ -196,47 +222,130 @@ arrives. Behind the input registers the slice holds:
 
 The top rebuilds the primitive index of a hit as {row, slice, bank}.
 
+A fill beat is written into the banks F = 3 clk_core edges after it is
+accepted. fill_pre leaves at the acceptance edge, the mid-spine stage loads at
+the next edge, the slice's fill register at the edge after that, and the banks
+are written at the third. A job reads its first record J = 4 edges after its
+transfer at the earliest. rec_pre leaves one edge after the transfer, the slice
+writes the record into its queue at the third edge and reads the bank at the
+fourth. Both paths spend 3 edges inside the slice from their early valid. F is
+less than J by construction, so a job transferred at the same edge as a fill
+beat already reads the new record, which gives the ordering rule of
+*Arbutus-RSU interface*, section *Concurrent requests*.
+
 
 Lane
 ====
 
-A lane consists of MULS scalar sub-lanes. Each sub-lane has one pipelined FP32
-multiplier and its own adders and runs a static modulo schedule, with an
-interval of 12 cycles for a sphere test (11 multiplies) and 36 cycles for a
-swept test (36 multiplies). The sub-lanes are staggered by 12 / MULS cycles, so
-the lane starts tests at the rates given in *Arbutus-RSU interface*, section
-*Throughput*.
+The lane is one shared datapath with MULS FP32 multipliers, MULS + 1 adders,
+one square-root unit and one divider. Both programs, sphere and swept, are
+written as operation lists in rsu_lane_pkg. Constant functions in that package
+compute a static modulo schedule for each program from the unit latencies,
+assign every value to a register and size the storage, so the schedule follows
+MULS without hand editing. A sphere test starts every 12 / MULS cycles and a
+swept test every 36 / MULS cycles.
 
-The lane has one square-root unit and one divide unit, each iterative and
-accepting one operation every 12 / MULS cycles. Each sub-lane owns one issue
-slot on each unit in every 12 cycles, and both programs place their square
-roots and divides in that slot (one each per sphere test, three each per swept
-test), so the sub-lanes never collide on the shared units. A sub-lane that
-changes program drains its previous test before it starts the next one,
-because the two schedules use its multiplier and adders in different cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Unit
+     - Latency (cycles)
+     - Accepts
+   * - Adder
+     - 3
+     - One operation every cycle
+   * - Multiplier
+     - 3
+     - One operation every cycle
+   * - Square root
+     - 14
+     - One operation every 12 / MULS cycles
+   * - Divider
+     - 14
+     - One operation every 12 / MULS cycles
+
+The latencies are the same at every accepted MULS. The square root and the
+divider use a radix-4 digit recurrence in MULS stages, each of which iterates
+12 / MULS times. The adder and the multiplier have 3 pipeline stages. Every unit
+registers its operands. A value that must be kept longer than one period sits
+in a register chain, and the chains are shared by both programs. Direction and
+tmax are stored once for each context, because the ray of a context stays fixed
+while any of its tests is in the lane. The nearest and the farthest valid
+candidates are selected in 3 register stages. Subnormal operands and results
+are flushed as specified in *Arbutus-RSU interface*, section *Lane
+arithmetic*, and a NaN result is always 0x7fc00000, which never reaches a port.
+
+At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 147 for
+a swept pair. The lane switches between the programs only when it is empty, so
+a swept test that follows a sphere waits up to about 84 cycles, and a sphere
+that follows a swept test 131 to 147 cycles. The lane has one token register,
+and tokens leave in issue order.
 
 The lane accepts a test on test_valid and test_ready and gives at most one
-token a cycle. While the slice holds hold at 1, no lane register changes and
-the lane neither accepts a test nor gives a token. Hold freezes all sub-lanes
-together, which keeps their static schedules aligned.
+token a cycle. While the slice holds hold at 1, the lane's clock gates are
+closed, so no lane register changes and the lane neither accepts a test nor
+gives a token. Hold closes these gates even when CONTROL[2] is 0, because the
+arithmetic units have no load enable and a held cycle must not advance them.
+
+
+Size
+====
+
+MULS = 2 is the build value. Of the accepted values 2 to 4 it brings a slice
+nearest the estimate of about 26,000 cells with its SRAMs (see Floorplan). The peak is then one
+sphere test every 6 cycles in each slice, or 8000 x 2 / 12 = 1,333 tests per
+thousand cycles for the unit.
+
+The first synthesis, with yosys, gives these cell counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Cells
+   * - Lane at MULS = 2
+     - 35,578
+   * - Lane at MULS = 3 and 4
+     - 45,335 and 54,432
+   * - Slice without its lane, with the two SRAMs
+     - about 8,500
+   * - Slice at MULS = 2
+     - about 44,000
+   * - Top's own logic
+     - 29,990 (26,015 without the buffers that abc inserts), with 4,862
+       flops and 63 clock gates
+
+A slice is well above that estimate even at MULS = 2. The excess
+comes from the 3-stage FP units, the swept program (about 10,700 cells of the
+lane) and the register chains. Nothing was padded or cut to meet the estimate.
+The top's own logic is likewise above its estimate of 16,000 cells. The
+flow's hierarchical synthesis at the slow corner has not yet been rerun at
+MULS = 2, and its counts will replace these.
 
 
 Clock gating
 ============
 
 Every group of data registers sits behind its own rsu_icg, enabled by the
-group's load condition. In a slice the groups are the input register of each
-bus, each ray register, the record queue, the bank interface, the lane and the
-token queue. In the top they are each list, the output buffer, each fill
-stage, the job register, the broadcast register and the token buffers. A gate
-stays open while its group holds a valid entry or credit.
+group's load condition. In a slice the groups are each ray register, each
+record-queue entry, the fill register, the read tags, the test holding
+register (end 1 on a gate of its own that opens only for a swept pair), the
+lane and each token-queue entry. In the top they are each list, the output
+buffer, each fill stage, the intake register, the context tags, the
+dispatcher's leaf register, each record bus register, each token-buffer entry, the selected hits and the holding
+registers of the register crossings. A gate opens only in the cycles in which
+its group loads, and the lane's gates stay open while a test is in flight.
 
 The enable of every gate is load condition, or reset active, or not
 cg_enable, so that reset reaches gated flops from any start state and
-CONTROL[2] = 0 opens every gate. test_mode drives the SE pin and opens every
-gate in shift mode. Only valid, handshake, count and synchronizer flops run
-free, about 3% of all flops. The project measures that share and the idle
-power (see Verification).
+CONTROL[2] = 0 opens every gate outside a lane hold. test_mode drives the SE
+pin and opens every gate in shift mode. Only valid, handshake, count, pointer,
+credit and synchronizer flops run free. In the first synthesis 99.7% of the
+slice's flops are gated, and 9.4% of the top's flops run free, most of them in
+the counters, the credits and the buffer pointers. The idle power against full
+load is still to be measured (see Verification).
 
 
 Clocks
@@ -281,13 +390,19 @@ held value of a handshake.
 Resets and register crossings
 =============================
 
-Each domain has an rsu_reset_sync. The synchronized core reset is passed to
-the slices' rst_n through a reset pipeline in the spine. job_ready, fill_ready
-and res_valid are gated combinationally by the synchronized core reset, and
-job_ready and fill_ready stay 0 after the release until the slices have left
-reset. cfg_ack is gated likewise by the synchronized register-port reset.
-Every flop has a synchronous reset except the synchronizer stages and the
-holding registers of the crossings.
+Each domain has an rsu_reset_sync. The synchronized core reset reaches the
+slices through a reset pipeline of one spine stage, one copy of the next stage
+for each slice, and the slice's own register. Every stage clears at the first
+edge of a reset and releases one edge after the stage before it. job_ready,
+fill_ready and res_valid are gated combinationally by the synchronized core
+reset, and job_ready and fill_ready stay 0 after the release until the slices'
+flops run. cfg_ack is gated likewise by the synchronized register-port reset.
+
+Every control flop has a synchronous reset. The datapath registers of the lane
+and its FP units have none, because only their valid bits are read after a
+reset, and the list keys are cleared through their slot selects. The
+synchronizer stages and the holding registers of the crossings have no reset
+either.
 
 CONTROL crosses into clk_core through rsu_sync and is quasi-static. A read of
 STATUS, ERROR or a counter is a four-phase handshake between the domains. The
@@ -304,11 +419,15 @@ could arrive at different times or go metastable. Instead, a synchronized
 core-reset flag in clk_cfg selects the in-reset answer given in *Arbutus-RSU
 interface*, section *Resets*. While the flag is set the clk_cfg side answers at
 once and drops its request, and it starts a new crossing only after the
-synchronized acknowledge is 0.
+synchronized acknowledge is 0. After a core reset the clk_core side ignores a
+request that is still high until it has seen the request drop once, so an
+ERROR clear from before the reset is never applied after it.
 
-The minimum reset lengths follow from these structures. 16 clk_core cycles give
-every flop of both levels several edges in reset, including the flops behind
-forced-open gates and at the end of the reset pipeline. 6 clk_cfg cycles let
+The minimum reset lengths follow from these structures. The logic needs about
+5 clk_core cycles of reset, for the synchronizer, the reset pipeline and the
+flops behind the gates that the slice's reset register forces open, and about
+2 clk_cfg cycles. The minimum lengths of 16 clk_core and 6 clk_cfg cycles leave
+the rest as margin for the synchronizers and the reset pipeline. They also let
 the clk_cfg side see the core-reset flag through its synchronizer and abandon a
 crossing in progress, and let the other side of every crossing return to idle
 before the release.
@@ -317,10 +436,11 @@ before the release.
 Floorplan
 =========
 
-The sizes below are first estimates, to be replaced by those of the first
-synthesis.
-
-The slice is sized from its area at the starting utilization.
+The sizes below are first estimates, made before synthesis. They will be
+replaced by those of the flow's hierarchical synthesis, whose cell count is well
+above the estimate (see Size). The floorplan script sizes each slice from its
+synthesized area at 52% utilization in the proportion of 114 to 99, so the
+slice outline and the die grow with the synthesized area.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +571,7 @@ take under 40 s together.
      - Four rays sent round robin leaf by leaf. Its figure is reported without
        a goal.
    * - swept
-     - Swept leaves, mixed with sphere leaves so that sub-lanes change program,
+     - Swept leaves, mixed with sphere leaves so that the lane changes program,
        with rays starting outside and inside swept spheres and hand-computed
        distances, including the worked example.
    * - all_hit
@@ -485,40 +605,92 @@ take under 40 s together.
      - Each reset at exactly its minimum length, alone and together, from a
        random start state.
 
-The testbench asserts the traversal unit's two rules at the ports. The RTL
-asserts that no list leaves while a test of its ray is unretired and that no
-token buffer or token queue overflows.
+The testbench checks at the ports that its own traffic keeps the traversal
+unit's two rules and holds an offered job until it transfers. It also checks
+the unit's side of the ports, such as the outputs during a reset, the held
+result beat and the register handshake, and it compares every list with the
+model, so a list that leaves before its last hit fails the run. In the RTL the
+slice asserts that its record queue and token queue never overflow and that
+the lane honours hold, and the square-root and divide units assert their issue
+spacing.
 
-The project's own scripts cover what the sign-off command does not measure.
+The sign-off command's bench runs on the current RTL, at MULS = 2, measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Tests per thousand cycles
+     - Share of the peak
+   * - workload
+     - 1,333
+     - 100%
+   * - round_robin
+     - 1,153.5
+     - 86.5%
+
+Below the top level, each unit has a test of its own:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
+   * - Test
+     - Content
+   * - tests/test_model.py
+     - The model's arithmetic against hand-computed cases, including the
+       worked example and the tangent case in which every square flushes.
+   * - tests/fp
+     - The adder, multiplier, square root and divider against reference
+       vectors, with flush-to-zero and special values.
+   * - tests/lane
+     - The lane against the model at MULS = 2, 3 and 4, with its rate.
+   * - tests/slice
+     - The slice in eight scenarios (fill, rays, banks, race, credits,
+       backpressure, reset, nogate).
+   * - tests/top
+     - A short smoke run of the top level.
+
+The project's own scripts cover what the sign-off command does not measure.
+Only the floorplan check exists so far. The others are planned for the next
+milestone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
    * - Script
+     - State
      - Checks
-   * - Floorplan check
-     - Utilization, aspect ratio, channel widths, column pitch, keep-outs, pin
-       sides, macro orientation, scan chains and routing layers of the placed
-       design and the flow's settings. Runs in CI.
+   * - Floorplan check (scripts/check_floorplan.py)
+     - Runs in CI
+     - Utilization of the slice (the top's utilization and the spine's
+       height are reported only), aspect ratio, channel widths, column pitch,
+       keep-outs, pin sides, macro orientation, scan chains and routing
+       layers of the placed design and the flow's settings.
    * - Scan shift simulation
+     - Planned
      - A pattern shifted through each of the nine chains of the final netlist
        in shift mode.
    * - Four-state simulation
+     - Planned
      - A short Icarus run from an unknown state, in which no control output is
        unknown after reset.
    * - Flat timing
+     - Planned
      - The whole hierarchy flattened with its parasitics, at both corners.
    * - Clock measurement
+     - Planned
      - Insertion delay and skew from the clock port through both levels, at
        every corner, against the clock budget above.
    * - Idle power
+     - Planned
      - Standard-cell power of the routed netlist in the idle window against
        the workload window (at most 15%), and the share of free-running flops.
    * - SLVT share
+     - Planned
      - SLVT cells as a share of all cells (at most 32%), for every revision.
-   * - Utilization
-     - Utilization of each partition and of the spine.
 
 
 ECO to 940 ps

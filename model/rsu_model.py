@@ -33,7 +33,7 @@ ERROR_MALFORMED = 0x1
 ERROR_WRAP = 0x2
 
 
-def config_value(muls=3):
+def config_value(muls=2):
     """CONFIG register: [3:0] MULS, [7:4] slices, [11:8] contexts, [15:12] list depth."""
     return (muls & 0xF) | (SLICES << 4) | (CONTEXTS << 8) | (LIST_DEPTH << 12)
 
@@ -165,7 +165,7 @@ class RsuModel:
     or a sequence of 4096 entries (None marks an undefined record).
     """
 
-    def __init__(self, records=None, muls=3):
+    def __init__(self, records=None, muls=2):
         self.muls = muls
         self.records = np.zeros((RECORDS, 4), dtype=np.uint32)
         self.defined = np.zeros(RECORDS, dtype=bool)
@@ -368,6 +368,6 @@ class RsuModel:
         return self.registers().get(addr, 0)
 
 
-def run_stream(stream, records=None, muls=3):
+def run_stream(stream, records=None, muls=2):
     """Build a model, apply a stream and return it."""
     return RsuModel(records, muls).run(stream)

@@ -355,10 +355,11 @@ def test_fill_word_layout():
 
 def test_register_constants():
     assert config_value(3) == 0x00008483
+    assert config_value(2) == 0x00008482
     model = RsuModel()
     registers = model.registers()
     assert registers[0x00] == 0x52535501
-    assert registers[0x04] == 0x00008483
+    assert registers[0x04] == 0x00008482
     assert registers[0x08] == 0x7
     assert registers[0x0C] == 0x40
     assert model.register_value(0x24) == 0

@@ -1,0 +1,124 @@
+# Arbutus-RSU build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK = build/flow
+VIEWS = $(WORK)/views
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# DFFHQx4 has no scan twin, and the platform sets this list itself, so it
+# must come from the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
+  RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+SLICE = $(ORFS) DESIGN_CONFIG=$(abspath flow/rsu_slice/config.mk)
+TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/arbutus_rsu/config.mk)
+SLICE_RESULTS = $(abspath $(WORK)/results/asap7/rsu_slice/base)
+TOP_RESULTS = $(abspath $(WORK)/results/asap7/arbutus_rsu/base)
+
+
+.PHONY: unit-tests
+.PHONY: all synth-slice place-slice cts-slice grt-slice views-slice synth-top place-top \
+  check-slice check-top early ci signoff clean
+
+all: place-slice place-top
+
+# Slice
+
+synth-slice:
+	$(SLICE) synth
+
+# The CI stage: through global placement, then the placement gate in both
+# modes and the floorplan and scan check
+place-slice:
+	$(SLICE) 3_3_place_gp
+	$(MAKE) --no-print-directory check-slice
+
+check-slice:
+	$(SLICE) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_func \
+	  CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_MODE=func CHECK_SDC=$(abspath flow/rsu_slice/rsu_slice.sdc)
+	$(SLICE) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift \
+	  CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_MODE=shift CHECK_SDC=$(abspath flow/rsu_slice/rsu_slice_shift.sdc)
+	python3 scripts/check_floorplan.py rsu_slice $(SLICE_RESULTS)/3_3_place_gp.odb
+
+cts-slice:
+	$(SLICE) cts
+
+grt-slice:
+	$(SLICE) grt
+
+# Timing views and abstract of the most advanced slice database. Each corner is
+# written in a session of its own, from constraints without a driving cell.
+SLICE_VIEW_DB = $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+
+views-slice:
+	test -n "$(SLICE_VIEW_DB)" || $(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory $(VIEWS)/rsu_slice.lef
+
+$(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/scripts/write_views.tcl
+	@test -n "$(SLICE_VIEW_DB)" || { echo "views-slice: no slice database yet"; exit 1; }
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell flow/rsu_slice/rsu_slice.sdc > $(VIEWS)/rsu_slice_views.sdc
+	for corner in slow fast typical; do \
+	  $(SLICE) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(abspath $(VIEWS))/rsu_slice_views.sdc \
+	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) \
+	    VIEW_TREE=$(if $(filter 3_%,$(notdir $(SLICE_VIEW_DB))),0,1) || exit 1; \
+	done
+
+# Top
+
+synth-top: views-slice
+	$(TOP) synth
+
+# The top is checked once legal, since global placement leaves cells over the
+# slices
+place-top: synth-top
+	$(TOP) place
+	$(MAKE) --no-print-directory check-top
+
+check-top:
+	$(TOP) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_func \
+	  CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=func CHECK_SDC=$(abspath flow/arbutus_rsu/arbutus_rsu.sdc)
+	$(TOP) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift \
+	  CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=shift CHECK_SDC=$(abspath flow/arbutus_rsu/arbutus_rsu_shift.sdc)
+	python3 scripts/check_floorplan.py arbutus_rsu $(TOP_RESULTS)/3_place.odb
+
+# Sign-off's constraint and tap checks before routing: the placed slice, and
+# the top's synthesized netlist
+early:
+	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/rsu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/arbutus_rsu.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# The test command of the repository
+ci: unit-tests
+	signoff lock
+	signoff run signoff/arbutus_rsu.toml --only lock,design,bench,mutants --out build/signoff/ci_arbutus_rsu
+	signoff run signoff/rsu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_rsu_slice
+	$(MAKE) --no-print-directory early
+
+# Model and unit tests
+unit-tests:
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/fp/run_fp_tests.py
+	python3 tests/lane/run_lane.py
+	python3 tests/slice/run_slice_tests.py
+	python3 tests/top/run_smoke.py
+
+# Stages run by name, for a restart from the stage that changed
+slice-%:
+	$(SLICE) $*
+
+top-%:
+	$(TOP) $*
+
+signoff:
+	@echo "signoff: the routed slice and top, their GDS and the final views are not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(WORK)

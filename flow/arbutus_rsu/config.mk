@@ -1,0 +1,69 @@
+# arbutus_rsu top level
+
+export PLATFORM = asap7
+export DESIGN_NAME = arbutus_rsu
+export DESIGN_NICKNAME = arbutus_rsu
+
+PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+VIEW_DIR = $(WORK_HOME)/views
+
+# Sources
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/arbutus_rsu/arbutus_rsu.sdc
+export FUNC_SDC = $(SDC_FILE)
+
+# Libraries, corners and the slice's views. The SRAM's views are read too, as
+# the slice's RTL is parsed with the top's.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(VIEW_DIR)/rsu_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(VIEW_DIR)/rsu_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_typical.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/arbutus_rsu/floorplan.tcl
+# The hook sizes and draws the floorplan; these give only the first outline.
+export CORE_UTILIZATION = 20
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2
+export SPINE_MIN_HEIGHT = 45
+export SLICE_CHANNEL = 2
+export STRAP_PITCH = 6.144
+export MACRO_ROWS_HALO_X = 2.2
+export MACRO_ROWS_HALO_Y = 2.5
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/arbutus_rsu/keepouts.tcl
+export PDN_TCL = $(FLOW_DIR)/arbutus_rsu/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/leave_blockages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export SCAN_EXCLUDE = */u_sync_*
+export ASYNC_INPUTS = rst_core_n rst_cfg_n
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,4 @@
+# Supply connections
+
+# Join the buffers that repair added since the grid was built
+global_connect

@@ -19,7 +19,7 @@ SLICE_RESULTS = $(abspath $(WORK)/results/asap7/rsu_slice/base)
 TOP_RESULTS = $(abspath $(WORK)/results/asap7/arbutus_rsu/base)
 
 
-.PHONY: unit-tests
+.PHONY: unit-tests pictures
 .PHONY: all synth-slice place-slice cts-slice grt-slice views-slice synth-top place-top \
   check-slice check-top early ci signoff clean
 
@@ -108,6 +108,16 @@ unit-tests:
 	python3 tests/lane/run_lane.py
 	python3 tests/slice/run_slice_tests.py
 	python3 tests/top/run_smoke.py
+
+# Layout pictures of the placed levels for runs/img
+pictures:
+	mkdir -p build/pictures
+	PICTURE_DB=$(SLICE_RESULTS)/3_place.odb PICTURE_BOXES=build/pictures/slice.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
+	PICTURE_DB=build/pictures/slice PICTURE_BOXES=build/pictures/slice.boxes PICTURE_PNG=runs/img/rsu_slice_placed.png \
+	  PICTURE_WIDTH=500 PICTURE_HEIGHT=440 klayout -zz -r scripts/layout_picture.py
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=build/pictures/top.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
+	PICTURE_DB=build/pictures/top PICTURE_BOXES=build/pictures/top.boxes PICTURE_PNG=runs/img/arbutus_rsu_placed.png \
+	  klayout -zz -r scripts/layout_picture.py
 
 # Stages run by name, for a restart from the stage that changed
 slice-%:

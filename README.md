@@ -11,21 +11,26 @@ register port on its own clock holds enables, status and counters.
 
 ![Placed top level](runs/img/arbutus_rsu_placed.png)
 
+*The top level after detailed placement (run T1 in runs/runs.rst, RTL at MULS = 3): eight
+slices in two rows around the spine, the spine's cells in dark blue.*
+
 The design is **not signed off**. This revision is the trial netlist: full-size RTL, a
 self-checking testbench that passes against the reference model, and both levels placed at
-980 ps. Routing, GDS and the full sign-off run come next.
+980 ps from RTL at MULS = 3. Slow-corner timing is not yet within 5% of the period at the top,
+and routing, GDS and the full sign-off run are still to come.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period (base revision) | 980 ps | placed, see runs/runs.rst | runs/runs.rst |
+| clk_core setup, slice after its clock tree | 980 ps, slack at least 0 | -51.5 ps (MULS = 3) | S3 in runs/runs.rst |
+| clk_core setup, top after placement | 980 ps, slack at least 0 | -337.9 ps, ideal clocks (MULS = 3) | T1 in runs/runs.rst |
 | clk_core period (after ECO) | 940 ps | not started | |
-| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, this commit |
+| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench` at commit 736f974 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Slice size | about 26,000 cells with two SRAMs | about 44,000 (yosys, MULS = 2) | runs/rtl_size.rst |
+| Slice size | about 26,000 cells with two SRAMs | about 44,100 (Yosys, MULS = 2); 65,529 (ORFS, MULS = 3) | runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| SLVT share | at most 32% | not measured yet | |
+| SLVT share | at most 32% | 20.6% of the slice after its clock tree (MULS = 3) | S3 |
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
 | Static IR drop | 2% slice, 1% top | not measured yet | |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | not measured yet | |
@@ -44,7 +49,8 @@ off.
 | `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through global placement with its checks, and `signoff run --early` at both levels |
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
-| `make signoff` | the full rebuild and sign-off (not built yet: routing and GDS are the next stage) |
+| `make signoff` | the full rebuild and sign-off (not built yet: it stops with a message, because routing and GDS are the next stage) |
+| `make pictures` | the layout pictures in runs/img from the placed databases |
 
 Build results go to `build/`, which may be a link to a cache folder. The documents are in
 `doc/`: the interface specification (`doc/interface.rst`), the implementation plan
@@ -53,5 +59,18 @@ something are recorded in `runs/`.
 
 ## Open items
 
-What is not met stands in `signoff/pending` and `tb/pending`. The main ones are listed in
-runs/runs.rst with their figures.
+What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
+
+- The bench catches 24 of 30 mutants drawn over all modules (80%, bar 85%).
+- The slice misses 980 ps by 51.5 ps after its clock tree, mostly on the scan-enable and
+  test-mode fan-out, and its clock skew is 312 ps against a 35 ps share.
+- The top's placement estimate shows 36.6% of tiles overflowed; global routing has not run.
+- Both levels are well above their cell estimates (runs/rtl_size.rst).
+- A change between the sphere and swept programs waits for the lane to drain, so mixed
+  leaves run below peak.
+- Not built yet: routing, GDS, the slice's routed views, `make signoff`, the scan shift
+  simulation, the four-state simulation, flat timing, the hierarchy clock measurement and the
+  idle-power measurement.
+
+`make ci` runs for about an hour, longer than the 20 minutes aimed at, mostly in the two
+mutant runs and the slice's synthesis and placement.

@@ -387,6 +387,13 @@ module arbutus_rsu_tb;
       count_leaving = count_leaving + 1;
       current_ray = r;
       current_beat = 0;
+      if (ray_mem[r][31:24] != 0) begin
+        for (int q = 0; q < ray_count; q++) begin
+          if (ray_mem[q][31:24] != 0 && ray_mem[q][31:24] < ray_mem[r][31:24]
+              && (ray_state[q] == OPEN || ray_state[q] == CLOSED))
+            fail($sformatf("the list of ray %0d left before that of ray %0d, which finished earlier", r, q));
+        end
+      end
       current_viable = (1 << alt_count(r)) - 1;
       current_any = ray_mem[r][17];
       race = int'(ray_mem[r][63:48]);

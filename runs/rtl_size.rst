@@ -48,4 +48,5 @@ The top's own logic is 29,990 cells (26,015 without ABC's buffers), against
 an estimate of 16,000. The list insertion alone is 13,439 cells and the token
 buffers 9,889.
 
-Not run here: ORFS synthesis of either level at MULS = 2 (the next flow run).
+ORFS synthesis of the slice at MULS = 2, in the CI stage (run S4 in
+runs.rst), gave 54,094 cells and 9,701 um2 with the two SRAMs.

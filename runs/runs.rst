@@ -4,8 +4,9 @@ Arbutus-RSU runs
 
 Each row is one flow run that decided something. Timing is at the slow
 corner with 5% derates and 30 ps of setup uncertainty, on estimated
-parasitics, at clk_core = 980 ps. WNS and hold are in ps, TNS in ns. The
-runs below were made on the RTL at MULS = 3, before MULS was set to 2. Their
+parasitics, at clk_core = 980 ps. WNS and hold are in ps, TNS in ns. Runs S1
+to T1 were made on the RTL at MULS = 3, before MULS was set to 2, and S4 is
+the CI stage of ``make ci`` at MULS = 2 (commit 14112b9). Their
 records are in trial_placement.rst.
 
 .. list-table::
@@ -57,5 +58,15 @@ records are in trial_placement.rst.
      - not routed
      - 694.8 x 347.5 um die, 83.3% with slices
 
+   * - S4
+     - rsu_slice
+     - global placement (MULS = 2)
+     - -79.5
+     - -6.1
+     - +14.5
+     - 219 tiles (0.34%)
+     - not routed
+     - 10,125 um2, 51%, core 151.3 x 131.5 um
+
 Not run yet: global and detailed routing of either level, the top's clock
-tree, the full sign-off run, and any flow run at MULS = 2.
+tree, the full sign-off run, and the top's placement at MULS = 2.

@@ -23,12 +23,13 @@ and routing, GDS and the full sign-off run are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| clk_core setup, slice after global placement | 980 ps, slack at least 0 | -79.5 ps (MULS = 2) | S4 in runs/runs.rst |
 | clk_core setup, slice after its clock tree | 980 ps, slack at least 0 | -51.5 ps (MULS = 3) | S3 in runs/runs.rst |
 | clk_core setup, top after placement | 980 ps, slack at least 0 | -337.9 ps, ideal clocks (MULS = 3) | T1 in runs/runs.rst |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench` at commit 736f974 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Slice size | about 26,000 cells with two SRAMs | about 44,100 (Yosys, MULS = 2); 65,529 (ORFS, MULS = 3) | runs/rtl_size.rst |
+| Slice size | about 26,000 cells with two SRAMs | 54,094 (ORFS synthesis, MULS = 2) | S4, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
 | SLVT share | at most 32% | 20.6% of the slice after its clock tree (MULS = 3) | S3 |
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
@@ -61,7 +62,7 @@ something are recorded in `runs/`.
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The bench catches 24 of 30 mutants drawn over all modules (80%, bar 85%).
+- The bench catches 25 of 30 mutants drawn over all modules (83%, bar 85%).
 - The slice misses 980 ps by 51.5 ps after its clock tree, mostly on the scan-enable and
   test-mode fan-out, and its clock skew is 312 ps against a 35 ps share.
 - The top's placement estimate shows 36.6% of tiles overflowed; global routing has not run.
@@ -72,5 +73,5 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   simulation, the four-state simulation, flat timing, the hierarchy clock measurement and the
   idle-power measurement.
 
-`make ci` runs for about an hour, longer than the 20 minutes aimed at, mostly in the two
-mutant runs and the slice's synthesis and placement.
+`make ci` took 23 minutes on 15 cores from a fresh clone (commit 14112b9), most of it in the
+mutant run of the top and the slice's synthesis and placement.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 First synthesis and the choice of MULS
-=====================================
+======================================
 
 The lane was synthesized alone at each accepted value of MULS with Yosys
 (``read_slang``, ``synth``, ``abc -D 980``) onto the ASAP7 SS RVT and LVT

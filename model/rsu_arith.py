@@ -89,7 +89,7 @@ def dot3(x, y):
 def _select(candidates):
     """Ordered min and max of the valid candidates.
 
-    candidates is a list of (value, valid) in the contract's order. A later
+    candidates is a list of (value, valid) in the specified order. A later
     candidate replaces the minimum only when strictly smaller (the maximum
     only when strictly greater), so among equal values (+0 and -0 included)
     the first one listed is kept.

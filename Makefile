@@ -1,6 +1,10 @@
 # Arbutus-RSU build
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Unchanged files keep the dates of their first checkout, so that make
+# redoes a stage only when the content of its inputs changed
+KEEP_DATES := $(shell python3 scripts/keep_dates.py >&2)
 NUM_CORES ?= 8
 WORK = build/flow
 VIEWS = $(WORK)/views
@@ -57,10 +61,11 @@ views-slice:
 	test -n "$(SLICE_VIEW_DB)" || $(MAKE) --no-print-directory place-slice
 	$(MAKE) --no-print-directory $(VIEWS)/rsu_slice.lef
 
-$(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/scripts/write_views.tcl
+$(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/rsu_slice/rsu_slice_flow.sdc flow/scripts/write_views.tcl
 	@test -n "$(SLICE_VIEW_DB)" || { echo "views-slice: no slice database yet"; exit 1; }
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell flow/rsu_slice/rsu_slice.sdc > $(VIEWS)/rsu_slice_views.sdc
+	sed '1,/^source/d' flow/rsu_slice/rsu_slice_flow.sdc >> $(VIEWS)/rsu_slice_views.sdc
 	for corner in slow fast typical; do \
 	  $(SLICE) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(abspath $(VIEWS))/rsu_slice_views.sdc \

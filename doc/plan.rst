@@ -539,6 +539,13 @@ flops and then through slice k to scan_out[k]. Chain 8 holds every clk_cfg flop.
 Chains never mix the two clocks, so no lockup latch is needed. In shift mode
 test_mode opens every clock gate and holds the SRAMs' chip enable low.
 
+The constraints of functional mode hold scan_en and test_mode at 0, since they
+change only when a test starts or ends. Shift mode holds test_mode at 1 and
+leaves scan_en free, so that its change between shift and capture is timed at
+the shift clock. The flow's own constraints (``*_flow.sdc``) add scan_en back
+with the whole cycle, so that the shift paths into the scan inputs get hold
+repair and the enable gets its buffer tree during placement.
+
 
 Verification
 ============

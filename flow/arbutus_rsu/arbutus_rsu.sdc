@@ -27,6 +27,11 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 980 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
+# Test inputs
+# scan_en and test_mode stay at 0 in functional operation and change only
+# when a test starts or ends. Shift mode times them at the shift clock.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

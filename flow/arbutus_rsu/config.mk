@@ -11,7 +11,8 @@ VIEW_DIR = $(WORK_HOME)/views
 # Sources
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FLOW_DIR)/arbutus_rsu/arbutus_rsu.sdc
+export FLOW_SDC_DIR = $(FLOW_DIR)/arbutus_rsu
+export SDC_FILE = $(FLOW_SDC_DIR)/arbutus_rsu_flow.sdc
 export FUNC_SDC = $(SDC_FILE)
 
 # Libraries, corners and the slice's views. The SRAM's views are read too, as
@@ -27,6 +28,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_typical.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+# The slices' layout, in which the platform's SRAM stays an empty cell
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/rsu_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1

@@ -10,7 +10,8 @@ FLOW_DIR = $(PROJECT_DIR)/flow
 # Sources
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FLOW_DIR)/rsu_slice/rsu_slice.sdc
+export FLOW_SDC_DIR = $(FLOW_DIR)/rsu_slice
+export SDC_FILE = $(FLOW_SDC_DIR)/rsu_slice_flow.sdc
 export FUNC_SDC = $(SDC_FILE)
 
 # Libraries and corners
@@ -23,6 +24,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+# The platform's SRAM has a LEF view and no layout
+export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1

@@ -7,6 +7,11 @@ create_clock -name clk_core -period 980 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Test inputs
+# scan_en and test_mode stay at 0 in functional operation and change only
+# when a test starts or ends. Shift mode times them at the shift clock.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -7,9 +7,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Shift: scan_en selects the scan inputs, and test_mode opens every clock gate
-# and holds the SRAMs' enable low.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode opens every clock gate and holds the SRAMs' enable low throughout
+# a test. scan_en is 1 while the chains shift and is left free here, so that
+# its change between shift and capture is timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation

@@ -63,6 +63,10 @@ module arbutus_rsu_tb;
   localparam int RESET_MIN_CORE = 16;
   localparam int RESET_MIN_CFG = 6;
 
+  // Edge after a core reset release at which fill_ready and job_ready rise,
+  // counted from the first edge that samples rst_core_n = 1
+  localparam int OPEN_EDGE = 6;
+
   // ports
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
@@ -217,9 +221,10 @@ module arbutus_rsu_tb;
   int cfg_reset_core_edges = 0;
   int cfg_reset_cfg_edges = 0;
   longint result_wait_since = -1;
-  logic ready_watch = 1'b0;
-  int ready_edges = 0;
-  int ready_delay = -1;
+  logic open_watch = 1'b0;
+  logic open_job = 1'b0;
+  int open_edges = 0;
+  int opens_checked = 0;
 
   // modes
   int result_mode = 0;
@@ -609,22 +614,9 @@ module arbutus_rsu_tb;
         last_activity = cyc;
       end
 
-      // fill_ready returns a fixed number of cycles after every release
-      if (ready_watch) begin
-        ready_edges = ready_edges + 1;
-        if (!control[1] || cyc < control_changed + CONTROL_SETTLE || !rst_cfg_n) begin
-          ready_watch = 1'b0;
-        end else if (fill_ready) begin
-          ready_watch = 1'b0;
-          if (ready_delay < 0) begin
-            ready_delay = ready_edges;
-            $display("fill_ready rises %0d cycles after the core reset is released", ready_delay);
-          end else if (ready_edges != ready_delay) begin
-            fail($sformatf("fill_ready rose %0d cycles after the core reset was released, %0d after an earlier release",
-                           ready_edges, ready_delay));
-          end
-        end
-      end
+      // edges since the last core reset release
+      if (open_watch)
+        open_edges = open_edges + 1;
 
       // enables as CONTROL sets them
       if (cyc >= control_changed + CONTROL_SETTLE && rst_cfg_n) begin
@@ -689,6 +681,37 @@ module arbutus_rsu_tb;
                      count_open, count_closed, count_leaving));
     if ($realtime > RUN_LIMIT_NS)
       fail("the run did not finish in time");
+  end
+
+  // ports closed until the 6th edge after a release, open at it
+  // Sampled at the falling edge so that the outputs of the rising edge have settled.
+  always @(negedge clk_core) begin
+    if (open_watch && !rst_core_n)
+      open_watch = 1'b0;
+    if (open_watch) begin
+      open_job = open_job && job_valid;
+      if (open_edges < OPEN_EDGE) begin
+        if (fill_ready !== 1'b0)
+          fail($sformatf("fill_ready is %b after edge %0d from the core reset release, before edge %0d", fill_ready,
+                         open_edges, OPEN_EDGE));
+        if (job_ready !== 1'b0)
+          fail($sformatf("job_ready is %b after edge %0d from the core reset release, before edge %0d", job_ready,
+                         open_edges, OPEN_EDGE));
+      end else begin
+        open_watch = 1'b0;
+        if (rst_cfg_n && cyc >= control_changed + CONTROL_SETTLE) begin
+          if (control[1] && fill_ready !== 1'b1)
+            fail($sformatf("fill_ready is %b after edge %0d from the core reset release, with CONTROL.fill_enable set",
+                           fill_ready, open_edges));
+          if (control[0] && open_job && job_ready !== 1'b1)
+            fail($sformatf("job_ready is %b after edge %0d from the core reset release, with a job offered throughout",
+                           job_ready, open_edges));
+          opens_checked = opens_checked + 1;
+          $display("ports open at edge %0d after the core reset release: fill_ready %b, job_ready %b, job offered %b",
+                   open_edges, fill_ready, job_ready, open_job);
+        end
+      end
+    end
   end
 
   // one register access in four phases
@@ -971,8 +994,9 @@ module arbutus_rsu_tb;
     rst_core_n = 1'b1;
     core_epoch = core_epoch + 1;
     release_cycle = cyc;
-    ready_watch = 1'b1;
-    ready_edges = 0;
+    open_watch = 1'b1;
+    open_edges = 0;
+    open_job = job_valid;
     $display("core reset released after %0.2f ns at cycle %0d", $realtime - core_reset_since, cyc);
     if (read_after)
       fork
@@ -1248,8 +1272,8 @@ module arbutus_rsu_tb;
       if (ray_state[r] != DONE && ray_state[r] != DROPPED)
         fail($sformatf("ray %0d ended in state %0d", r, ray_state[r]));
     end
-    $display("run %s: %0d lists and %0d beats checked, %0d rays cut by resets, %0d register polls, %0d cycles",
-             test_name, rays_checked, beats_checked, rays_dropped, polls, cyc);
+    $display("run %s: %0d lists and %0d beats checked, %0d rays cut by resets, %0d port openings, %0d register polls, %0d cycles",
+             test_name, rays_checked, beats_checked, rays_dropped, opens_checked, polls, cyc);
     $display("BENCH PASS");
     $finish;
   end

@@ -114,7 +114,8 @@ unit-tests:
 	python3 tests/slice/run_slice_tests.py
 	python3 tests/top/run_smoke.py
 
-# Layout pictures of the placed levels for runs/img
+# Layout pictures for runs/img: both levels as placed, and the routed slice
+# from the flow's own final report, reduced with ImageMagick
 pictures:
 	mkdir -p build/pictures
 	PICTURE_DB=$(SLICE_RESULTS)/3_place.odb PICTURE_BOXES=build/pictures/slice.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
@@ -123,6 +124,8 @@ pictures:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=build/pictures/top.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
 	PICTURE_DB=build/pictures/top PICTURE_BOXES=build/pictures/top.boxes PICTURE_PNG=runs/img/arbutus_rsu_placed.png \
 	  klayout -zz -r scripts/layout_picture.py
+	convert $(WORK)/reports/asap7/rsu_slice/base/final_routing.webp.png -resize 420x -colors 48 \
+	  runs/img/rsu_slice_routed.png
 
 # Stages run by name, for a restart from the stage that changed
 slice-%:
@@ -131,9 +134,32 @@ slice-%:
 top-%:
 	$(TOP) $*
 
+# The full rebuild and sign-off: both levels to GDS, then the sign-off command
+# at each level and the project's own checks. Every check runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
-	@echo "signoff: the routed slice and top, their GDS and the final views are not built yet"
-	@exit 1
+	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+
+SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state
+.PHONY: $(SIGNOFF_CHECKS)
+
+signoff-slice:
+	signoff run signoff/rsu_slice.toml
+
+signoff-top: signoff-slice
+	signoff run signoff/arbutus_rsu.toml
+
+scan-shift:
+	python3 scripts/scan_shift.py --level rsu_slice --netlist $(SLICE_RESULTS)/6_final.v
+	python3 scripts/scan_shift.py --level arbutus_rsu --netlist $(TOP_RESULTS)/6_final.v \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v
+
+four-state:
+	python3 scripts/four_state.py
 
 clean:
 	rm -rf $(WORK)

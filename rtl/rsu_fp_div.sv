@@ -115,15 +115,15 @@ module rsu_fp_div #(
   // Each stage steps its own register every cycle, and the step result is written
   // into the next stage instead on the stage's last iteration, so the hand-off
   // multiplexer has its select early and sits after the step logic.
-  logic [23:0] remainder_q [STAGES+1];
-  logic [23:0] quotient_q [STAGES+1];
-  logic [23:0] divisor_q [STAGES];
-  logic [25:0] triple_q [STAGES];
-  logic [9:0] exponent_q [STAGES+1];
-  logic sign_q [STAGES+1];
-  logic nan_q [STAGES+1];
-  logic inf_q [STAGES+1];
-  logic zero_q [STAGES+1];
+  logic [STAGES:0][23:0] remainder_q;
+  logic [STAGES:0][23:0] quotient_q;
+  logic [STAGES-1:0][23:0] divisor_q;
+  logic [STAGES-1:0][25:0] triple_q;
+  logic [STAGES:0][9:0] exponent_q;
+  logic [STAGES:0] sign_q;
+  logic [STAGES:0] nan_q;
+  logic [STAGES:0] inf_q;
+  logic [STAGES:0] zero_q;
   logic [25:0] step [STAGES];
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage

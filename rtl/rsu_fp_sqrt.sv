@@ -117,13 +117,13 @@ module rsu_fp_sqrt #(
   // Each stage steps its own register every cycle, and the step result is written
   // into the next stage instead on the stage's last iteration, so the hand-off
   // multiplexer has its select early and sits after the step logic.
-  logic [25:0] residual_q [STAGES+1];
-  logic [24:0] root_q [STAGES+1];
-  logic [7:0] exponent_q [STAGES+1];
-  logic sign_q [STAGES+1];
-  logic nan_q [STAGES+1];
-  logic inf_q [STAGES+1];
-  logic zero_q [STAGES+1];
+  logic [STAGES:0][25:0] residual_q;
+  logic [STAGES:0][24:0] root_q;
+  logic [STAGES:0][7:0] exponent_q;
+  logic [STAGES:0] sign_q;
+  logic [STAGES:0] nan_q;
+  logic [STAGES:0] inf_q;
+  logic [STAGES:0] zero_q;
   logic [50:0] step [STAGES];
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage

@@ -200,7 +200,7 @@ module rsu_lane
 
   // Test tags, one stage per period
 
-  logic [10:0] tag_q [DEPTH];
+  logic [DEPTH-1:0][10:0] tag_q;
 
   always_ff @(posedge clk_core) begin
     if (shift) begin
@@ -306,7 +306,7 @@ module rsu_lane
   // Operand multiplexers and registers
 
   logic [31:0] operand [PORTS];
-  logic [31:0] operand_q [PORTS];
+  logic [PORTS-1:0][31:0] operand_q;
 
   for (genvar pi = 0; pi < PORTS; pi++) begin : g_operand
     localparam int KIND = port_kind(pi);

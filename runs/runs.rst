@@ -68,5 +68,43 @@ records are in trial_placement.rst.
      - not routed
      - 10,125 um2, 51%, core 151.3 x 131.5 um
 
-Not run yet: global and detailed routing of either level, the top's clock
-tree, the full sign-off run, and the top's placement at MULS = 2.
+   * - S5
+     - rsu_slice
+     - GDS, full sign-off run
+     - +15.9 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0 at global routing
+     - 0 router markers, drc passed
+     - 8,151.5 um2 of cells, core 151.3 x 131.5 um
+   * - S6
+     - rsu_slice
+     - clock tree with SLVT clock buffers (S5's placement)
+     - +0.8
+     - 0
+     - +14.8
+     -
+     - not routed
+     -
+   * - T2
+     - arbutus_rsu
+     - detailed placement, ideal clocks (MULS = 2, slice views of S5's tree)
+     - -288.7
+     - -2,502.9
+     -
+     - 0 at a trial global route
+     - not routed
+     - 647.2 x 323.7 um die
+   * - T3
+     - arbutus_rsu
+     - clock tree, global route
+     - -251.8
+     - -10,517
+     - +14.7
+     - 0
+     - not routed
+     - 647.2 x 323.7 um die
+
+From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
+except where the sign-off run is named. The records of S5 to T3 are in
+first_pass.rst.

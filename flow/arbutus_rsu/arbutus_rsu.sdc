@@ -43,6 +43,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports fill_ready]
 
+# The slices' timing views set no slew limit on their outputs, so hold every
+# net of the top to the cells' own 320 ps, which buffers the long nets from a
+# slice's pins.
+set_max_transition 320 [current_design]
+
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
 

@@ -15,12 +15,16 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Clock crossings
 # The chains never mix the clocks, and the functional crossings end in
-# synchronizers or held words as in functional mode: keep the same bound and
-# leave hold unchecked.
-set_max_delay 980 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 980 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# synchronizers or held words as in functional mode: keep the same bound
+# between the registers of the two clocks and leave hold unchecked. scan_en
+# reaches the scan flops of both clocks from the tester, so its paths keep
+# the shift period and both checks.
+set core_registers [all_registers -clock clk_core]
+set cfg_registers [all_registers -clock clk_cfg]
+set_max_delay 980 -ignore_clock_latency -from $core_registers -to $cfg_registers
+set_max_delay 980 -ignore_clock_latency -from $cfg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
+set_false_path -hold -from $cfg_registers -to $core_registers
 
 # Resets
 # The resets stay asynchronous in shift, bounded as in functional mode.
@@ -37,6 +41,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports fill_ready]
+
+# The slices' timing views set no slew limit on their outputs, so hold every
+# net of the top to the cells' own 320 ps, which buffers the long nets from a
+# slice's pins.
+set_max_transition 320 [current_design]
 
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]

@@ -56,8 +56,10 @@ export SCAN_EXCLUDE =
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT clock buffers take about 50 ps off the slice's insertion (run S6)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -63,10 +63,13 @@ foreach {name net_name} $::sram_clocks {
   puts "Clock: $name on [$best getName]"
 }
 
-# Time the ports against the built tree, then repair both corners
+# Time the ports against the built tree, then repair both corners. The
+# constraints are read afresh and can add limits, so the nets are repaired
+# first.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,16 @@ proc link_chain {block start flops end} {
       $output connect $net
     }
   }
+  # Keep the output buffer that the flow put at a scan_out port, so that the
+  # port is not driven by a flop alone
+  if {[$end getObjectType] eq "dbBTerm" && [$end getNet] ne "NULL"} {
+    foreach iterm [[$end getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+        set end [[$iterm getInst] findITerm A]
+      }
+    }
+  }
   set old [$end getNet]
   $end disconnect
   $end connect $net

@@ -11,37 +11,42 @@ register port on its own clock holds enables, status and counters.
 
 ![Placed top level](runs/img/arbutus_rsu_placed.png)
 
-*The top level after detailed placement (run T1 in runs/runs.rst, RTL at MULS = 3): eight
-slices in two rows around the spine, the spine's cells in dark blue.*
+*The top level after detailed placement (run T2 in runs/runs.rst): eight slices in two rows
+around the spine, the spine's cells in dark blue.*
 
-The design is **not signed off**. This revision is the trial netlist: full-size RTL, a
-self-checking testbench that passes against the reference model, and both levels placed at
-980 ps from RTL at MULS = 3. Slow-corner timing is not yet within 5% of the period at the top,
-and routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. The slice has been taken to GDS and through a full `signoff`
+run, which it fails on five checks (listed in `signoff/pending`); setup, hold, DRC, LVS and
+gate-level simulation pass. The top has been placed and given a clock tree and a global
+route, but its clock tree misses the plan by far and it has no GDS yet.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice after global placement | 980 ps, slack at least 0 | -79.5 ps (MULS = 2) | S4 in runs/runs.rst |
-| clk_core setup, slice after its clock tree | 980 ps, slack at least 0 | -51.5 ps (MULS = 3) | S3 in runs/runs.rst |
-| clk_core setup, top after placement | 980 ps, slack at least 0 | -337.9 ps, ideal clocks (MULS = 3) | T1 in runs/runs.rst |
+| clk_core setup, slice | 980 ps, slack at least 0 | +15.9 ps, sign-off, routed | S5 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +6.9 ps, sign-off, routed | S5 |
+| clk_core setup, top | 980 ps, slack at least 0 | -251.8 ps after the clock tree, estimated parasitics | T3 |
 | clk_core period (after ECO) | 940 ps | not started | |
-| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench` at commit 736f974 |
+| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 7de1fc5 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Slice size | about 26,000 cells with two SRAMs | 54,094 (ORFS synthesis, MULS = 2) | S4, runs/rtl_size.rst |
+| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | same commit |
+| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
+| Slice size | about 26,000 cells with two SRAMs | 54,092 (synthesis, MULS = 2) | S5, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| SLVT share | at most 32% | 20.6% of the slice after its clock tree (MULS = 3) | S3 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S5 |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | slice 173 to 453 ps inside (S5); top registers up to 949 ps | S5, T3 |
+| Slice port-register skew | 5% of the period | 69.4 ps at SS (49 allowed) | S5 |
+| SLVT share | at most 32% | not measured on this pass | |
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Static IR drop | 2% slice, 1% top | not measured yet | |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | not measured yet | |
+| Static IR drop | 2% slice, 1% top | not measured (the slice's feed points were stale in S5) | S5 |
+| Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
 
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD, Python 3 with numpy and pytest, and the
-machine's sign-off command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts as signed
-off.
+`read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout, ImageMagick (`convert`, for the
+pictures), Python 3 with numpy and pytest, and the machine's sign-off command `signoff`. Only a
+`signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Using the repository
 
@@ -50,28 +55,33 @@ off.
 | `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through global placement with its checks, and `signoff run --early` at both levels |
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
-| `make signoff` | the full rebuild and sign-off (not built yet: it stops with a message, because routing and GDS are the next stage) |
-| `make pictures` | the layout pictures in runs/img from the placed databases |
+| `make signoff` | both levels to GDS, the slice's views between them, then `signoff run` at each level and the project's own checks; every check runs, and the target fails if one did |
+| `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
+| `make pictures` | the layout pictures in runs/img |
 
-Build results go to `build/`, which may be a link to a cache folder. The documents are in
-`doc/`: the interface specification (`doc/interface.rst`), the implementation plan
-(`doc/plan.rst`) and the design-review table (`doc/design_review.rst`). Runs that decided
-something are recorded in `runs/`.
+Build results go to `build/`, which may be a link to a cache folder. A flow stage is redone
+when the content of its inputs changes: unchanged files keep the dates they had when first
+checked out (`scripts/keep_dates.py`). The documents are in `doc/`: the interface
+specification (`doc/interface.rst`), the implementation plan (`doc/plan.rst`) and the
+design-review table (`doc/design_review.rst`). Runs that decided something are recorded in
+`runs/`.
 
 ## Open items
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The bench catches 25 of 30 mutants drawn over all modules (83%, bar 85%).
-- The slice misses 980 ps by 51.5 ps after its clock tree, mostly on the scan-enable and
-  test-mode fan-out, and its clock skew is 312 ps against a 35 ps share.
-- The top's placement estimate shows 36.6% of tiles overflowed; global routing has not run.
+- The top's clock tree: its registers sit 360 to 610 ps after the slices' clock pins behind
+  delay chains, against a top share of 25 ps of skew (runs/first_pass.rst). The top has not
+  been routed in detail, so it has no GDS and no sign-off run.
+- The spine's cells gather in its middle, where it is about 62% full.
+- The slice's second pass (packed register arrays, repaired test_mode net, scan_out buffer,
+  SLVT clock buffers) had not finished when this revision was written.
+- Not run yet: flat timing, the hierarchy clock measurement, utilization, the SLVT share and
+  idle power on the final netlists.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
+- The mutant check passes at exactly its bar (26 of 30); the four survivors change no port.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
-- Not built yet: routing, GDS, the slice's routed views, `make signoff`, the scan shift
-  simulation, the four-state simulation, flat timing, the hierarchy clock measurement and the
-  idle-power measurement.
 
 `make ci` took 23 minutes on 15 cores from a fresh clone (commit 14112b9), most of it in the
 mutant run of the top and the slice's synthesis and placement.

@@ -135,8 +135,8 @@ top-%:
 	$(TOP) $*
 
 # The full rebuild and sign-off: both levels to GDS, then the sign-off command
-# at each level and the project's own checks. Every check runs even when an
-# earlier one fails, and the target fails if any did.
+# at each level and the project's own checks, in the order listed. Every check
+# runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory slice-finish
 	$(MAKE) --no-print-directory views-slice
@@ -144,13 +144,13 @@ signoff:
 	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
-SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state
+SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state flat-timing
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff-slice:
 	signoff run signoff/rsu_slice.toml
 
-signoff-top: signoff-slice
+signoff-top:
 	signoff run signoff/arbutus_rsu.toml
 
 scan-shift:
@@ -160,6 +160,11 @@ scan-shift:
 
 four-state:
 	python3 scripts/four_state.py
+
+# Flat timing of the whole hierarchy and the clock measured through both
+# levels, from the sign-off run's netlists and parasitics
+flat-timing:
+	python3 scripts/flat_timing.py --out build/flat
 
 clean:
 	rm -rf $(WORK)

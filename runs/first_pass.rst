@@ -125,6 +125,41 @@ the top's constraints now hold every net to 320 ps.
 
 .. image:: img/arbutus_rsu_placed.png
 
+Through the hierarchy
+=====================
+
+scripts/flat_timing.py timed the whole hierarchy flat, the top's clock-tree
+database with placement-estimated parasitics and the routed slice with the
+sign-off run's parasitics, and measured clk_core from its port to every
+register and SRAM clock pin. All figures are estimates until the top is
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - To a slice pin (ps)
+     - Inside a slice (ps)
+     - Skew inside a slice (ps)
+   * - SS
+     - 585 to 949
+     - 337
+     - 244 to 300
+     - 396 to 418
+     - 121 to 124
+   * - FF
+     - 367 to 580
+     - 191
+     - 162 to 185
+     - 267 to 280
+     - 102 to 105
+
+Functional setup at SS was -163.7 ps (``u_output/beat[0]`` to res_data[12])
+and hold -132.7 ps (job_data[226] into the intake). Inside the slice, hold was
+1.2 ps worse flat than alone at FF.
+
 What follows
 ============
 

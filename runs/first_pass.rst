@@ -118,8 +118,11 @@ views and does it with chains of up to 20 delay buffers::
 
 Hold repair then lengthens shift paths between registers on different
 branches (nine hold buffers on the path into
-``u_status/hold[27]$_SDFFCE_PN0P_/SI``), and setup after the tree was
--251.8 ps. The slice outputs that cross the die, such as scan_out[4], also
+``u_status/hold[27]$_SDFFCE_PN0P_/SI``). Setup after the tree was -251.8 ps,
+and repair after global routing took 35 minutes to reach -229.0 ps (TNS
+-62.6 ns, 1,061 endpoints), on the job register's clock-gate enable::
+
+    final |  4 |  486 |  51 |  12 |  27 |  +0.0% | -228.992 | -62642.7 | -59267.2 | 1061 | u_intake/u_icg_job/u_cell/ENA The slice outputs that cross the die, such as scan_out[4], also
 had no buffer (950 ps of slew), because the slices' views set no slew limit;
 the top's constraints now hold every net to 320 ps.
 

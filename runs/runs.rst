@@ -90,17 +90,17 @@ records are in trial_placement.rst.
      - arbutus_rsu
      - detailed placement, ideal clocks (MULS = 2, slice views of S5's tree)
      - -288.7
-     - -2,502.9
+     - -2.5
      -
      - 0 at a trial global route
      - not routed
      - 647.2 x 323.7 um die
    * - T3
      - arbutus_rsu
-     - clock tree, global route
-     - -251.8
-     - -10,517
-     - +14.7
+     - global route, after repair (-251.8 after the clock tree)
+     - -229.0
+     - -62.6
+     - -4.9
      - 0
      - not routed
      - 647.2 x 323.7 um die

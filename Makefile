@@ -144,7 +144,7 @@ signoff:
 	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
-SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state flat-timing
+SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state flat-timing utilization vt-share idle-power
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff-slice:
@@ -165,6 +165,17 @@ four-state:
 # levels, from the sign-off run's netlists and parasitics
 flat-timing:
 	python3 scripts/flat_timing.py --out build/flat
+
+# Utilization of each partition and the spine, the SLVT share of cells, and
+# idle standard-cell power against full load, on the final databases
+utilization:
+	python3 scripts/utilization.py
+
+vt-share:
+	python3 scripts/vt_share.py
+
+idle-power:
+	python3 scripts/idle_power.py
 
 clean:
 	rm -rf $(WORK)

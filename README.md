@@ -36,8 +36,8 @@ route, but its clock tree misses the plan by far and it has no GDS yet.
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S5 |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | slice 173 to 453 ps inside (S5); top registers up to 949 ps | S5, T3 |
 | Slice port-register skew | 5% of the period | 69.4 ps at SS (49 allowed) | S5 |
-| SLVT share | at most 32% | not measured on this pass | |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
+| SLVT share | at most 32% | 23.5% of the placed design (slice S5, top T2) | `scripts/vt_share.py` |
+| Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
 | Static IR drop | 2% slice, 1% top | not measured (the slice's feed points were stale in S5) | S5 |
 | Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
 
@@ -76,8 +76,7 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 - The spine's cells gather in its middle, where it is about 62% full.
 - The slice's second pass (packed register arrays, repaired test_mode net, scan_out buffer,
   SLVT clock buffers) had not finished when this revision was written.
-- Not run yet: flat timing, the hierarchy clock measurement, utilization, the SLVT share and
-  idle power on the final netlists.
+- The utilization, SLVT-share and idle-power scripts have not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - The mutant check passes at exactly its bar (26 of 30); the four survivors change no port.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed

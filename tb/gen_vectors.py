@@ -403,6 +403,22 @@ def run_workload():
 
 def run_round_robin():
     stream = throughput_run("round_robin", 12, 32, 4)
+
+    # Traffic with every clock gate held open. Swept leaves alternate with sphere
+    # leaves, so that records wait in the slice queues while the gates run.
+    stream.write(CONTROL, 0x3)
+    stream.read(CONTROL, 0x3)
+    stream.mode(RES_RANDOM | POLL)
+    ray_bits = scene_rays(stream, 16, 30.0, 6.0)
+    for base in range(0, 16, 4):
+        numbers = [stream.new_ray(ray_bits[k]) for k in range(base, base + 4)]
+        for step in range(6):
+            for number in numbers:
+                first = 2 * int(stream.rng.integers(0, rm.RECORDS // 2 - 8))
+                stream.leaf(number, first, 16, swept=step % 2 == 1, last=step == 5)
+    stream.drain()
+    stream.write(CONTROL, 0x7)
+    stream.regs()
     stream.finish()
 
 
@@ -864,6 +880,17 @@ def run_special():
         # r * r and b * b flush to zero, so disc = 0 and the ray grazes the centre
         ((0, 0, 0), (1, 0, 0), 100.0, (2e-20, 0, 0), 1e-20, 2e-20),
     ]
+
+    # Origins a little above the underflow threshold, with a centre of zero. The
+    # distance is the subtraction 0 - o exactly, so any error in a zero operand of
+    # the adder shows in its last bits.
+    tiny = 1.5 * 2.0 ** -115
+    for axis in range(3):
+        origin = [0.0, 0.0, 0.0]
+        direction = [0, 0, 0]
+        origin[axis] = -tiny
+        direction[axis] = 1
+        cases.append((tuple(origin), tuple(direction), 100.0, (0, 0, 0), 0.0, tiny))
     for k, (origin, direction, tmax, centre, radius, expect) in enumerate(cases):
         ray = arith.ray_bits(origin, direction, tmax)
         record = arith.record_bits(centre, radius)
@@ -871,16 +898,25 @@ def run_special():
         if (expect is None and hit) or (expect is not None and (not hit or dist != arith.f2b(expect))):
             raise ValueError(f"hand-computed case {k} disagrees with the model: {hit} {dist:#x}")
         stream.fill_indices([base + 2 * k], [record])
-    worked = arith.ray_bits((5, 0, 0), (1, 0, 0), 100.0)
-    ends = (arith.record_bits((0, 0, 0), 1.0), arith.record_bits((10, 0, 0), 1.0))
-    hit, dist = arith.swept_test(worked, *ends)
-    if not hit or dist != 0x40C00000:
-        raise ValueError("the worked swept example disagrees with the model")
-    stream.fill_indices([40, 41], list(ends))
+
+    # swept cases: the worked example, a cap product that overflows to +inf, and a tiny origin
+    swept_cases = [
+        ((5, 0, 0), (1, 0, 0), 100.0, (0, 0, 0), 1.0, (10, 0, 0), 1.0, 6.0),
+        # m2 * m2 overflows, so t1 = +inf / q1 = +inf is the exit and tmax = +inf admits it
+        ((0, 0, 0), (1, 0, 0), INF, (0, 0, 0), 1.0, (2e19, 0, 0), 1.0, INF),
+        ((0, -tiny, 0), (0, 1, 0), 100.0, (0, 0, 0), 0.0, (0, 0, 0), 0.0, tiny),
+    ]
+    for k, (origin, direction, tmax, c0, r0, c1, r1, expect) in enumerate(swept_cases):
+        ends = (arith.record_bits(c0, r0), arith.record_bits(c1, r1))
+        hit, dist = arith.swept_test(arith.ray_bits(origin, direction, tmax), *ends)
+        if not hit or dist != arith.f2b(expect):
+            raise ValueError(f"hand-computed swept case {k} disagrees with the model: {hit} {dist:#x}")
+        stream.fill_indices([40 + 2 * k, 41 + 2 * k], list(ends))
     stream.sync()
     for k, (origin, direction, tmax, _, _, _) in enumerate(cases):
         stream.whole_ray(arith.ray_bits(origin, direction, tmax), [(base + 2 * k, 1, False)])
-    stream.whole_ray(worked, [(40, 2, True)])
+    for k, (origin, direction, tmax, *_) in enumerate(swept_cases):
+        stream.whole_ray(arith.ray_bits(origin, direction, tmax), [(40 + 2 * k, 2, True)])
     stream.drain()
 
     # special values in records

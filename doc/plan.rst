@@ -352,10 +352,31 @@ Clocks
 ======
 
 clk_core enters at the south centre and runs north through the middle channel
-to the centre of the spine. A balanced tree along the spine drives the eight
-slice clock pins and the top's own registers. The top's registers are balanced
-to the slices' internal arrival, so a path from a spine register to a slice
-register sees no skew from the hierarchy.
+to the centre of the spine, where it splits into two trees.
+
+* The slice tree is an H-tree drawn by flow/scripts/slice_clock_tree.tcl. A
+  root buffer at the middle of the spine drives a repeater halfway to each
+  half, a buffer at the middle of each half, and one buffer at each slice
+  column, which drives the clock pins of the slice below and the slice above
+  it. Every slice pin sees the same four buffers and the same wire length.
+* The register tree is built by the tree builder over the top's registers and
+  clock gates, with the slice pins taken off the net. The same script then puts
+  a chain of delay buffers at its root until the top's registers sit, on
+  average, where the slices' registers do: the latency of the slice pins plus
+  the middle of the slice's earliest and latest internal latency, as its slow
+  timing view gives them.
+
+A path from a spine register to a slice register therefore sees no skew from
+the hierarchy.
+
+Inside a slice the tree builder drives the clock gates from the root and
+balances the few ungated registers against the gated subtrees with a chain of
+delay buffers. Its estimate of those subtrees runs long, and the ungated valid
+flops sit at the ports, so flow/scripts/clock_trim.tcl shortens the chain
+until the ungated registers are within half a stage of the mean of the gated
+port registers. Each SRAM then hangs one buffer above the leaf nearest its
+clock pin, a little ahead of its registers, which eases the hold of its
+inputs.
 
 Insertion delay is budgeted as derated latency from the clock port, with the
 port's driving cell included.

@@ -67,8 +67,21 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CLOCK_PORT = clk_core
+export CLOCK_DETACH_MASTERS = rsu_slice
+export CLOCK_DETACH_PIN = clk_core
+# The slices get an H-tree of their own, and the top's registers are delayed
+# to the slices' internal latency, read from the slow view
+export CLOCK_STRUCTURE_TCL = $(FLOW_DIR)/scripts/slice_clock_tree.tcl
+export SLICE_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export SLICE_SLOW_LIB = $(VIEW_DIR)/rsu_slice_slow.lib
 export HOLD_SLACK_MARGIN = 15
+# Routed slews ran up to 2% over the placement estimate (run S7), so the
+# repairs aim 10% inside the slew and capacitance limits
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

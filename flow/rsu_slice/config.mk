@@ -58,9 +58,16 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_PORT = clk_core
+export CLOCK_DETACH_MASTERS = fakeram*
+export CLOCK_DETACH_PIN = clk
 # SLVT clock buffers take about 50 ps off the slice's insertion (run S6)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
+# Routed slews ran up to 2% over the placement estimate (run S7), so the
+# repairs aim 10% inside the slew and capacitance limits
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

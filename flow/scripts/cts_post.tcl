@@ -1,5 +1,7 @@
 # After the clock tree
 
+set ::flow_scripts [file dirname [file normalize [info script]]]
+
 # Hang each SRAM clock pin on the net that drives the leaf buffer nearest to
 # the pin. A leaf net drives register clock pins. One buffer above the leaves
 # the SRAM is clocked a little ahead of its registers, which eases the hold of
@@ -29,8 +31,17 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Time the ports against the built tree, and trim its ungated branch before
+# the SRAMs are hung on it
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+source [file join $::flow_scripts clock_trim.tcl]
+
 set block [ord::get_db_block]
-foreach {name net_name} $::sram_clocks {
+foreach {name net_name} $::detached_clocks {
+  if {![string match fakeram* [[[$block findInst $name] getMaster] getName]]} {
+    continue
+  }
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -63,11 +74,13 @@ foreach {name net_name} $::sram_clocks {
   puts "Clock: $name on [$best getName]"
 }
 
-# Time the ports against the built tree, then repair both corners. The
-# constraints are read afresh and can add limits, so the nets are repaired
-# first.
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+# Build the level's own clock structure
+if {[info exists ::env(CLOCK_STRUCTURE_TCL)]} {
+  source $::env(CLOCK_STRUCTURE_TCL)
+}
+
+# Repair both corners. The constraints can add limits, so the nets are
+# repaired first.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper

@@ -1,14 +1,15 @@
 # Before the clock tree
 
-# Take the SRAM clock pins off the net, so that the tree builder does not put
-# them on a macro tree of their own, clocked apart from their registers.
-set ::sram_clocks {}
+# Take the clock pins of the SRAMs (in a slice) and of the slices (in the
+# top) off the net, so that the tree builder does not put them on a macro
+# tree of its own. They are hung on the built tree after it.
+set ::detached_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
+  if {![string match $::env(CLOCK_DETACH_MASTERS) [[$inst getMaster] getName]]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend ::sram_clocks [$inst getName] [[$pin getNet] getName]
+  set pin [$inst findITerm $::env(CLOCK_DETACH_PIN)]
+  lappend ::detached_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
   puts "Clock: [$inst getName] detached for the tree"
 }

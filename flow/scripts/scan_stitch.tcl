@@ -32,6 +32,28 @@ proc prune_net {net} {
   odb::dbNet_destroy $net
 }
 
+# Place a buffer at an output port and drive the port from it
+proc port_buffer {block bterm} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set old [$bterm getNet]
+  set net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $net
+  [$inst findITerm Y] connect $net
+  if {$old ne "NULL"} {
+    [$inst findITerm A] connect $old
+  }
+  return $inst
+}
+
 # Connect a chain through the flops in order, from a net to a port or pin
 proc link_chain {block start flops end} {
   set net $start
@@ -46,15 +68,22 @@ proc link_chain {block start flops end} {
       $output connect $net
     }
   }
-  # Keep the output buffer that the flow put at a scan_out port, so that the
-  # port is not driven by a flop alone
-  if {[$end getObjectType] eq "dbBTerm" && [$end getNet] ne "NULL"} {
-    foreach iterm [[$end getNet] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
-        set end [[$iterm getInst] findITerm A]
+  # Drive a scan_out port through a buffer of its own, so that the port is
+  # never driven by a flop alone. Keep the one the flow put there, if any.
+  if {[$end getObjectType] eq "dbBTerm"} {
+    set port_buffer ""
+    if {[$end getNet] ne "NULL"} {
+      foreach iterm [[$end getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+          set port_buffer [$iterm getInst]
+        }
       }
     }
+    if {$port_buffer eq ""} {
+      set port_buffer [port_buffer $block $end]
+    }
+    set end [$port_buffer findITerm A]
   }
   set old [$end getNet]
   $end disconnect

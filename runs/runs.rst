@@ -104,7 +104,25 @@ records are in trial_placement.rst.
      - 0
      - not routed
      - 647.2 x 323.7 um die
+   * - S7
+     - rsu_slice
+     - GDS, full sign-off run (SLVT clock buffers, packed arrays)
+     - +7.7 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 router markers, drc passed
+     - 8,113.6 um2 of cells, core 151.4 x 131.5 um
+   * - T4
+     - arbutus_rsu
+     - global route, after repair (slice views of S7, slices on their own clock tree)
+     - -0.8
+     - -0.001
+     - +15.0
+     - 0
+     - not routed
+     - 647.2 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
-first_pass.rst.
+first_pass.rst, and those of S7 on in second_pass.rst.

@@ -14,31 +14,34 @@ register port on its own clock holds enables, status and counters.
 *The top level after detailed placement (run T2 in runs/runs.rst): eight slices in two rows
 around the spine, the spine's cells in dark blue.*
 
-The design is **not signed off**. The slice has been taken to GDS and through a full `signoff`
-run, which it fails on five checks (listed in `signoff/pending`); setup, hold, DRC, LVS and
-gate-level simulation pass. The top has been placed and given a clock tree and a global
-route, but its clock tree misses the plan by far and it has no GDS yet.
+The design is **not signed off**. The slice has been taken to GDS twice and through full
+`signoff` runs; in the second (S7) it passes setup, hold, IR drop, DRC, LVS, gate-level
+simulation, the RTL check and mutants, and fails on port-register skew and two electrical
+items, which the flow now fixes (listed in `signoff/pending`). The top has been placed, given
+the slices' own clock tree and globally routed with setup met to within 1 ps (T4), but it has
+no GDS yet and its clock skew through the hierarchy misses the target.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +15.9 ps, sign-off, routed | S5 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +6.9 ps, sign-off, routed | S5 |
-| clk_core setup, top | 980 ps, slack at least 0 | -251.8 ps after the clock tree, estimated parasitics | T3 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +7.7 ps, sign-off, routed | S7 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +6.6 ps, sign-off, routed | S7 |
+| clk_core setup, top | 980 ps, slack at least 0 | -0.8 ps after global routing and repair (+0.07 ps after the clock tree), estimated parasitics | T4 |
 | clk_core period (after ECO) | 940 ps | not started | |
-| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 7de1fc5 |
+| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | same commit |
+| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | same commit |
+| Mutants, slice | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | same commit |
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
-| Slice size | about 26,000 cells with two SRAMs | 54,092 (synthesis, MULS = 2) | S5, runs/rtl_size.rst |
+| Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S7, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S5 |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | slice 173 to 453 ps inside (S5); top registers up to 949 ps | S5, T3 |
-| Slice port-register skew | 5% of the period | 69.4 ps at SS (49 allowed) | S5 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S7 |
+| Slice static IR drop | 2% of the 3% | passes the sign-off ir check | S7 |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 188 ps, insertion 461 to 649 ps at SS, estimates | T4 with S7, `scripts/flat_timing.py --checks clock` |
+| Slice port-register skew | 5% of the period | 70.6 ps at SS (49 allowed) | S7 |
 | SLVT share | at most 32% | 23.5% of the placed design (slice S5, top T2) | `scripts/vt_share.py` |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
-| Static IR drop | 2% slice, 1% top | not measured (the slice's feed points were stale in S5) | S5 |
 | Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
 
 ## Tools
@@ -70,15 +73,17 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The top's clock tree: its registers sit 360 to 610 ps after the slices' clock pins behind
-  delay chains, against a top share of 25 ps of skew (runs/first_pass.rst). The top has not
-  been routed in detail, so it has no GDS and no sign-off run.
-- The spine's cells gather in its middle, where it is about 62% full.
-- The slice's second pass (packed register arrays, repaired test_mode net, scan_out buffer,
-  SLVT clock buffers) had not finished when this revision was written.
+- The top has not been routed in detail, so it has no GDS and no sign-off run.
+- The top's own registers spread over about 100 ps: the tree builder balances each clock
+  gate's subtree but not the gates against each other across the spine (runs/second_pass.rst).
+- The slice's third pass (S8: trimmed ungated branch, scan_out buffer, 10% repair margins) had
+  not finished its sign-off run when this revision was written.
 - The utilization, SLVT-share and idle-power scripts have not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
-- The mutant check passes at exactly its bar (26 of 30); the four survivors change no port.
+- The top's mutant check passes at exactly its bar (26 of 30); the four survivors change no
+  port. Of the slice's draw, three survive: a token-queue bit in a hold path that the top
+  never samples, the slice's clock-gating enable, which changes only power, and the square
+  root's sign register, whose sign of a zero root never reaches a result.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 

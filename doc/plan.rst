@@ -360,7 +360,12 @@ to the centre of the spine, where it splits into two trees.
   column, which drives the clock pins of the slice below and the slice above
   it. Every slice pin sees the same four buffers and the same wire length.
 * The register tree is built by the tree builder over the top's registers and
-  clock gates, with the slice pins taken off the net. The same script then puts
+  clock gates, with the slice pins taken off the net. The tree builder
+  balances the subtree below each gate but not the gates against each other,
+  which across the spine leaves them about 80 ps apart, so
+  flow/scripts/clock_gate_balance.tcl delays the clock input of each early
+  gate, and of the ungated registers' tree, until its registers are within
+  half a stage of the latest gate's. flow/scripts/slice_clock_tree.tcl then puts
   a chain of delay buffers at its root until the top's registers sit, on
   average, where the slices' registers do: the latency of the slice pins plus
   the middle of the slice's earliest and latest internal latency, as its slow
@@ -374,9 +379,9 @@ balances the few ungated registers against the gated subtrees with a chain of
 delay buffers. Its estimate of those subtrees runs long, and the ungated valid
 flops sit at the ports, so flow/scripts/clock_trim.tcl shortens the chain
 until the ungated registers are within half a stage of the mean of the gated
-port registers. Each SRAM then hangs one buffer above the leaf nearest its
-clock pin, a little ahead of its registers, which eases the hold of its
-inputs.
+port registers. Each SRAM then gets a clock buffer of its own at its clock
+pin (25 fF), fed from the net above the leaf nearest the pin, so that it is
+clocked level with its registers.
 
 Insertion delay is budgeted as derated latency from the clock port, with the
 port's driving cell included.

@@ -122,6 +122,24 @@ records are in trial_placement.rst.
      - 0
      - not routed
      - 647.2 x 323.7 um die
+   * - S8
+     - rsu_slice
+     - GDS, full sign-off run (trimmed ungated branch, 10% repair margins)
+     - +7.8 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 router markers, drc passed
+     - 8,074.1 um2 of cells, core 151.4 x 131.5 um
+   * - T5
+     - arbutus_rsu
+     - global route, after repair (T4 with the clock gates balanced)
+     - +0.05
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 647.2 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

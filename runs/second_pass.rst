@@ -150,3 +150,86 @@ The eight slice pins agree within 2 ps. The misses come from two places:
   the SRAMs of S7.
 
 These figures are estimates: the top is not routed in detail.
+
+Slice with the trimmed branch (S8)
+==================================
+
+S8 repeated S7 from global placement with the trim and 10% repair margins.
+The trim removed one buffer::
+
+    Clock trim: 35 ungated registers at 341.3 ps behind a chain of 13, 1 gated port registers at 311.5 ps
+    Clock trim: 1 buffers removed, ungated registers now at 320.8 ps
+
+Detailed routing ended with no violations. The full sign-off run gave::
+
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  electrical   12 of 13 items passed
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out
+    OPEN  clocks       7 of 10 items passed
+      fail port_skew/func/SS/clk_core: 0.057402 ns (at most 0.049),
+        u_rec_queue/write$_SDFF_PN0_/CLK at 0.3442, mean 0.2868; 7 of 1312 port registers over
+    figures: ... cell_area_um2=8074.1 ... power_mw=32.745 ... setup_slack_ns=0.00781 hold_slack_ns=0.008363
+    SIGNOFF OPEN rsu_slice (not signed off): 25 passed; open: clocks, electrical
+
+The FF slews now pass. Two misses are left, and both have their cause in a
+script that S8 ran:
+
+* The trim of S8 measured its reference on one register: that draw of the
+  script searched the port registers through buffers alone, and a port
+  register of the slice sits behind reset or enable logic. It stopped at
+  320.8 ps, against the 287 ps mean that the sign-off check takes. The
+  committed script finds the port registers as the timing graph's first
+  registers behind the data inputs and last before the outputs (1,301 of
+  them in a test on S7's clock-tree database, mean 317.3 ps on placement
+  parasitics), and there removes 3 buffers, to 325.0 ps.
+* The stitcher's test for a port compared ``getObjectType`` with a name,
+  but the call returns a number, so neither the flow's port buffer nor a new
+  one was ever used. It now matches the object's type in its handle, keeps
+  the port buffer that the flow inserted, and marks it don't-touch.
+
+Through the hierarchy the SRAMs were still the latest sinks (see T5 below).
+Their clock pins (25 fF each) hung on the first net of the ungated tree,
+which drives 79 fF across the slice to both sides::
+
+     6   78.77   61.88   24.32 1225.37 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_SL)
+                211.93   83.11 1308.48 ^ u_bank_even/u_ram/clk (fakeram_256x128)
+
+Each SRAM now gets a clock buffer of its own at its pin.
+
+Top with balanced clock gates (T5)
+==================================
+
+T5 repeated T4's clock tree and global routing with
+flow/scripts/clock_gate_balance.tcl, on the same placement and S7's views::
+
+    Gate balance: 61 gates, register means 412.5 to 492.7 ps
+    Gate balance: 107 delay buffers at 22.9 ps a stage, register means now 475.4 to 499.1 ps
+    Slice clock: 3 delay stages, top registers now at 565.0 ps
+
+Setup was met after the clock tree (+0.25 ps, 3,886 hold buffers) and after
+global routing and repair (+0.05 ps, 561 more hold buffers, no overflow).
+Through the hierarchy, on T5's global-route database and S8's routed slice::
+
+    corner   insertion (ps)     skew (ps)
+    SS       465.8 to 640.3     174.5
+    FF       305.5 to 461.9     156.5
+    TT       361.3 to 523.5     162.1
+
+At SS the slice pins sit at 278.9 ps. The latest sinks are still the SRAMs
+(559 to 640 ps), and the top's registers span 466 to 605 ps. The gates now
+agree within 24 ps, so the rest of the top's spread is in the ungated
+registers: the script finds no ungated tree of its own at the clock port,
+because the tree builder hangs them below the same root as the gates. These
+figures are estimates: the top is not routed in detail.
+
+Top detailed routing (T4)
+=========================
+
+T4's detailed routing was still running when this record was written: 21,158
+violations after the first iteration, 13 after the seventh.

@@ -76,6 +76,7 @@ export CLOCK_DETACH_PIN = clk_core
 export CLOCK_STRUCTURE_TCL = $(FLOW_DIR)/scripts/slice_clock_tree.tcl
 export SLICE_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_GATE_BALANCE = 1
 export SLICE_SLOW_LIB = $(VIEW_DIR)/rsu_slice_slow.lib
 export HOLD_SLACK_MARGIN = 15
 # Routed slews ran up to 2% over the placement estimate (run S7), so the

@@ -2,10 +2,11 @@
 
 set ::flow_scripts [file dirname [file normalize [info script]]]
 
-# Hang each SRAM clock pin on the net that drives the leaf buffer nearest to
-# the pin. A leaf net drives register clock pins. One buffer above the leaves
-# the SRAM is clocked a little ahead of its registers, which eases the hold of
-# its inputs (about 50 ps) and gives its read the time back.
+# Drive each SRAM clock pin from a buffer of its own at the pin, fed from the
+# net that drives the leaf buffer nearest to the pin. A leaf net drives
+# register clock pins, so the SRAM is clocked level with its registers. The
+# pin takes 25 fF, and on a shared net with the wire to the slice's side it
+# came 80 ps late with a 212 ps slew (run S8).
 proc clock_leaves {net} {
   set leaves {}
   set registers 0
@@ -70,11 +71,24 @@ foreach {name net_name} $::detached_clocks {
       }
     }
   }
-  $pin connect $best
-  puts "Clock: $name on [$best getName]"
+  set buffer_name "[string map {/ _} $name]_clock"
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${buffer_name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  puts "Clock: $name on its own buffer from [$best getName]"
 }
 
-# Build the level's own clock structure
+# Balance the clock gates against each other, then build the level's own
+# clock structure
+if {[info exists ::env(CLOCK_GATE_BALANCE)] && $::env(CLOCK_GATE_BALANCE)} {
+  source [file join $::flow_scripts clock_gate_balance.tcl]
+}
 if {[info exists ::env(CLOCK_STRUCTURE_TCL)]} {
   source $::env(CLOCK_STRUCTURE_TCL)
 }

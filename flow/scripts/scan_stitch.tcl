@@ -70,7 +70,7 @@ proc link_chain {block start flops end} {
   }
   # Drive a scan_out port through a buffer of its own, so that the port is
   # never driven by a flop alone. Keep the one the flow put there, if any.
-  if {[$end getObjectType] eq "dbBTerm"} {
+  if {[string match *dbBTerm $end]} {
     set port_buffer ""
     if {[$end getNet] ne "NULL"} {
       foreach iterm [[$end getNet] getITerms] {
@@ -90,6 +90,11 @@ proc link_chain {block start flops end} {
   $end connect $net
   if {$old ne "NULL" && $old ne $net} {
     prune_net $old
+  }
+
+  # Keep the timing repairs from taking the port buffer out
+  if {[string match *dbITerm $end] && [string match BUF* [[[$end getInst] getMaster] getName]]} {
+    [$end getInst] setDoNotTouch 1
   }
   return [llength $flops]
 }

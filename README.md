@@ -14,32 +14,33 @@ register port on its own clock holds enables, status and counters.
 *The top level after detailed placement (run T2 in runs/runs.rst): eight slices in two rows
 around the spine, the spine's cells in dark blue.*
 
-The design is **not signed off**. The slice has been taken to GDS twice and through full
-`signoff` runs; in the second (S7) it passes setup, hold, IR drop, DRC, LVS, gate-level
-simulation, the RTL check and mutants, and fails on port-register skew and two electrical
-items, which the flow now fixes (listed in `signoff/pending`). The top has been placed, given
-the slices' own clock tree and globally routed with setup met to within 1 ps (T4), but it has
-no GDS yet and its clock skew through the hierarchy misses the target.
+The design is **not signed off**. The slice has been taken to GDS three times; its last full
+`signoff` run (S8) ends SIGNOFF OPEN with 25 checks passed, among them setup, hold, IR drop,
+DRC, LVS, gate-level simulation, the RTL check and mutants. Its two misses, port-register skew
+and the scan_out port buffer, have their causes fixed in the flow and wait for the next
+rebuild (`signoff/pending`). The top has the slices' own clock tree and balanced clock gates
+and meets setup after global routing (T5), but it has no GDS yet and its clock skew through
+the hierarchy misses the target.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +7.7 ps, sign-off, routed | S7 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +6.6 ps, sign-off, routed | S7 |
-| clk_core setup, top | 980 ps, slack at least 0 | -0.8 ps after global routing and repair (+0.07 ps after the clock tree), estimated parasitics | T4 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +7.8 ps, sign-off, routed | S8 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +8.4 ps, sign-off, routed | S8 |
+| clk_core setup, top | 980 ps, slack at least 0 | +0.05 ps after global routing and repair, estimated parasitics | T5 |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | same commit |
 | Mutants, slice | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | same commit |
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
-| Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S7, runs/rtl_size.rst |
+| Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S7 |
-| Slice static IR drop | 2% of the 3% | passes the sign-off ir check | S7 |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 188 ps, insertion 461 to 649 ps at SS, estimates | T4 with S7, `scripts/flat_timing.py --checks clock` |
-| Slice port-register skew | 5% of the period | 70.6 ps at SS (49 allowed) | S7 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S8 |
+| Slice static IR drop | 2% of the 3% | passes the sign-off ir check | S8 |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
+| Slice port-register skew | 5% of the period | 57.4 ps at SS (49 allowed) | S8 |
 | SLVT share | at most 32% | 23.5% of the placed design (slice S5, top T2) | `scripts/vt_share.py` |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
 | Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
@@ -74,10 +75,10 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
 - The top has not been routed in detail, so it has no GDS and no sign-off run.
-- The top's own registers spread over about 100 ps: the tree builder balances each clock
-  gate's subtree but not the gates against each other across the spine (runs/second_pass.rst).
-- The slice's third pass (S8: trimmed ungated branch, scan_out buffer, 10% repair margins) had
-  not finished its sign-off run when this revision was written.
+- The top's own registers spread over about 140 ps on T5's global route: the clock gates
+  agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
+- The SRAMs are the latest clock sinks of S8 (a shared clock net with a 212 ps slew); the flow
+  now gives each its own clock buffer, which no run has tried yet.
 - The utilization, SLVT-share and idle-power scripts have not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - The top's mutant check passes at exactly its bar (26 of 30); the four survivors change no

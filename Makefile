@@ -114,7 +114,7 @@ unit-tests:
 	python3 tests/slice/run_slice_tests.py
 	python3 tests/top/run_smoke.py
 
-# Layout pictures for runs/img: both levels as placed, and the routed slice
+# Layout pictures for runs/img: both levels as placed, and both levels routed
 # from the flow's own final report, reduced with ImageMagick
 pictures:
 	mkdir -p build/pictures
@@ -126,6 +126,8 @@ pictures:
 	  klayout -zz -r scripts/layout_picture.py
 	convert $(WORK)/reports/asap7/rsu_slice/base/final_routing.webp.png -resize 420x -colors 48 \
 	  runs/img/rsu_slice_routed.png
+	convert $(WORK)/reports/asap7/arbutus_rsu/base/final_routing.webp.png -resize 640x -colors 48 \
+	  runs/img/arbutus_rsu_routed.png
 
 # Stages run by name, for a restart from the stage that changed
 slice-%:

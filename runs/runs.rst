@@ -140,6 +140,15 @@ records are in trial_placement.rst.
      - 0
      - not routed
      - 647.2 x 323.7 um die
+   * - T4
+     - arbutus_rsu
+     - GDS, detailed route of T4's global route, sign-off run in part
+     - -100.2 (extracted, no repair after routing)
+     - -7.94
+     - -3.3
+     - 0
+     - 0 router markers
+     - 647.2 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

@@ -233,3 +233,31 @@ Top detailed routing (T4)
 
 T4's detailed routing was still running when this record was written: 21,158
 violations after the first iteration, 13 after the seventh.
+
+T4's detailed routing ended with no violations (21,158 after the first
+iteration, 0 after the eighth), and the flow wrote its GDS with the slices of
+S8. The flow has no repair after detailed routing, and on the extracted
+parasitics T4 missed setup by 100.2 ps (TNS -7.94 ns) and hold by 3.3 ps.
+The first sign-off run of the top on T4 (``signoff run
+signoff/arbutus_rsu.toml --record``) had reached these checks when this record
+was written::
+
+    PASS  placement, size, grid, design, parasitics, corners, macros, power,
+          bench, exceptions, constrained, sdc, coverage, routing, ir, lvs
+    FAIL  structure    fail unread_input: 29 unread inputs (cfg_wdata[31:3])
+    FAIL  crossings    fail unlisted/func: 136 crossings with no [[crossing]] entry
+    FAIL  electrical   fail slew/func/SS: 282 pins over; worst res_data[20] 0.9874 ns
+                       fail port_buffers: scan_in[2]
+    OPEN  slack        fail setup/func/SS: -0.070004 ns; output_setup/func/SS: -0.15178 ns;
+                       hold/func/SS: -0.023436 ns
+    FAIL  equiv        fail macros: 8 of 4112 macro inputs differ (the slices' scan_in pins)
+    OPEN  clocks       fail port_skew/func/SS/clk_core: 0.074087 ns; slew/func/TT: 252.97 ps (at most 60)
+    FAIL  gatesim      0 of 24 items passed: rsu_fp_sqrt.sv:95: Assertion failed ... at [1000]
+    FAIL  rtl          6 registers undecided (u_list.ins_a_before, ins_b_before); 8 macro inputs differ
+
+The structure and crossing misses were configuration: signoff/arbutus_rsu.toml
+now lists the ignored write bits and the register port's crossings, and a run
+of those two checks alone passed (structure 7 of 7, crossings 11 of 11). The
+gate-level runs fail because the slices' RTL assertions are guarded by the
+slice's registered reset, which a random start state sets to 1 before the
+reset arrives. The other misses stand in signoff/pending.

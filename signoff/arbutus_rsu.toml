@@ -38,6 +38,47 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan shift holds both resets released; the chains never cross a clock"
 
+# Only CONTROL (bits 2:0) and ERROR (write 1 to clear, bits 1:0) take
+# writes. Bits not listed in the register map ignore writes.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register map has no writable bit above bit 2; bits not listed ignore writes"
+
+# Register port crossings. CONTROL is quasi-static, and each read or ERROR
+# clear is a four-phase handshake whose request and acknowledge pass through
+# two-flop synchronizers. The selected register, the clear mask and the held
+# read value stay in their registers for the whole handshake, and the far
+# side loads them only after its synchronized request or acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control", "u_regs.request", "u_status.acknowledge"]
+reason = "two-flop synchronizers (rsu_sync) for CONTROL and the read and clear handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.rst_sync_n"]
+reason = "the synchronized core reset reaches the register port only through its own synchronizer, for STATUS and the in-reset answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_select"]
+to = ["u_status.hold"]
+reason = "read select, held for the whole handshake and used after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_clear"]
+to = ["u_status.error"]
+reason = "ERROR clear mask, held for the whole handshake and used after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold"]
+to = ["u_regs.cfg_rdata"]
+reason = "read value, held for the whole handshake and loaded into cfg_rdata after the synchronized acknowledge"
+
+
 # Scan flops are swapped in after synthesis and the chains are stitched by
 # location after global placement; scan_en is unused in the RTL.
 [[inserted]]

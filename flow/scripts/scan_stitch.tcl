@@ -51,6 +51,7 @@ proc port_buffer {block bterm} {
   if {$old ne "NULL"} {
     [$inst findITerm A] connect $old
   }
+  global_connect
   return $inst
 }
 

@@ -9,18 +9,20 @@ nearest hits for each of four rays in flight. Each slice holds 512 records in tw
 a square root and a divide. Finished lists leave on the result link, one entry per beat. A
 register port on its own clock holds enables, status and counters.
 
-![Placed top level](runs/img/arbutus_rsu_placed.png)
+![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after detailed placement (run T2 in runs/runs.rst): eight slices in two rows
-around the spine, the spine's cells in dark blue.*
+*The top level after detailed routing (run T4 in runs/runs.rst): eight slices in two rows
+around the spine, the job and result links on M7 over the middle north slices, the clock and
+register port up the middle channel from the south edge.*
 
 The design is **not signed off**. The slice has been taken to GDS three times; its last full
 `signoff` run (S8) ends SIGNOFF OPEN with 25 checks passed, among them setup, hold, IR drop,
 DRC, LVS, gate-level simulation, the RTL check and mutants. Its two misses, port-register skew
 and the scan_out port buffer, have their causes fixed in the flow and wait for the next
-rebuild (`signoff/pending`). The top has the slices' own clock tree and balanced clock gates
-and meets setup after global routing (T5), but it has no GDS yet and its clock skew through
-the hierarchy misses the target.
+rebuild (`signoff/pending`). The top has been routed to GDS once (T4, no
+violations from the router) and is in its first sign-off run, whose misses are listed; the
+next top (T5) balances its clock gates and meets setup after global routing, but the clock
+skew through the hierarchy still misses the target.
 
 ## Targets and measured results
 
@@ -74,7 +76,8 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The top has not been routed in detail, so it has no GDS and no sign-off run.
+- The top's first sign-off run (on T4) had not finished when this revision was written; the
+  flow has no timing repair after detailed routing yet.
 - The top's own registers spread over about 140 ps on T5's global route: the clock gates
   agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
 - The SRAMs are the latest clock sinks of S8 (a shared clock net with a 212 ps slew); the flow

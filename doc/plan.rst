@@ -537,7 +537,11 @@ The job and result pins (324) sit on the north edge above the middle of the
 die and reach the spine on M7 over the two middle north slices. The fill pins
 (269) sit on the west edge at the spine's height, on M4 and M6. The register,
 test, clock and reset pins sit on the south edge near the centre and reach the
-spine through the middle channel.
+spine on M7 over the two middle south slices. Global routing gets no M2 to M6
+capacity in the channels and margins around the rows of slices
+(flow/arbutus_rsu/route_layers.tcl). Without that, port nets ran down the
+channels on M2 and M3, which have about three times the resistance of M7 (run
+T4, runs/second_pass.rst).
 
 
 Power and IR drop
@@ -560,8 +564,11 @@ Scan
 Every flop of both clocks except the synchronizer stages is a scan flop. The
 design is synthesized with plain flops, which are swapped for SDFH scan flops
 after placement and stitched in placement order. There are nine chains. Chain k
-(0 to 7) runs on clk_core from scan_in[k] through a share of the top's clk_core
-flops and then through slice k to scan_out[k]. Chain 8 holds every clk_cfg flop.
+(0 to 7) runs on clk_core from scan_in[k] through slice k and then through a
+share of the top's clk_core flops to scan_out[k]. The slice comes first because
+its scan_in pin then stays on the port that the RTL connects it to, so the
+slices' inputs compare equal to the RTL in functional mode. Chain 8 holds every
+clk_cfg flop. Each scan port has a buffer of its own.
 Chains never mix the two clocks, so no lockup latch is needed. In shift mode
 test_mode opens every clock gate and holds the SRAMs' chip enable low.
 

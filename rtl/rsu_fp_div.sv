@@ -63,12 +63,28 @@ module rsu_fp_div #(
 
   assign out_valid = valid_pipe[LATENCY-1];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been seen, since a random
+  // start state can read as out of reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the issue spacing
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (reset_seen && rst_n && in_valid) begin
       assert (valid_pipe[INTERVAL-2:0] == '0);
     end
   end
+`endif
 
   // Setup: classify, prescale the dividend and take the leading quotient bit
 

@@ -525,12 +525,28 @@ module rsu_lane
   assign tok_valid = tok_valid_q & ~hold;
   assign tok_data = tok_q;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been seen, since a random
+  // start state can read as out of reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the issue state
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!empty || phase_q == 5'd0);
       assert (!(hold && test_ready));
     end
   end
+`endif
 
 endmodule

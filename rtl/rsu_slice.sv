@@ -190,13 +190,29 @@ module rsu_slice
     .tok_credit (tok_credit)
   );
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been seen, since a random
+  // start state can read as out of reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the lane honours hold
   always_ff @(posedge clk_core) begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       assert (!(hold && test_ready));
       assert (!(hold && lane_tok_valid));
     end
   end
+`endif
 
   // Scan is stitched after placement
   assign scan_out = 1'b0;

@@ -75,12 +75,28 @@ module rsu_slice_rec_queue
   assign head = entry[read_ptr];
   assign rec_credit = credit;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been seen, since a random
+  // start state can read as out of reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the credit protocol of the sender
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(write && count == (PTR_W + 1)'(REC_CREDITS)));
       assert (!(pop && !head_valid));
     end
   end
+`endif
 
 endmodule

@@ -106,12 +106,28 @@ module rsu_slice_tok_queue
   assign tok_pre = sending;
   assign tok_data = out_data;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been seen, since a random
+  // start state can read as out of reset
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check lane back-pressure and returned credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(tok_valid && count == (PTR_W + 1)'(DEPTH)));
       assert (!(credit_return && credits == 3'(TOK_CREDITS) && !send));
     end
   end
+`endif
 
 endmodule

@@ -149,7 +149,27 @@ records are in trial_placement.rst.
      - 0
      - 0 router markers
      - 647.2 x 323.7 um die
+   * - S9
+     - rsu_slice
+     - GDS, full sign-off run (trim to every port register, SRAM clock buffers)
+     - +5.6 (sign-off)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 router markers, drc passed
+     - 7,999.3 um2 of cells, core 151.4 x 131.5 um
+
+   * - S9R
+     - rsu_slice
+     - repair on S9's extracted parasitics, detailed route again: stopped at half of its first iteration (720,830 violations, every net routed anew)
+     - +5.6 (extracted, before repair)
+     - 0
+     - +1.9
+     - 0
+     - not finished
+     - 6 cells added
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
-first_pass.rst, and those of S7 on in second_pass.rst.
+first_pass.rst, those of S7 to T5 in second_pass.rst, and those of S9 on in
+third_pass.rst.

@@ -65,7 +65,7 @@ export ASYNC_INPUTS = rst_core_n rst_cfg_n
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/arbutus_rsu/route_layers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CLOCK_PORT = clk_core

@@ -64,9 +64,9 @@ export CLOCK_DETACH_PIN = clk
 # SLVT clock buffers take about 50 ps off the slice's insertion (run S6)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
-# Routed slews ran up to 2% over the placement estimate (run S7), so the
-# repairs aim 10% inside the slew and capacitance limits
-export SLEW_MARGIN = 10
+# Routed slews ran up to 2% over the limit with the repairs aiming 10% inside
+# it (run S9, 27 pins at SS), so slew repair aims 20% inside the limit
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -32,7 +32,8 @@ proc prune_net {net} {
   odb::dbNet_destroy $net
 }
 
-# Place a buffer at an output port and drive the port from it
+# Place a buffer at a port: an output port is driven from it, and an input
+# port drives only the buffer
 proc port_buffer {block bterm} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set name [string map {[ _ ] _} [$bterm getName]]
@@ -47,12 +48,52 @@ proc port_buffer {block bterm} {
   set net [odb::dbNet_create $block ${name}_port]
   $bterm disconnect
   $bterm connect $net
-  [$inst findITerm Y] connect $net
-  if {$old ne "NULL"} {
-    [$inst findITerm A] connect $old
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    if {$old ne "NULL"} {
+      [$inst findITerm Y] connect $old
+    }
+  } else {
+    [$inst findITerm Y] connect $net
+    if {$old ne "NULL"} {
+      [$inst findITerm A] connect $old
+    }
   }
   global_connect
   return $inst
+}
+
+# Drive a kept output port buffer from a plain buffer of its own, so that the
+# kept buffer's input never sits on a net that the repairs must buffer: they
+# stop with RSZ-3006 at a load that they may not touch
+proc separate_port_buffer {block inst} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name [$inst getName]
+  set tap [odb::dbInst_create $block $master ${name}_tap]
+  lassign [$inst getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_tap]
+  set inner [[$inst findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $net
+  [$tap findITerm Y] connect $net
+  [$tap findITerm A] connect $inner
+  global_connect
+}
+
+# Buffer a scan input port unless a buffer already takes it alone. The
+# buffer is not kept from the repairs, which must be free to buffer the
+# port's long wire (RSZ-3006 at a kept load, T6).
+proc scan_input_buffer {block bterm} {
+  set loads {}
+  if {[$bterm getNet] ne "NULL"} {
+    set loads [[$bterm getNet] getITerms]
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return
+  }
+  port_buffer $block $bterm
 }
 
 # Connect a chain through the flops in order, from a net to a port or pin
@@ -95,6 +136,7 @@ proc link_chain {block start flops end} {
 
   # Keep the timing repairs from taking the port buffer out
   if {[string match *dbITerm $end] && [string match BUF* [[[$end getInst] getMaster] getName]]} {
+    separate_port_buffer $block [$end getInst]
     [$end getInst] setDoNotTouch 1
   }
   return [llength $flops]
@@ -152,11 +194,12 @@ foreach inst [$block getInsts] {
 if {[llength $slices] == 0} {
   set start [[$block findBTerm scan_in] getNet]
   set count [link_chain $block $start [order_flops $scan_flops $middle $band] [$block findBTerm scan_out]]
+  scan_input_buffer $block [$block findBTerm scan_in]
   puts "Scan: chain 0 holds $count flops"
   return
 }
 
-# The clock port behind a clock pin, through buffers, inverters and gates
+# The port behind a clock or scan pin, through buffers, inverters and gates
 proc clock_port {iterm} {
   while {1} {
     set net [$iterm getNet]
@@ -182,9 +225,11 @@ proc clock_port {iterm} {
   }
 }
 
-# At the top, chain 8 holds the clk_cfg flops and chain k the clk_core flops
-# of one eighth of the spine and then slice k: the spine's half next to the
+# At the top, chain 8 holds the clk_cfg flops and chain k slice k and then
+# the clk_core flops of one eighth of the spine: the spine's half next to the
 # slice's row, cut by x into four parts of equal count. Chains never mix clocks.
+# The slice's scan_in keeps its port, as in the RTL, so that the slices'
+# inputs compare equal in functional mode.
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach slice $slices {
   regexp {([0-9]+)} [$slice getName] -> index
@@ -214,17 +259,20 @@ foreach half {south north} first {0 4} {
 }
 foreach k [lsort -integer [array names slice_inst]] {
   set slice $slice_inst($k)
-  set start [[$block findBTerm "scan_in\[$k\]"] getNet]
-  set count [link_chain $block $start [order_flops $group($k) $middle $band] [$slice findITerm scan_in]]
   set tail [$slice findITerm scan_out]
-  set net [$tail getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "slice_${k}_scan_out"]
-    $tail connect $net
+  set start [$tail getNet]
+  if {$start eq "NULL"} {
+    set start [odb::dbNet_create $block "slice_${k}_scan_out"]
+    $tail connect $start
   }
-  link_chain $block $net {} [$block findBTerm "scan_out\[$k\]"]
-  puts "Scan: chain $k holds $count spine flops and [$slice getName]"
+  set count [link_chain $block $start [order_flops $group($k) $middle $band] [$block findBTerm "scan_out\[$k\]"]]
+  if {[clock_port [$slice findITerm scan_in]] ne "scan_in\[$k\]"} {
+    utl::error FLW 951 "[$slice getName]/scan_in is not on scan_in\[$k\]"
+  }
+  scan_input_buffer $block [$block findBTerm "scan_in\[$k\]"]
+  puts "Scan: chain $k holds [$slice getName] and then $count spine flops"
 }
 set start [[$block findBTerm "scan_in\[8\]"] getNet]
 set count [link_chain $block $start [order_flops $config_flops $middle $band] [$block findBTerm "scan_out\[8\]"]]
+scan_input_buffer $block [$block findBTerm "scan_in\[8\]"]
 puts "Scan: chain 8 holds $count clk_cfg flops"

@@ -15,22 +15,22 @@ register port on its own clock holds enables, status and counters.
 around the spine, the job and result links on M7 over the middle north slices, the clock and
 register port up the middle channel from the south edge.*
 
-The design is **not signed off**. The slice has been taken to GDS three times; its last full
-`signoff` run (S8) ends SIGNOFF OPEN with 25 checks passed, among them setup, hold, IR drop,
-DRC, LVS, gate-level simulation, the RTL check and mutants. Its two misses, port-register skew
-and the scan_out port buffer, have their causes fixed in the flow and wait for the next
-rebuild (`signoff/pending`). The top has been routed to GDS once (T4, no
-violations from the router) and is in its first sign-off run, whose misses are listed; the
-next top (T5) balances its clock gates and meets setup after global routing, but the clock
-skew through the hierarchy still misses the target.
+The design is **not signed off**. The slice has been taken to GDS four times; its last full
+`signoff` run (S9) passes 24 checks, among them setup, hold, port-register skew, DRC, LVS,
+gate-level simulation, the RTL check and mutants. It fails on the supply connection of one
+scan buffer, which also stops the IR check, and 27 pins are up to 2% over the slew limit; the
+flow has fixes for both, and the slice rebuild S10 carries them (`signoff/pending`). The top
+has been routed to GDS once (T4, no violations from the router). Its sign-off misses are
+listed, and the flow now keeps its port nets on M7 over the slices and stitches its scan
+chains so that the slices' inputs match the RTL; run T6 carries these changes.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +7.8 ps, sign-off, routed | S8 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +8.4 ps, sign-off, routed | S8 |
-| clk_core setup, top | 980 ps, slack at least 0 | +0.05 ps after global routing and repair, estimated parasitics | T5 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +5.6 ps, sign-off, routed | S9 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +1.9 ps, sign-off, routed | S9 |
+| clk_core setup, top | 980 ps, slack at least 0 | -70.0 ps at sign-off, routed, no repair after routing; +0.05 ps after global routing (T5, estimated) | T4 |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
@@ -39,11 +39,12 @@ skew through the hierarchy still misses the target.
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S8 |
-| Slice static IR drop | 2% of the 3% | passes the sign-off ir check | S8 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S9 |
+| Slice static IR drop | 2% of the 3% | passed on S8; S9's check stopped on a buffer without supplies | S8, S9 |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
-| Slice port-register skew | 5% of the period | 57.4 ps at SS (49 allowed) | S8 |
-| SLVT share | at most 32% | 23.5% of the placed design (slice S5, top T2) | `scripts/vt_share.py` |
+| Slice port-register skew | 5% of the period | 23.7 ps at SS (49 allowed) | S9 |
+| SLVT share | at most 32% | 23.5% of the whole routed design (slice S9, top T4) | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 47.9% routed, spine 21.4% of its free rows | `scripts/utilization.py` on S9 and T4 |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
 | Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
 
@@ -76,13 +77,14 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The top's first sign-off run (on T4) had not finished when this revision was written; the
-  flow has no timing repair after detailed routing yet.
+- The flow has no timing repair after detailed routing. A first try re-routed the whole
+  slice instead of the changed nets and was stopped (runs/third_pass.rst).
+- Behind the top's clock gate u_dispatch/g_bus[7] the clock pins reached 253 ps of slew at TT
+  on T4, against 60 ps. The gate's output net carries buffers from the placement repair
+  (wire19900, wire19901), not clock buffers.
 - The top's own registers spread over about 140 ps on T5's global route: the clock gates
   agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
-- The SRAMs are the latest clock sinks of S8 (a shared clock net with a 212 ps slew); the flow
-  now gives each its own clock buffer, which no run has tried yet.
-- The utilization, SLVT-share and idle-power scripts have not run on a routed top.
+- The idle-power script has not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - The top's mutant check passes at exactly its bar (26 of 30); the four survivors change no
   port. Of the slice's draw, three survive: a token-queue bit in a hold path that the top
@@ -91,5 +93,5 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 
-`make ci` took 23 minutes on 15 cores from a fresh clone (commit 14112b9), most of it in the
-mutant run of the top and the slice's synthesis and placement.
+`make ci` took 47 minutes on the CI machine at the last landing (commit d25ae2a), against an
+aim of 20, most of it in the mutant runs and the slice's synthesis and placement.

@@ -169,6 +169,16 @@ records are in trial_placement.rst.
      - not finished
      - 6 cells added
 
+   * - T6
+     - arbutus_rsu
+     - clock tree (S9's views, slice first in each chain, global route with M2 to M6 closed around the slices not finished)
+     - -0.17
+     - -0.0002
+     - +14.6
+     -
+     - not routed
+     - 647.4 x 323.7 um die
+
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, and those of S9 on in

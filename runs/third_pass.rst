@@ -137,13 +137,18 @@ through buffers. The second T6 stopped in the repair after placement::
     [ERROR RSZ-3006] Failed to insert buffer before loads for net u_tokens/_00355_
 
 The chain now ends on a spine flop, whose output also drives logic, and the
-kept scan_out buffer was one of that net's loads. It is now driven through a
-plain buffer of its own. The third T6 stopped at the same step on scan_in[5],
-whose only load, a buffer from timing-driven placement, the stitcher had
-kept as the port buffer. Scan input buffers are no longer kept from the
-repairs, which must be free to buffer the port's long wire. S10 was started
-between these two changes, so its scan_in buffer is still kept and driven
-through a plain buffer.
+kept scan_out buffer was one of that net's loads. The third T6, with that
+buffer driven through a plain buffer of its own, stopped at the same step on
+scan_in[5], whose only load, a buffer from timing-driven placement, the
+stitcher had kept as the port buffer. The first S10 stopped in the hold
+repair after its clock tree in the same way::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_in'.
+
+A kept buffer blocks every repair of the port's long wire, so the stitcher
+no longer keeps port buffers from the repairs. S10 was started again from
+global placement with that stitcher.
 
 Gate-level runs of the top
 ==========================
@@ -157,3 +162,20 @@ read. Yosys elaborates the same flops and logic as before, apart from the
 assertion cells. The gatesim check alone on T4's netlist with the new RTL
 (``signoff run signoff/arbutus_rsu.toml --only gatesim``) then passed all 24
 runs, and the unit benches of the slice, top, lane and FP units passed.
+
+State at the end of this pass
+=============================
+
+The fourth T6, with S9's views, passed the placement repairs and built its
+clock tree in 13 minutes::
+
+    Clock trim: 451 ungated registers at 499.0 ps behind a chain of 2, 939 gated port registers at 474.2 ps
+    Slice clock: 8 slice pins at 288.3 to 289.9 ps, internal 237.9 to 294.7 ps, top registers at 532.4 ps, target 555.4 ps
+    worst slack max -0.17
+    worst slack min 14.58
+
+Its global route closed M2 to M6 over y = 3.00 to 133.97 um and 189.76 to
+320.73 um and was in its extra iterations against overflow when the pass
+ended, as T5's had been at the same point. S10 had been started again from
+global placement. Neither run was finished, so no figure of the new routing
+layers or of S10 is known yet.

@@ -63,28 +63,9 @@ proc port_buffer {block bterm} {
   return $inst
 }
 
-# Drive a kept output port buffer from a plain buffer of its own, so that the
-# kept buffer's input never sits on a net that the repairs must buffer: they
-# stop with RSZ-3006 at a load that they may not touch
-proc separate_port_buffer {block inst} {
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set name [$inst getName]
-  set tap [odb::dbInst_create $block $master ${name}_tap]
-  lassign [$inst getLocation] x y
-  $tap setLocation $x $y
-  $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_tap]
-  set inner [[$inst findITerm A] getNet]
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $net
-  [$tap findITerm Y] connect $net
-  [$tap findITerm A] connect $inner
-  global_connect
-}
-
-# Buffer a scan input port unless a buffer already takes it alone. The
-# buffer is not kept from the repairs, which must be free to buffer the
-# port's long wire (RSZ-3006 at a kept load, T6).
+# Buffer a scan input port unless a buffer already takes it alone. Port
+# buffers are not kept from the repairs, which must be free to buffer the
+# port's long wire: a kept load stops them (RSZ-3006, RSZ-3009).
 proc scan_input_buffer {block bterm} {
   set loads {}
   if {[$bterm getNet] ne "NULL"} {
@@ -134,11 +115,6 @@ proc link_chain {block start flops end} {
     prune_net $old
   }
 
-  # Keep the timing repairs from taking the port buffer out
-  if {[string match *dbITerm $end] && [string match BUF* [[[$end getInst] getMaster] getName]]} {
-    separate_port_buffer $block [$end getInst]
-    [$end getInst] setDoNotTouch 1
-  }
   return [llength $flops]
 }
 

@@ -166,8 +166,9 @@ runs, and the unit benches of the slice, top, lane and FP units passed.
 State at the end of this pass
 =============================
 
-The fourth T6, with S9's views, passed the placement repairs and built its
-clock tree in 13 minutes::
+The fourth T6, with S9's views, was started before the last stitcher change,
+so its scan_out buffers are still kept and driven through plain buffers. It
+passed the placement repairs and built its clock tree in 13 minutes::
 
     Clock trim: 451 ungated registers at 499.0 ps behind a chain of 2, 939 gated port registers at 474.2 ps
     Slice clock: 8 slice pins at 288.3 to 289.9 ps, internal 237.9 to 294.7 ps, top registers at 532.4 ps, target 555.4 ps

@@ -44,20 +44,24 @@ proc port_buffer {block bterm} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # The port keeps its own net, which the netlist writes under the port's
+  # name, and the cells behind it move to a new net on the buffer's far side
   set old [$bterm getNet]
-  set net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $net
+  if {$old eq "NULL"} {
+    set old [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $old
+  }
+  set net [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $net
-    if {$old ne "NULL"} {
-      [$inst findITerm Y] connect $old
-    }
-  } else {
+    [$inst findITerm A] connect $old
     [$inst findITerm Y] connect $net
-    if {$old ne "NULL"} {
-      [$inst findITerm A] connect $old
-    }
+  } else {
+    [$inst findITerm Y] connect $old
+    [$inst findITerm A] connect $net
   }
   global_connect
   return $inst

@@ -3,7 +3,9 @@ Arbutus-RSU design review
 =========================
 
 The plan was reviewed against the requirements before design work began, and
-a second review later worked four more cases through it (R2 rows). Each row is
+a second review later worked four more cases through it (R2 rows). A change
+of the floorplan after the first full pass was reviewed the same way (R3
+rows). Each row is
 a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
 or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
 
@@ -178,3 +180,52 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        index is cleared, bit 0 of the count-minus-one field is set, and
        ERROR[0] is set.
      - errors run, with the malformed job as a last leaf
+   * - R3-1
+     - The plan routes the top over the slices on M7. The global router gives
+       no track over a slice on any layer, so 322 north port nets overflow
+       there (32,411 overflow, GRT-0116 in run T7), and with M2 to M6 open in
+       the channels they run there unbuffered, since the channels have no
+       rows (res_data[20] at 987 ps of slew in run T4).
+     - high
+     - The port nets route through the channels, which keep rows for
+       repeaters up to 0.54 um from the slices' pinless sides. Slew repair
+       aims 20% inside the limit.
+     - run T8 (global route, slews of the port nets), sign-off electrical
+       and slack checks of the top
+   * - R3-2
+     - With the north pins in three groups in bus order, the east group holds
+       the tag and leaf fields and the whole result link, about 327 um from
+       the output buffer against 168 um from the middle group. A repeated
+       wire of that length takes 172 to 240 ps, which leaves the result
+       link's 558 ps budget 8 to 80 ps short with the 5% derate. In bus
+       order the handshake pins also fell in the west group, and T9 missed
+       the intake's clock-gate enable by 316 ps during the repair after its clock
+       tree.
+     - medium
+     - The middle group holds the handshake pins, job_data[255:216] and the
+       result link, and the side groups only ray fields.
+     - run T11 (output and input setup after global routing), sign-off slack
+       check of the top
+   * - R3-3
+     - job_data[107:0] now enter the spine at the west channel and run east to
+       the intake, which brings the spine's busiest point to about 1,108
+       wires. At 36.5 tracks per micrometre and 55 to 60% usable that needs
+       50.6 to 55.3 um against the spine's 47.25 um.
+     - medium
+     - None yet. The global route of T11 shows whether the spine overflows
+       there.
+     - run T11 (global-route overflow in the spine's west half)
+   * - R3-4
+     - The middle-half rule moves both side groups 5.7 um off their channels,
+       so 80 of each group's nets run sideways along the 2.16 um band at the
+       die's edge, 83% of its tracks after derating.
+     - low
+     - Kept, and stated in the plan. The band does not overflow in that case.
+     - run T11 (congestion of the band at the side groups)
+   * - R3-5
+     - The floorplan text gave the slice's pins at 0.144 um over 81 um of a
+       114 um edge, fill pins on M4 and M6, and routing from M1.
+     - low
+     - Corrected to 0.192 um over 107.3 um of 155.904 um, M4, and M2.
+     - the slice and top floorplan logs
+

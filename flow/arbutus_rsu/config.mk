@@ -47,7 +47,9 @@ export CORE_MARGIN = 2
 export SPINE_MIN_HEIGHT = 45
 export SLICE_CHANNEL = 2
 export STRAP_PITCH = 6.144
-export MACRO_ROWS_HALO_X = 2.2
+# The slices' sides carry no pins, so the channels keep rows up to half a
+# micrometre from them
+export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 2.5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/arbutus_rsu/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/arbutus_rsu/pdn.tcl
@@ -65,7 +67,7 @@ export ASYNC_INPUTS = rst_core_n rst_cfg_n
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/arbutus_rsu/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CLOCK_PORT = clk_core
@@ -79,9 +81,9 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_GATE_BALANCE = 1
 export SLICE_SLOW_LIB = $(VIEW_DIR)/rsu_slice_slow.lib
 export HOLD_SLACK_MARGIN = 15
-# Routed slews ran up to 2% over the placement estimate (run S7), so the
-# repairs aim 10% inside the slew and capacitance limits
-export SLEW_MARGIN = 10
+# Routed slews came out 13% above global routing's estimate on the slice
+# (run S9), so slew repair aims 20% inside the limit, as in the slice
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

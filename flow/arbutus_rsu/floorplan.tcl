@@ -89,9 +89,26 @@ proc bits {name width} {
   return $names
 }
 
-# Job and result links on the north edge above the middle of the die
-set north [concat job_valid [bits job_data 256] job_ready res_valid [bits res_data 64] res_ready]
-place_edge $north M5 north $die_height [expr {$die_width / 2}] $grid
+# Job and result links on the north edge, in three groups over the three
+# channels between the slices, since the global router crosses no slice and
+# one 3.84 um channel holds about half of these nets (run T8). The middle
+# group, nearest the intake and the output buffer, holds the handshake pins,
+# the job's tag and leaf fields and the result link (run T9). The side groups
+# hold ray fields only, which load straight into the ray register. Each group
+# stays within the middle half of the edge.
+set job [bits job_data 256]
+set north [concat [lrange $job 0 107] \
+  job_valid job_ready res_valid res_ready [lrange $job 216 255] [bits res_data 64] \
+  [lrange $job 108 215]]
+set group_size 108
+set north_step 0.144
+foreach channel {0 1 2} {
+  set pins [lrange $north [expr {$channel * $group_size}] [expr {($channel + 1) * $group_size - 1}]]
+  set half [expr {([llength $pins] - 1) * $north_step / 2.0}]
+  set centre [expr {$margin_x + ($channel + 1) * $pitch - ($pitch - $slice_width) / 2.0}]
+  set centre [expr {min(max($centre, $die_width / 4.0 + $half + 0.1), 3.0 * $die_width / 4.0 - $half - 0.1)}]
+  place_edge $pins M5 north $die_height $centre $north_step
+}
 
 # Fill link on the west edge at the spine's height
 set west [concat fill_valid [bits fill_addr 11] [bits fill_data 256] fill_ready]

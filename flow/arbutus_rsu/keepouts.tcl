@@ -1,33 +1,24 @@
 # arbutus_rsu keep-outs
 
-# Keep the spine's cells off each row of slices, its channels and its halo,
-# across the whole core, so that the spine holds every cell of the top: remove
-# the rows there and block placement. This follows macro placement, whose
-# check would count the blockages as full.
+# Block placement over each slice and its halo. The tap cell step then cuts
+# the rows there, which leaves rows in the channels between the slices for
+# the repeaters of the port nets. The global router gives no track over a
+# slice on any layer (run T7), so the north and south port nets reach the
+# spine through the channels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set core [$block getCoreArea]
-set bands {}
+set blocked 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rsu_slice"} {
-    set box [$inst getBBox]
-    dict set bands [$box yMin] [$box yMax]
+  if {[[$inst getMaster] getName] ne "rsu_slice"} {
+    continue
   }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo_x, [$core xMin])}] \
+    [expr {max([$box yMin] - $halo_y, [$core yMin])}] [expr {min([$box xMax] + $halo_x, [$core xMax])}] \
+    [expr {min([$box yMax] + $halo_y, [$core yMax])}]
+  incr blocked
 }
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict for {bottom top} $bands {
-    if {[$box yMax] > $bottom - $halo_y && [$box yMin] < $top + $halo_y} {
-      odb::dbRow_destroy $row
-      incr removed
-      break
-    }
-  }
-}
-dict for {bottom top} $bands {
-  odb::dbBlockage_create $block [$core xMin] [expr {max($bottom - $halo_y, [$core yMin])}] \
-    [$core xMax] [expr {min($top + $halo_y, [$core yMax])}]
-}
-puts "Floorplan: $removed rows removed and placement blocked over [dict size $bands] rows of slices"
+puts "Floorplan: placement blocked over $blocked slices and their halos"

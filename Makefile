@@ -25,7 +25,7 @@ TOP_RESULTS = $(abspath $(WORK)/results/asap7/arbutus_rsu/base)
 
 .PHONY: unit-tests pictures
 .PHONY: all synth-slice place-slice cts-slice grt-slice views-slice synth-top place-top \
-  check-slice check-top early ci signoff clean
+  check-slice check-top early ci ci-top ci-slice signoff clean
 
 all: place-slice place-top
 
@@ -99,12 +99,19 @@ early:
 	signoff run signoff/rsu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/arbutus_rsu.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-# The test command of the repository
+# The test command of the repository. The two sign-off runs and the flow are
+# independent, so they run side by side, each with its output held until it ends.
+CI_CHECKS = lock,design,bench,mutants,coverage
+
 ci: unit-tests
 	signoff lock
-	signoff run signoff/arbutus_rsu.toml --only lock,design,bench,mutants --out build/signoff/ci_arbutus_rsu
-	signoff run signoff/rsu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_rsu_slice
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-top ci-slice early
+
+ci-top:
+	signoff run signoff/arbutus_rsu.toml --only $(CI_CHECKS) --out build/signoff/ci_arbutus_rsu
+
+ci-slice:
+	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) --out build/signoff/ci_rsu_slice
 
 # Model and unit tests
 unit-tests:

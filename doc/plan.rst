@@ -320,9 +320,10 @@ The first synthesis, with yosys, gives these cell counts:
 A slice is well above that estimate even at MULS = 2. The excess
 comes from the 3-stage FP units, the swept program (about 10,700 cells of the
 lane) and the register chains. Nothing was padded or cut to meet the estimate.
-The top's own logic is likewise above its estimate of 16,000 cells. The
-flow's hierarchical synthesis at the slow corner has not yet been rerun at
-MULS = 2, and its counts will replace these.
+The top's own logic is likewise above its estimate of 16,000 cells. The flow's
+hierarchical synthesis at the slow corner, with scan flops, gives 54,432 cells
+for a slice (9,732 um², SRAMs included) and 38,677 for the top's own logic (run
+S10 and T7 in runs/runs.rst).
 
 
 Clock gating
@@ -462,11 +463,10 @@ before the release.
 Floorplan
 =========
 
-The sizes below are first estimates, made before synthesis. They will be
-replaced by those of the flow's hierarchical synthesis, whose cell count is well
-above the estimate (see Size). The floorplan script sizes each slice from its
-synthesized area at 52% utilization in the proportion of 114 to 99, so the
-slice outline and the die grow with the synthesized area.
+The sizes below are the first estimates, made before synthesis. The floorplan
+script sizes each slice from its synthesized area at 52% utilization in the
+proportion of 114 to 99, so the slice outline and the die grow with the
+synthesized area. The outline that the flow draws is given under RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -528,20 +528,78 @@ the lane between them. u_bank_even is at the west side, mirrored about the y
 axis, and u_bank_odd at the east side. The strip of about 15 um between the
 SRAMs' ends and the spine-facing edge holds the boundary registers.
 
-A slice has 560 pins, all on its spine-facing edge on M5. At a pitch of three
-M5 tracks (0.144 um) they take about 81 um of the 114 um edge. Partitions route
-on M1 to M6. The top routes on M1 to M7 and crosses the slices only on M7,
-which runs vertically.
+A slice has 560 pins, all on its spine-facing edge on M5. At a pitch of
+0.192 um they take 107.3 um of the 155.904 um edge. Partitions route on M2 to
+M6, and the top on M2 to M7.
 
-The job and result pins (324) sit on the north edge above the middle of the
-die and reach the spine on M7 over the two middle north slices. The fill pins
-(269) sit on the west edge at the spine's height, on M4 and M6. The register,
-test, clock and reset pins sit on the south edge near the centre and reach the
-spine on M7 over the two middle south slices. Global routing gets no M2 to M6
-capacity in the channels and margins around the rows of slices
-(flow/arbutus_rsu/route_layers.tcl). Without that, port nets ran down the
-channels on M2 and M3, which have about three times the resistance of M7 (run
-T4, runs/second_pass.rst).
+The job and result pins (324) sit on the north edge in three groups of 108,
+one at each channel, at a pitch of three M5 tracks (0.144 um). The groups stay
+within the middle half of the edge, so the two side groups stand 5.7 um
+inward of their channels' centres. The middle group holds the four handshake
+pins, which reach the intake's clock gates, job_data[255:216] with the tag and
+leaf fields, and the result link. The side groups hold only ray fields
+(job_data[107:0] and job_data[215:108]), which load straight into the ray
+register. The fill pins (269) sit on the west edge at the spine's height, on
+M4. The register, test, clock and reset pins sit on the south edge near the
+centre. The global router gives no track over a slice on any layer, M7
+included, although the slice's abstract blocks only M1 to M6 (run T7,
+runs/fourth_pass.rst). The north and south port nets therefore reach the spine
+through the channels between the slices, of which one carries only about half
+of the north pins' nets (run T8). Each channel keeps rows for their
+repeaters up to 0.54 um from the slices' sides, which carry no pins, so a
+3.84 um channel holds 2.76 um of rows. Without those rows the port nets ran
+unbuffered down the channels, up to 987 ps of slew on res_data[20] (run T4,
+runs/third_pass.rst).
+
+
+RTL freeze
+==========
+
+The RTL of commit 4a5f812 is frozen. It was taken through the first full pass
+at both levels: the slice to GDS and a full sign-off run (S9), and the top to
+GDS with a partial sign-off run (T4). The only RTL change that the pass called
+for made the slices' simulation assertions wait until their reset has been
+seen, and it changes no synthesized logic. From now on an RTL change needs a
+reason from a report, a review or a failing test, and each one is recorded in
+runs/.
+
+The outline follows from the synthesized areas and the partitions' starting
+utilization of 52%. A slice has 7,564.5 um² of standard cells and 2,809 um² of
+SRAM, which at 52% is a core of 151.416 x 131.760 um and an outline of
+155.904 x 136.080 um. The columns stand on a pitch of 832 x 0.192 =
+159.744 um, which leaves channels of 3.84 um, and the spine is 47.25 um high.
+The die is 647.424 x 323.730 um, a ratio of 2.00 to 1.
+
+The first pass measured the following (runs/runs.rst, runs/third_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice, run S9
+     - Top, run T4
+   * - Setup slack at SS, signed-off parasitics
+     - +5.6 ps
+     - -70.0 ps (no repair after routing)
+   * - Hold slack at FF
+     - +1.9 ps
+     - -23.4 ps
+   * - Port-register skew (49 ps allowed)
+     - 23.7 ps
+     - 74.1 ps
+   * - Utilization, routed
+     - 47.9%
+     - spine 21.4% of its free rows
+   * - Cells, routed
+     - 59,047
+     - 46,493 of its own
+   * - SLVT share of the whole design
+     - 23.5%
+     -
+   * - DRC, LVS, gate-level simulation
+     - pass
+     - router clean, gate-level simulation passes
 
 
 Power and IR drop

@@ -12,24 +12,28 @@ register port on its own clock holds enables, status and counters.
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
 *The top level after detailed routing (run T4 in runs/runs.rst): eight slices in two rows
-around the spine, the job and result links on M7 over the middle north slices, the clock and
-register port up the middle channel from the south edge.*
+around the spine, the job and result links from the north edge and the clock and register
+port from the south edge, all routed down the channels between the slices.*
 
-The design is **not signed off**. The slice has been taken to GDS four times; its last full
-`signoff` run (S9) passes 24 checks, among them setup, hold, port-register skew, DRC, LVS,
-gate-level simulation, the RTL check and mutants. It fails on the supply connection of one
-scan buffer, which also stops the IR check, and 27 pins are up to 2% over the slew limit; the
-flow has fixes for both, and the slice rebuild S10 carries them (`signoff/pending`). The top
-has been routed to GDS once (T4, no violations from the router). Its sign-off misses are
-listed, and the flow now keeps its port nets on M7 over the slices and stitches its scan
-chains so that the slices' inputs match the RTL; run T6 carries these changes.
+The design is **not signed off**. The slice's last full `signoff` run (S10) passes 24
+checks, among them setup, hold, slew, port-register skew, static IR drop, DRC, LVS, gate-level
+simulation, the RTL check and mutants. It fails the structure check on the scan input port,
+which the stitcher had moved onto a new net, so that the netlist leaves the port's hold buffer
+undriven; the stitcher is fixed and the rebuild S11 carries it (`signoff/pending`). The top
+has been routed to GDS once (T4). The global router gives no track over a slice on any layer,
+so the plan's route of the port nets over the slices on M7 failed (T7), and the port nets now
+run through the channels, which keep rows for their repeaters (T8, T10). No top run with these
+changes has reached detailed routing yet (runs/fourth_pass.rst).
+
+The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
+and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +5.6 ps, sign-off, routed | S9 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +1.9 ps, sign-off, routed | S9 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +12.3 ps, sign-off, routed | S10 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +8.1 ps, sign-off, routed | S10 |
 | clk_core setup, top | 980 ps, slack at least 0 | -70.0 ps at sign-off, routed, no repair after routing; +0.05 ps after global routing (T5, estimated) | T4 |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
@@ -39,10 +43,10 @@ chains so that the slices' inputs match the RTL; run T6 carries these changes.
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S9 |
-| Slice static IR drop | 2% of the 3% | passed on S8; S9's check stopped on a buffer without supplies | S8, S9 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S10 |
+| Slice static IR drop | 2% of the 3% | 0.42% | S10 |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
-| Slice port-register skew | 5% of the period | 23.7 ps at SS (49 allowed) | S9 |
+| Slice port-register skew | 5% of the period | 24.5 ps at SS (49 allowed) | S10 |
 | SLVT share | at most 32% | 23.5% of the whole routed design (slice S9, top T4) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 47.9% routed, spine 21.4% of its free rows | `scripts/utilization.py` on S9 and T4 |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
@@ -59,7 +63,7 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through global placement with its checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: model and unit tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` at each level and the slice flow through global placement with its checks and `signoff run --early` at both levels |
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
 | `make signoff` | both levels to GDS, the slice's views between them, then `signoff run` at each level and the project's own checks; every check runs, and the target fails if one did |
@@ -77,11 +81,16 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The flow has no timing repair after detailed routing. A first try re-routed the whole
-  slice instead of the changed nets and was stopped (runs/third_pass.rst).
+- The flow has no timing repair after detailed routing. The detailed router routes every net
+  that keeps a guide, and a routed database keeps them all; with the guides of untouched nets
+  cleared it took only the 57 changed nets, but that test was stopped before its end
+  (runs/fourth_pass.rst).
+- The global router gives no track over a slice on any layer, whatever the slice's abstract
+  blocks, so the top's port nets use the 3.84 um channels (runs/fourth_pass.rst).
 - Behind the top's clock gate u_dispatch/g_bus[7] the clock pins reached 253 ps of slew at TT
-  on T4, against 60 ps. The gate's output net carries buffers from the placement repair
-  (wire19900, wire19901), not clock buffers.
+  on T4, against 60 ps. The gate's output net carried buffers from the placement repair
+  (wire19900, wire19901), not clock buffers. On T6's clock-tree database the same pins read
+  16 ps of slew at SS (estimate), with clock buffers on the net.
 - The top's own registers spread over about 140 ps on T5's global route: the clock gates
   agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
 - The idle-power script has not run on a routed top.
@@ -93,5 +102,7 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 
-`make ci` took 47 minutes on the CI machine at the last landing (commit d25ae2a), against an
-aim of 20, most of it in the mutant runs and the slice's synthesis and placement.
+`make ci` took 47 minutes on the CI machine at commit d25ae2a, against an aim of 20, most of
+it in the mutant runs and the slice's synthesis and placement. The two sign-off runs and the
+flow now run side by side, and coverage joined them at RTL freeze; the new time has not been
+measured.

@@ -202,26 +202,27 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        the intake's clock-gate enable by 316 ps during the repair after its clock
        tree.
      - medium
-     - The middle group holds the handshake pins, job_data[255:216] and the
-       result link, and the side groups only ray fields.
-     - run T11 (output and input setup after global routing), sign-off slack
-       check of the top
+     - Tried in T11 (handshake, tag, leaf and result pins in the middle
+       group), which left the intake's clock-gate enable 221.5 ps short after
+       its clock tree, against 0.09 ps for T10. T10's order is kept, and
+       repair met the result link after T10's global route (+0.35 ps overall).
+     - routed timing of T10 and the top's sign-off slack check (output setup
+       on res_data), not yet run
    * - R3-3
      - job_data[107:0] now enter the spine at the west channel and run east to
        the intake, which brings the spine's busiest point to about 1,108
        wires. At 36.5 tracks per micrometre and 55 to 60% usable that needs
        50.6 to 55.3 um against the spine's 47.25 um.
      - medium
-     - None yet. The global route of T11 shows whether the spine overflows
-       there.
-     - run T11 (global-route overflow in the spine's west half)
+     - None. T10's global route has no overflow in the spine.
+     - run T10 (global-route overflow)
    * - R3-4
      - The middle-half rule moves both side groups 5.7 um off their channels,
        so 80 of each group's nets run sideways along the 2.16 um band at the
        die's edge, 83% of its tracks after derating.
      - low
      - Kept, and stated in the plan. The band does not overflow in that case.
-     - run T11 (congestion of the band at the side groups)
+     - run T10 (no overflow in the band)
    * - R3-5
      - The floorplan text gave the slice's pins at 0.144 um over 81 um of a
        114 um edge, fill pins on M4 and M6, and routing from M1.

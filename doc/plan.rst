@@ -532,24 +532,25 @@ A slice has 560 pins, all on its spine-facing edge on M5. At a pitch of
 0.192 um they take 107.3 um of the 155.904 um edge. Partitions route on M2 to
 M6, and the top on M2 to M7.
 
-The job and result pins (324) sit on the north edge in three groups of 108,
-one at each channel, at a pitch of three M5 tracks (0.144 um). The groups stay
-within the middle half of the edge, so the two side groups stand 5.7 um
-inward of their channels' centres. The middle group holds the four handshake
-pins, which reach the intake's clock gates, job_data[255:216] with the tag and
-leaf fields, and the result link. The side groups hold only ray fields
-(job_data[107:0] and job_data[215:108]), which load straight into the ray
-register. The fill pins (269) sit on the west edge at the spine's height, on
-M4. The register, test, clock and reset pins sit on the south edge near the
-centre. The global router gives no track over a slice on any layer, M7
+The job and result pins (324) sit on the north edge in three groups of 108, one
+at each channel, at a pitch of three M5 tracks (0.144 um). The groups stay
+within the middle half of the edge, so the two side groups stand 5.7 um inward
+of their channels' centres. The middle group holds the four handshake pins,
+which reach the intake's clock gates, and job_data[211:108]. The west group
+holds job_data[107:0], and the east group job_data[255:212] and the result
+link. With the tag, leaf and result pins in the middle group instead, the
+intake's clock-gate enable missed by 221.5 ps after the clock tree (run T11),
+where this order missed by 0.09 ps, which the repair after global routing
+closed (run T10). The fill pins (269) sit on the west edge at the spine's
+height, on M4. The register, test, clock and reset pins sit on the south edge
+near the centre. The global router gives no track over a slice on any layer, M7
 included, although the slice's abstract blocks only M1 to M6 (run T7,
 runs/fourth_pass.rst). The north and south port nets therefore reach the spine
 through the channels between the slices, of which one carries only about half
-of the north pins' nets (run T8). Each channel keeps rows for their
-repeaters up to 0.54 um from the slices' sides, which carry no pins, so a
-3.84 um channel holds 2.76 um of rows. Without those rows the port nets ran
-unbuffered down the channels, up to 987 ps of slew on res_data[20] (run T4,
-runs/third_pass.rst).
+of the north pins' nets (run T8). Each channel keeps rows for their repeaters
+up to 0.54 um from the slices' sides, which carry no pins, so a 3.84 um channel
+holds 2.76 um of rows. Without those rows the port nets ran unbuffered down the
+channels, up to 987 ps of slew on res_data[20] (run T4, runs/third_pass.rst).
 
 
 RTL freeze

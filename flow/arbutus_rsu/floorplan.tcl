@@ -91,15 +91,15 @@ proc bits {name width} {
 
 # Job and result links on the north edge, in three groups over the three
 # channels between the slices, since the global router crosses no slice and
-# one 3.84 um channel holds about half of these nets (run T8). The middle
-# group, nearest the intake and the output buffer, holds the handshake pins,
-# the job's tag and leaf fields and the result link (run T9). The side groups
-# hold ray fields only, which load straight into the ray register. Each group
-# stays within the middle half of the edge.
+# one 3.84 um channel holds about half of these nets (run T8). The handshake
+# pins stand in the middle group, nearest the intake and the clock gates that
+# they enable (run T9). Moving the tag and result pins there as well left the
+# intake's clock-gate enable 221.5 ps short after the clock tree (run T11).
+# Each group stays within the middle half of the edge.
 set job [bits job_data 256]
 set north [concat [lrange $job 0 107] \
-  job_valid job_ready res_valid res_ready [lrange $job 216 255] [bits res_data 64] \
-  [lrange $job 108 215]]
+  job_valid job_ready res_valid res_ready [lrange $job 108 211] \
+  [lrange $job 212 255] [bits res_data 64]]
 set group_size 108
 set north_step 0.144
 foreach channel {0 1 2} {

@@ -178,8 +178,71 @@ records are in trial_placement.rst.
      -
      - not routed
      - 647.4 x 323.7 um die
+   * - S10
+     - rsu_slice
+     - GDS, full sign-off run (slew repair 20% inside the limit, scan buffer supplies)
+     - +12.3 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 router markers, drc passed
+     - 8,044.6 um2 of cells
+   * - T7
+     - arbutus_rsu
+     - global route failed (GRT-0116), M2 to M6 closed around the slices
+     - -0.17 (clock tree)
+     -
+     - +14.6 (clock tree)
+     - 32,411
+     - not routed
+     - 647.4 x 323.7 um die
+   * - T8
+     - arbutus_rsu
+     - global route (0 overflow after 23 extra iterations), stopped in the incremental route after repair
+     - -0.29 (clock tree)
+     -
+     - +14.0 (clock tree)
+     - 0
+     - not routed
+     - rows in the channels, north pins over the middle channel
+   * - T9
+     - arbutus_rsu
+     - clock tree, stopped (north pins in three groups in bus order)
+     - -316.4 (clock tree repair, u_intake clock-gate enable)
+     -
+     -
+     -
+     - not routed
+     - 647.4 x 323.7 um die
+   * - T10
+     - arbutus_rsu
+     - global route (0 overflow after 3 extra iterations), then detailed routing
+     - +0.35 (global route repair)
+     - 0
+     - see runs/fourth_pass.rst
+     - 0
+     - not finished at landing
+     - north pins in three groups, handshake pins in the middle group
+   * - S11
+     - rsu_slice
+     - detailed routing (stitcher keeps each port on its own net), not finished at landing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T11
+     - arbutus_rsu
+     - clock tree, stopped (tag, leaf and result pins in the middle group)
+     - -221.5 (clock tree, u_intake clock-gate enable)
+     - -18.8
+     - +14.5
+     -
+     - not routed
+     - 647.4 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
-first_pass.rst, those of S7 to T5 in second_pass.rst, and those of S9 on in
-third_pass.rst.
+first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
+third_pass.rst, and those of S10 on in fourth_pass.rst.

@@ -176,6 +176,13 @@ cleared on 59,741). The router then read only those nets::
 
 Its workers still visit the whole die, so on 2 threads the first iteration
 would take about 45 minutes, and it held 18 GB. The test was stopped at 30% of
-that iteration to leave memory for T8 and S11, so whether it ends clean is not
-known. A repair stage after detailed routing can be built on this once a run
-of it ends clean.
+that iteration to leave memory for T8 and S11. Run again on 6 threads, the
+first iteration reached 90% with 421 violations in 16 minutes (20.6 GB) and
+then stopped::
+
+    [ERROR DRT-1231] Pin u_lane/g_slot\[452\].g_used.g_stage\[0\].value\[20\]$_DFFE_PP_/SE
+                     does not have access point
+
+That pin's net was not among the changed ones. The next try takes the wires
+off the nets of such pins as well and routes again. A repair stage after
+detailed routing can be built on this once a run of it ends clean.

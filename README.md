@@ -83,8 +83,8 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 
 - The flow has no timing repair after detailed routing. The detailed router routes every net
   that keeps a guide, and a routed database keeps them all; with the guides of untouched nets
-  cleared it took only the 57 changed nets, but that test was stopped before its end
-  (runs/fourth_pass.rst).
+  cleared it took only the 57 changed nets, but stopped in its first iteration on a pin
+  without access point (DRT-1231) of an untouched net (runs/fourth_pass.rst).
 - The global router gives no track over a slice on any layer, whatever the slice's abstract
   blocks, so the top's port nets use the 3.84 um channels (runs/fourth_pass.rst).
 - Behind the top's clock gate u_dispatch/g_bus[7] the clock pins reached 253 ps of slew at TT

@@ -14,7 +14,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # must come from the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's makefile names some outputs only as side effects of another
+# stage, so it must run serially even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
   RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SLICE = $(ORFS) DESIGN_CONFIG=$(abspath flow/rsu_slice/config.mk)

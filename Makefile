@@ -101,13 +101,14 @@ early:
 	signoff run signoff/rsu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/arbutus_rsu.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-# The test command of the repository. The two sign-off runs and the flow are
-# independent, so they run side by side, each with its output held until it ends.
+# The test command of the repository. The unit tests, the two sign-off runs
+# and the flow are independent, so they run side by side, each with its output
+# held until it ends.
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: unit-tests
+ci:
 	signoff lock
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-top ci-slice early
+	$(MAKE) --no-print-directory -j4 --output-sync=target unit-tests ci-top ci-slice early
 
 ci-top:
 	signoff run signoff/arbutus_rsu.toml --only $(CI_CHECKS) --out build/signoff/ci_arbutus_rsu

@@ -965,6 +965,33 @@ def run_special():
     stream.sync()
     for bits, first in inside:
         stream.whole_ray(bits, [(first, 2, False), (first + 2, 2, True)])
+
+    # Zero and nonzero roots back to back in every slice. A ray along x that grazes
+    # a sphere of radius 1 one unit off its axis gives disc = 0 exactly, and a
+    # capsule along the ray gives hq = 0 next to disc0 = disc1 = 1.
+    along_x = arith.ray_bits((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), 1e30)
+    for k in range(16):
+        pair = 800 + k
+        tangent = arith.record_bits((4.0 + k % 8, 1.0, 0.0), 1.0)
+        crossed = arith.record_bits((6.0 + k % 8, 0.5, 0.0), 1.0)
+        ends = (crossed, tangent) if k < 8 else (tangent, crossed)
+        if arith.sphere_trace(along_x, tangent)["disc"] != 0:
+            raise ValueError("the grazing sphere does not give a zero discriminant")
+        stream.fill(pair, *ends)
+    for k in range(16):
+        pair = 816 + k
+        length = 10.0 + k % 8
+        start = 5.0 if k < 8 else -5.0
+        ends = (arith.record_bits((0.0, 0.0, 0.0), 1.0), arith.record_bits((length, 0.0, 0.0), 1.0))
+        if arith.swept_trace(arith.ray_bits((start, 0.0, 0.0), (1.0, 0.0, 0.0), 1e30), *ends)["hq"] != 0:
+            raise ValueError("the capsule along the ray does not give hq = 0")
+        stream.fill(pair, *ends)
+    stream.sync()
+    for k in range(16):
+        stream.whole_ray(along_x, [(2 * (800 + k), 2, False)])
+    for k in range(16):
+        start = 5.0 if k < 8 else -5.0
+        stream.whole_ray(arith.ray_bits((start, 0.0, 0.0), (1.0, 0.0, 0.0), 1e30), [(2 * (816 + k), 2, True)])
     stream.regs()
     stream.finish()
 

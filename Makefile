@@ -189,5 +189,43 @@ vt-share:
 idle-power:
 	python3 scripts/idle_power.py
 
+# Timing ECO rounds on the routed databases. The frozen flow and constraints
+# stay as they are, and a round's constraints are a copy with the patches of
+# eco/ECO_NAME applied. A round starts from the routed database of ECO_FROM,
+# with the parasitics that sign-off extracted from it, and is written as the
+# flow variant ECO_VARIANT up to its final report and GDS.
+ECO_NAME ?= 940
+ECO_SOURCES = build/eco/$(ECO_NAME)
+ECO_FROM ?= base
+ECO_VARIANT ?= eco$(ECO_NAME)
+ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
+ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
+
+.PHONY: eco-sources eco-slice eco-top
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r flow $(ECO_SOURCES)/
+	for patch in eco/$(ECO_NAME)/*.patch; do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+
+# eco_round LEVEL ORFS-COMMAND SIGNOFF-FOLDER
+define eco_round
+	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_FROM)/6_final.odb \
+	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/base/route.guide \
+	  ECO_SDC=$(abspath $(ECO_SOURCES))/flow/$(1)/$(1)_flow.sdc \
+	  ECO_SPEF_SLOW=$(abspath $(3))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(3))/parasitics/FF.spef
+	cp $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/5_route.sdc
+	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) do-6_final.sdc do-6_report do-gds
+endef
+
+eco-slice: eco-sources
+	$(call eco_round,rsu_slice,$(SLICE),$(ECO_SIGNOFF_SLICE))
+
+eco-top: eco-sources
+	$(call eco_round,arbutus_rsu,$(TOP),$(ECO_SIGNOFF_TOP))
+
 clean:
 	rm -rf $(WORK)

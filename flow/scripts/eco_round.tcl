@@ -1,0 +1,214 @@
+# Timing repair round on a routed database
+
+# A round may resize cells, swap Vt and add or remove buffers. Flops, macros,
+# clock gates and the clock tree keep their cells and places, each round
+# changes at most ECO_MAX_CHANGE_PCT of the instances, and no start cell moves
+# more than ECO_MAX_MOVE_UM. The result is written as the fill stage of the
+# round's own flow variant, so that the flow's final report and GDS stages
+# follow it.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set max_change_pct [expr {[info exists ::env(ECO_MAX_CHANGE_PCT)] ? $::env(ECO_MAX_CHANGE_PCT) : 3.0}]
+set max_move_um [expr {[info exists ::env(ECO_MAX_MOVE_UM)] ? $::env(ECO_MAX_MOVE_UM) : 5.0}]
+set report [open $::env(REPORTS_DIR)/eco_round.rpt w]
+
+proc say {channel text} {
+  puts $text
+  puts $channel $text
+  flush $channel
+}
+
+# Read the start's parasitics, one file for each corner
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  if {![file exists $spef]} {
+    utl::error FLW 931 "no parasitics for corner $corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc timing_summary {} {
+  set setup [sta::format_time [sta::worst_slack_cmd max] 2]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 2]
+  set hold [sta::format_time [sta::worst_slack_cmd min] 2]
+  return "setup $setup ps (TNS $tns), hold $hold ps"
+}
+say $report "start: [file tail $::env(ECO_START_DB)], [timing_summary]"
+
+# Record the start's cells, fill and taps aside
+proc is_fill {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] ne "CORE" && [$master getType] ne "BLOCK"}]
+}
+set start_count 0
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  incr start_count
+}
+
+# Keep flops, macros, clock gates and clock buffers as they are
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked || [$master isBlock] || [$master isSequential]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+say $report "kept: $kept flops, macros, clock gates and clock buffers"
+
+# Repair on the routed wires, with the changed nets estimated from the guides
+remove_fillers
+read_guides $::env(ECO_GUIDES)
+global_route -start_incremental
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap \
+  -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $hold_margin
+say $report "after repair (changed nets estimated): [timing_summary]"
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists start($name)] || [lindex $start($name) 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_move_um
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the round's changes and the nets that they touch
+set added 0
+set resized 0
+set moved 0
+set removed 0
+set largest_move 0.0
+set touched {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set seen $name 1
+  lassign [$inst getLocation] x y
+  set changed 1
+  if {![info exists start($name)]} {
+    incr added
+  } else {
+    lassign $start($name) master start_x start_y
+    set move [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($dbu)}]
+    set largest_move [expr {max($largest_move, $move)}]
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$move > 0} {
+      incr moved
+    } else {
+      set changed 0
+    }
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [array names start] {
+  if {![dict exists $seen $name]} {
+    incr removed
+  }
+}
+set changes [expr {$added + $removed + $resized + $moved}]
+set change_pct [expr {100.0 * $changes / $start_count}]
+say $report [format "changes: %d added, %d removed, %d resized, %d moved, %d of %d instances (%.2f%%), largest move %.2f um" \
+  $added $removed $resized $moved $changes $start_count $change_pct $largest_move]
+if {$change_pct > $max_change_pct} {
+  utl::error FLW 932 [format "the round changes %.2f%% of the instances, over %.1f%%" $change_pct $max_change_pct]
+}
+if {$largest_move > $max_move_um} {
+  utl::error FLW 933 [format "a start cell moved %.2f um, over %.1f um" $largest_move $max_move_um]
+}
+
+# Route again only the nets that changed. The detailed router takes every net
+# that holds a guide, so the others lose theirs.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+say $report "routing: [dict size $touched] nets rerouted, guides cleared on $cleared"
+
+# Reroute a net whose pin lost its access point to a new neighbour. The
+# router stops on such a pin (DRT-1231) even when its net was not touched.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -droute_end_iter 64]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::error FLW 934 "detailed routing stopped: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 935 "detailed routing stopped on $pin_name, which has no net"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  say $report "routing: $pin_name had no access point, its net [$net getName] is rerouted"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+say $report "end: routed, timing in the final report"
+close $report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -95,14 +95,32 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
 - The idle-power script has not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
-- The top's mutant check passes at exactly its bar (26 of 30); the four survivors change no
-  port. Of the slice's draw, three survive: a token-queue bit in a hold path that the top
-  never samples, the slice's clock-gating enable, which changes only power, and the square
-  root's sign register, whose sign of a zero root never reaches a result.
+- Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
+  26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).
+  - A reset bit of a record bus register (top 1): the slice reads the bus one cycle after
+    its early valid, when the first send has already replaced the reset value.
+  - An inverted bit on a lane register's hold path (top 7): every read comes an even number
+    of cycles after the load.
+  - The token credit count (top 20): it delays a token by at most a cycle, which the
+    interface leaves to internal timing.
+  - The divider's sticky remainder bit (top 28): a quotient of two 24-bit significands is
+    never exactly halfway between two FP32 values.
+  - Token buffer and token queue entries written by every token, and a hold-path bit of the
+    queue's output (top 94 and 108, slice 5): a lane sends at most one token every six
+    cycles, so no entry is overwritten while it waits.
+  - The slice's clock-gating enable stuck open (top 96, slice 11): it changes only power.
+  - A swept-program load term (top 99): the phase that it decodes occurs only in the swept
+    program.
+  - The square root's sign of a zero root (slice 111): a signed zero cannot change a hit or
+    its distance.
+
+  These reasons are read from the RTL, not proved. Only the token occupancy was measured,
+  with a probe that is not part of the repository: at most one token waited in any queue
+  or buffer in the twelve runs.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 
-`make ci` took 47 minutes on the CI machine at commit d25ae2a, against an aim of 20, most of
-it in the mutant runs and the slice's synthesis and placement. The two sign-off runs and the
-flow now run side by side, and coverage joined them at RTL freeze; the new time has not been
-measured.
+`make ci` from an empty build took 45 minutes at commit 7c54031 on this machine, with 14 of
+its 15 cores taken by two routing runs, against an aim of 20. The top's mutant run (15
+minutes) and the slice's synthesis and placement before the top's synthesis are the longest
+parts. The unit tests now run beside them too; that has not been timed.

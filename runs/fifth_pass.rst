@@ -1,0 +1,128 @@
+=====================================
+Fifth pass: slice sign-off, top route
+=====================================
+
+These runs signed off the slice, routed the top with its port nets in the
+channels, and tried the ECO stage on a routed slice. S11 used 8 threads, T10
+6 threads in global routing and 8 in detailed routing, and E1 4 threads.
+
+CI
+==
+
+The CI run of commit 6c9a496 stopped in its flow stage::
+
+    make[3]: *** No rule to make target '.../rsu_slice/base/2_1_floorplan.sdc',
+      needed by '.../rsu_slice/base/2_floorplan.sdc'.  Stop.
+
+``make ci`` had started the flow beside the two sign-off runs with ``-j3``, and
+the flow's own makefile inherited the job slots. That makefile names
+2_1_floorplan.sdc only as a side product of the floorplan stage, so under
+``-j`` it looked for a rule before the stage had run. The flow's makefile now
+runs with ``-j1`` (commit 7c54031). ``make ci`` from an empty build then passed
+in 45 minutes on this machine, with 14 of its 15 cores taken by S11 and T10.
+
+Slice sign-off (S11)
+====================
+
+S11 is S10 rebuilt from global placement with the stitcher that keeps scan_in
+on its own net. Its first sign-off run failed LVS on every net::
+
+    FAIL  lvs          5 of 7 items passed
+      fail opens: 59791 of 59793 nets open: clk_core (delaybuf_24_clk_core/A
+        on M1 at 75.258 133.614 um does not reach port clk_core), ...
+
+The GDS had no signal vias. S11's stage folders had been copied from S10's
+variant folder, and the copied klayout.lyt named the technology LEF by a path
+into that folder, which had since been renamed. KLayout read the DEF without
+the via definitions and warned only (``Invalid via name: VIA12``). With the
+layer file made afresh the GDS has its vias (83.3 MB against 62.6 MB), and the
+second full run passed::
+
+    PASS  structure    6 of 6 items passed, 84 s
+    PASS  lvs          7 of 7 items passed, 502 s
+    PASS  drc          3 of 3 items passed, 1553 s
+    SIGNOFF PASS rsu_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - S10
+     - S11
+   * - Setup slack at SS
+     - +12.3 ps
+     - +10.2 ps
+   * - Hold slack at FF
+     - +8.1 ps
+     - +8.6 ps
+   * - Clock skew, insertion at SS
+     - 45.1 ps, 290 ps
+     - 44.3 ps, 289 ps
+   * - Port-register skew
+     - 24.5 ps
+     - 23.5 ps
+   * - Static IR drop
+     - 0.42%
+     - 0.42%
+   * - Power on the workload
+     - 32.7 mW
+     - 32.7 mW
+   * - Structure
+     - fails (hold12976/A undriven)
+     - passes
+
+The scan shift script passed on S11's final netlist: one chain of 8,159 flops
+from scan_in to scan_out, flushed and loaded with a known pattern
+(``scan shift rsu_slice: PASS in 139 s``).
+
+Top global route (T10)
+======================
+
+T10 is the top with the north pins in three groups and rows for repeaters in
+the channels, on S10's views. S11's abstract is the same, and its timing views
+differ from S10's by at most 7.2 ps (slow) and 4.0 ps (fast) in any table
+entry. Global routing ended with no overflow, and M7 carried 0.25% of its
+resource, since the router gives no track over a slice::
+
+    M2             1335337        366630           27.46%             0 /  0 /  0
+    M7              689031          1712            0.25%             0 /  0 /  0
+    Total          6851730       1274492           18.60%             0 /  0 /  0
+
+Setup repair after global routing took the slack from 107 failing endpoints
+to +0.35 ps. Hold repair to the flow's 15 ps margin then inserted 281 buffers,
+many on scan-in pins of the spine's registers. The two repairs took 78 of the
+stage's 93 minutes. From its iteration 190 to 220 the hold repair added
+buffers while the worst hold slack stayed at 13.87 ps (u_intake/ctx_tag[18]).
+A margin that the repair can reach, or a limit on its passes, would save much
+of that time.
+
+ECO stage on a routed slice (E1)
+================================
+
+E1 is the first run of flow/scripts/eco_round.tcl, on S10's routed database at
+940 ps with the constraints of eco/940 and the parasitics of S10's sign-off
+run. Its first two tries stopped:
+
+* The constraints had been read before the clock was propagated, so the port
+  budgets counted from an ideal clock and hold read -220 ps. The script now
+  reads the parasitics first and then the constraints with the tree marked
+  built, as the flow does after its clock tree. Setup then read -27.75 ps
+  (TNS -92.7 ps) and hold +8.14 ps, which agrees with S10's sign-off slack at
+  980 ps less the 40 ps.
+* Flops were marked dont_touch, so the repair stopped on the first net that
+  feeds a flop (``RSZ-3006 Failed to insert buffer before loads``). Flops and
+  clock gates are now kept at their sizes by dont_use on their cells, and the
+  script fails if any cell on a clock net changes or moves.
+
+The third try repaired the slice with few changes::
+
+    start: 6_final.odb, setup -27.75 ps (TNS -92.67), hold 8.14 ps
+    after repair (changed nets estimated): setup 5.01 ps (TNS 0.00), hold 8.14 ps
+    changes: 18 added, 0 removed, 64 resized, 0 moved, 82 of 59680 instances
+      (0.14%), largest move 0.05 um
+    routing: 195 nets rerouted, guides cleared on 59614
+
+The changed nets are timed without wire until they are routed, so the repair
+aims 5 ps above zero. The detailed router still visits the whole slice: its
+pin access and first iteration take as long as in a full route.

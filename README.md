@@ -15,15 +15,14 @@ register port on its own clock holds enables, status and counters.
 around the spine, the job and result links from the north edge and the clock and register
 port from the south edge, all routed down the channels between the slices.*
 
-The design is **not signed off**. The slice's last full `signoff` run (S10) passes 24
-checks, among them setup, hold, slew, port-register skew, static IR drop, DRC, LVS, gate-level
-simulation, the RTL check and mutants. It fails the structure check on the scan input port,
-which the stitcher had moved onto a new net, so that the netlist leaves the port's hold buffer
-undriven; the stitcher is fixed and the rebuild S11 carries it (`signoff/pending`). The top
-has been routed to GDS once (T4). The global router gives no track over a slice on any layer,
-so the plan's route of the port nets over the slices on M7 failed (T7), and the port nets now
-run through the channels, which keep rows for their repeaters (T8, T10). No top run with these
-changes has reached detailed routing yet (runs/fourth_pass.rst).
+The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
+PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
+LVS, gate-level simulation, the RTL check and mutants). The top has been routed to GDS once
+with the old port routes (T4). The global router gives no track over a slice on any layer, so
+the plan's route of the port nets over the slices on M7 failed (T7), and the port nets now run
+through the channels, which keep rows for their repeaters. T10, the first top with these
+routes, met setup after global routing (+0.35 ps, estimate) and is in detailed routing
+(runs/fifth_pass.rst).
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
@@ -32,25 +31,25 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +12.3 ps, sign-off, routed | S10 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +8.1 ps, sign-off, routed | S10 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
 | clk_core setup, top | 980 ps, slack at least 0 | -70.0 ps at sign-off, routed, no repair after routing; +0.05 ps after global routing (T5, estimated) | T4 |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | same commit |
+| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |
 | Mutants, slice | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | same commit |
-| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.2% branches | same commit |
+| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | same commit |
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S10 |
-| Slice static IR drop | 2% of the 3% | 0.42% | S10 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
+| Slice static IR drop | 2% of the 3% | 0.42% | S11 |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
-| Slice port-register skew | 5% of the period | 24.5 ps at SS (49 allowed) | S10 |
+| Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
 | SLVT share | at most 32% | 23.5% of the whole routed design (slice S9, top T4) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 47.9% routed, spine 21.4% of its free rows | `scripts/utilization.py` on S9 and T4 |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
-| Scan shift, every chain | flush and pattern out of every scan_out | slice 8,149 flops pass on the routed netlist; top 9 chains pass on its clock-tree database | `make scan-shift`, runs/first_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | slice 8,159 flops pass on S11's final netlist; top 9 chains pass on its clock-tree database (T4) | `make scan-shift`, runs/fifth_pass.rst |
 
 ## Tools
 

@@ -43,7 +43,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The deck wants V6 cuts 45 nm apart, where pdngen would put them at 34
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Slices: their M6 supply pins take V6 wherever an M7 strap crosses
+# Slices: their M6 supply pins take V6 wherever an M7 strap crosses. The
+# halo ends the spine's M5 straps short of the slices' pin edges. Ended 0.15 um
+# from the north slices, a strap left no room for the M5 wire to a pin beside
+# its track, and detailed routing kept 150 spacing errors and shorts there
+# (run T10).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice \
-  -orient {R0 MX} -halo {0 0 0 0}
+  -orient {R0 MX} -halo {0 1 0 1}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -97,6 +97,30 @@ buffers while the worst hold slack stayed at 13.87 ps (u_intake/ctx_tag[18]).
 A margin that the repair can reach, or a limit on its passes, would save much
 of that time.
 
+Top detailed route (T10)
+========================
+
+Detailed routing on 8 threads fell from 18,678 violations after its first
+iteration to 135 by the twentieth, and then stayed between 135 and 150. Every
+one of them is on M5 at the north slices' pin edge::
+
+    violation type: Short
+            srcs: net:slice_fill_data\[17\] net:VSS
+            bbox = (33.7190, 185.3360) - (33.7210, 185.3370) on Layer M5
+
+    150 markers: 90 Metal Spacing, 40 Lef58EolKeepOut, 20 Short, all with VSS
+
+The north slices' bottom edge lies at y = 185.49 um. The spine's M5 straps
+ended at 185.337 um there, 0.15 um short of it, while at the south slices they
+end 2.7 um short. Where a slice pin lies beside a strap's track
+(slice_fill_data[17] at x = 33.696 to 33.720 um, the VSS strap at 33.72 to
+33.84 um) the M5 wire to the pin has no legal path past the strap's end. The
+slices' macro grid now has a halo of 1 um at its pin edges. A grid-only trial
+on T10's floorplan database ends the straps at 182.543 um, 2.9 um short of the
+north slices, and leaves the M7 straps across the slices as they were. The
+next top run (T12) carries it; T10 is kept for its timing and the other
+sign-off checks.
+
 ECO stage on a routed slice (E1)
 ================================
 

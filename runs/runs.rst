@@ -216,22 +216,22 @@ records are in trial_placement.rst.
      - 647.4 x 323.7 um die
    * - T10
      - arbutus_rsu
-     - global route (0 overflow after 3 extra iterations), then detailed routing
+     - detailed routing (global route with no overflow after 3 extra iterations, 281 hold buffers)
      - +0.35 (global route repair)
      - 0
-     - see runs/fourth_pass.rst
+     - +15.0 (global route repair)
      - 0
-     - not finished at landing
+     - 135 to 150 markers from iteration 20 on, all M5 beside the ends of VSS straps at the north slices' pin edge
      - north pins in three groups, handshake pins in the middle group
    * - S11
      - rsu_slice
-     - detailed routing (stitcher keeps each port on its own net), not finished at landing
-     -
-     -
-     -
-     -
-     -
-     -
+     - GDS, full sign-off run: SIGNOFF PASS
+     - +10.2 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8,045 um2 of cells, 54.7%
    * - T11
      - arbutus_rsu
      - clock tree, stopped (tag, leaf and result pins in the middle group)
@@ -241,8 +241,18 @@ records are in trial_placement.rst.
      -
      - not routed
      - 647.4 x 323.7 um die
+   * - E1
+     - rsu_slice
+     - ECO round at 940 ps on S10, stopped in detailed routing (DRT-1231 on an untouched net's pin)
+     - -27.75 before, +5.01 after repair (changed nets without wire)
+     - -0.093 before, 0 after
+     - +8.1
+     -
+     - not finished
+     - 82 of 59,680 instances changed
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
-third_pass.rst, and those of S10 on in fourth_pass.rst.
+third_pass.rst, those of S10 to T11 in fourth_pass.rst, and those of S11's sign-off, T10's
+detailed route and the ECO rounds in fifth_pass.rst.

@@ -154,10 +154,25 @@ signoff:
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory top-finish
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) eco-revision
+
+# The ECO revision starts from the signed-off databases and their parasitics
+eco-revision: signoff-slice signoff-top
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory eco-views-slice
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory -k signoff-slice-eco signoff-top-eco
+
+signoff-slice-eco:
+	python3 scripts/eco_config.py --check --name $(ECO_NAME)
+	signoff run signoff/rsu_slice_eco$(ECO_NAME).toml
+
+signoff-top-eco:
+	python3 scripts/eco_config.py --check --name $(ECO_NAME)
+	signoff run signoff/arbutus_rsu_eco$(ECO_NAME).toml
 
 SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state flat-timing utilization vt-share idle-power
-.PHONY: $(SIGNOFF_CHECKS)
+.PHONY: $(SIGNOFF_CHECKS) eco-revision signoff-slice-eco signoff-top-eco
 
 signoff-slice:
 	signoff run signoff/rsu_slice.toml
@@ -197,14 +212,15 @@ idle-power:
 ECO_NAME ?= 940
 ECO_SOURCES = build/eco/$(ECO_NAME)
 ECO_FROM ?= base
+ECO_GUIDE_FROM ?= base
 ECO_VARIANT ?= eco$(ECO_NAME)
 ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
 ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
 
-.PHONY: eco-sources eco-slice eco-top
+.PHONY: eco-sources eco-slice eco-views-slice eco-top
 
 eco-sources:
-	rm -rf $(ECO_SOURCES)
+	rm -rf $(ECO_SOURCES)/flow
 	mkdir -p $(ECO_SOURCES)
 	cp -r flow $(ECO_SOURCES)/
 	for patch in eco/$(ECO_NAME)/*.patch; do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
@@ -214,7 +230,7 @@ define eco_round
 	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_FROM)/6_final.odb \
-	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/base/route.guide \
+	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_GUIDE_FROM)/route.guide \
 	  ECO_SDC=$(abspath $(ECO_SOURCES))/flow/$(1)/$(1)_flow.sdc \
 	  ECO_SPEF_SLOW=$(abspath $(3))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(3))/parasitics/FF.spef
 	cp $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/5_route.sdc
@@ -224,8 +240,24 @@ endef
 eco-slice: eco-sources
 	$(call eco_round,rsu_slice,$(SLICE),$(ECO_SIGNOFF_SLICE))
 
+# The revised slice's views, timed against the revision's constraints
+ECO_VIEWS = $(ECO_SOURCES)/views
+ECO_SLICE_DB = $(abspath $(WORK))/results/asap7/rsu_slice/$(ECO_VARIANT)
+
+eco-views-slice:
+	mkdir -p $(ECO_VIEWS)
+	grep -v set_driving_cell $(ECO_SOURCES)/flow/rsu_slice/rsu_slice.sdc > $(ECO_VIEWS)/rsu_slice_views.sdc
+	sed '1,/^source/d' $(ECO_SOURCES)/flow/rsu_slice/rsu_slice_flow.sdc >> $(ECO_VIEWS)/rsu_slice_views.sdc
+	for corner in slow fast typical; do \
+	  $(SLICE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DB=$(ECO_SLICE_DB)/6_final.odb \
+	    VIEW_SDC=$(abspath $(ECO_VIEWS))/rsu_slice_views.sdc VIEW_SPEF=$(ECO_SLICE_DB)/6_final.spef \
+	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 || exit 1; \
+	done
+
+# The top's round reads the revised slice
 eco-top: eco-sources
-	$(call eco_round,arbutus_rsu,$(TOP),$(ECO_SIGNOFF_TOP))
+	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,$(ECO_SIGNOFF_TOP))
 
 clean:
 	rm -rf $(WORK)

@@ -810,3 +810,14 @@ table and the 940 ps target, still meets the idle power and SLVT targets, and
 reports its change count and slack. The slice is one master for eight
 placements, so its rounds are timed against the worst boundary context of the
 eight and are done before the top's rounds.
+
+A round is flow/scripts/eco_round.tcl on the routed database. It reads the
+parasitics that sign-off extracted from that database, one file for each
+corner, and the revision's constraints. It repairs setup without gate cloning
+or pin swaps and then hold, with flops and clock gates barred from resizing
+and the clock nets untouched. New and resized cells are legalized with every
+other cell locked. The script stops if a round changes more than 3% of the
+instances, moves a cell by more than 5 um, or changes any cell on a clock net.
+Only the nets of changed cells are routed again. The result is written as the
+fill stage of the round's own flow variant, from which the flow's final report
+and GDS follow.

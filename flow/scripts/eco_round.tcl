@@ -10,7 +10,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
-read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,7 +23,8 @@ proc say {channel text} {
   flush $channel
 }
 
-# Read the start's parasitics, one file for each corner
+# Read the start's parasitics, one file for each corner, and then the
+# constraints, whose port budgets count from the built tree's mean arrival
 foreach corner $::env(CORNERS) {
   set spef $::env(ECO_SPEF_[string toupper $corner])
   if {![file exists $spef]} {
@@ -32,8 +32,14 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Leave flops and clock gates at their sizes. The platform's scan flops and
+# clock gates are barred already.
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells {*/DFF* */DHL* */DLL* */ICG*}]
 
 proc timing_summary {} {
   set setup [sta::format_time [sta::worst_slack_cmd max] 2]
@@ -57,34 +63,29 @@ foreach inst [$block getInsts] {
   incr start_count
 }
 
-# Keep flops, macros, clock gates and clock buffers as they are
-set kept 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clocked 1
-    }
-  }
-  if {$clocked || [$master isBlock] || [$master isSequential]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
+# Keep the clock network as it is. A dont_touch cell would stop buffering on
+# its data pins (RSZ-3006), so the clock cells are checked after the repair
+# instead.
+set clock_cells {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set clock_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 }
-say $report "kept: $kept flops, macros, clock gates and clock buffers"
+say $report "kept: [dict size $clock_cells] cells on clock nets"
 
 # Repair on the routed wires, with the changed nets estimated from the guides
 remove_fillers
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# The repair times a new or changed net without wire, so it aims a little
+# above zero
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap \
@@ -104,7 +105,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement $max_move_um
+detailed_placement -max_displacement [expr {int($max_move_um)}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -153,6 +154,12 @@ foreach name [array names start] {
     incr removed
   }
 }
+dict for {name place} $clock_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} {
+    utl::error FLW 936 "the repair changed $name on the clock network"
+  }
+}
 set changes [expr {$added + $removed + $resized + $moved}]
 set change_pct [expr {100.0 * $changes / $start_count}]
 say $report [format "changes: %d added, %d removed, %d resized, %d moved, %d of %d instances (%.2f%%), largest move %.2f um" \
@@ -175,32 +182,46 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 set cleared 0
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+  set guides [$net getGuides]
+  if {![dict exists $touched [$net getName]] && [llength $guides] > 0} {
+    foreach guide $guides {
+      lappend saved_guides([$net getName]) \
+        [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
     $net clearGuides
     incr cleared
   }
 }
 say $report "routing: [dict size $touched] nets rerouted, guides cleared on $cleared"
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
-# Reroute a net whose pin lost its access point to a new neighbour. The
-# router stops on such a pin (DRT-1231) even when its net was not touched.
+# Reroute a net whose pin has no access point among the kept wires, with the
+# guides that it had. The router stops on such a pin (DRT-1231) even when its
+# net was not touched.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
   -droute_end_iter 64]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     break
   }
-  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     utl::error FLW 934 "detailed routing stopped: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 935 "detailed routing stopped on $pin_name, which has no net"
   }
   set net [$iterm getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[info exists saved_guides([$net getName])]} {
+    foreach guide $saved_guides([$net getName]) {
+      odb::dbGuide_create $net {*}$guide
+    }
   }
   say $report "routing: $pin_name had no access point, its net [$net getName] is rerouted"
 }

@@ -68,6 +68,8 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make signoff` | both levels to GDS, the slice's views between them, then `signoff run` at each level and the project's own checks; every check runs, and the target fails if one did |
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
+| `make eco-slice`, `make eco-views-slice`, `make eco-top` | one timing ECO round on the routed slice, its views at the new period, and one round on the routed top; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
+| `python3 scripts/eco_config.py` | writes the ECO revision's sign-off configurations (`signoff/*_eco940.toml`) from the frozen ones |
 
 Build results go to `build/`, which may be a link to a cache folder. A flow stage is redone
 when the content of its inputs changes: unchanged files keep the dates they had when first

@@ -17,12 +17,12 @@ port from the south edge, all routed down the channels between the slices.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
-LVS, gate-level simulation, the RTL check and mutants). The top has been routed to GDS once
-with the old port routes (T4). The global router gives no track over a slice on any layer, so
-the plan's route of the port nets over the slices on M7 failed (T7), and the port nets now run
-through the channels, which keep rows for their repeaters. T10, the first top with these
-routes, met setup after global routing (+0.35 ps, estimate) and is in detailed routing
-(runs/fifth_pass.rst).
+LVS, gate-level simulation, the RTL check and mutants). The top was first routed with its port
+nets over the slices (T4). The global router gives no track over a slice on any layer, so the
+port nets now run through the channels, which keep rows for their repeaters. T10, the first
+top routed so, misses setup by 75.3 ps and hold by 4.4 ps at sign-off, has 63 pins over the
+slew limit on the result link, and kept 150 routing markers where the spine's M5 straps ended
+beside the north slices' pins; the grid is mended for the next run (runs/fifth_pass.rst).
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
@@ -33,7 +33,8 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | -70.0 ps at sign-off, routed, no repair after routing; +0.05 ps after global routing (T5, estimated) | T4 |
+| clk_core setup, top | 980 ps, slack at least 0 | -75.3 ps at sign-off (57 endpoints), output setup -88.3 ps on res_data, routed, no repair after routing; +0.35 ps estimated after global routing | T10 |
+| clk_core hold, top | slack at least 0 at the fast corner | -4.4 ps at FF on one input (job_data[3]) | T10 |
 | clk_core period (after ECO) | 940 ps | not started | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |

@@ -11,9 +11,9 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after detailed routing (run T4 in runs/runs.rst): eight slices in two rows
-around the spine, the job and result links from the north edge and the clock and register
-port from the south edge, all routed down the channels between the slices.*
+*The top level after detailed routing (run T10 in runs/runs.rst): eight slices in two rows
+around the spine, the job and result links from the north edge down three channels, and the
+clock and register port from the south edge up the middle channel.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,

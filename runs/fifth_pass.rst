@@ -121,6 +121,56 @@ north slices, and leaves the M7 straps across the slices as they were. The
 next top run (T12) carries it; T10 is kept for its timing and the other
 sign-off checks.
 
+Top sign-off (T10)
+==================
+
+T10 was promoted to the top's base variant and signed off without the DRC
+check, which at the top takes most of a run (``signoff run
+signoff/arbutus_rsu.toml --only`` every other check, ``--out
+build/signoff/arbutus_rsu_nodrc``). The equivalence and RTL checks pass now
+that each slice's chain starts at its own scan_in, so their pending rows were
+removed. Timing missed by more than the global route had estimated::
+
+    OPEN  slack        32 of 36 items passed
+      fail setup/func/SS: -0.075301 ns (at least 0), u_tokens/hit_a_ctx[0]$_SDFF_PN0_/QN
+        to u_list/ins_a_before[6]$_SDFF_PN0_/D; 57 of 13849 endpoints miss, by 1.198 ns in all
+      fail output_setup/func/SS: -0.088315 ns (at least 0), u_output/beat[0]$_SDFFE_PP0P_/QN
+        to res_data[25]; 22 of 109 endpoints miss, by 0.8177 ns in all
+      fail hold/func/FF: -0.004389 ns (at least 0), job_data[3] to u_intake/ray_data[3]$_SDFFE_PN0P_/D
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 63 pins over; worst res_data[33] 0.502 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4 (port nets over the slices)
+     - T10, global route estimate
+     - T10, sign-off
+   * - Setup slack at SS
+     - -70.0 ps
+     - +0.35 ps
+     - -75.3 ps (57 endpoints)
+   * - Output setup on res_data
+     - -151.8 ps
+     - met
+     - -88.3 ps (22 endpoints)
+   * - Hold slack at FF
+     - -23.4 ps
+     - +15.0 ps
+     - -4.4 ps (1 endpoint)
+   * - Pins over the slew limit at SS
+     - 282
+     - 0
+     - 63
+
+The register-to-register miss is the same path as in T4, from the token
+buffer to the hit lists, so the routed wires in the spine cost about 75 ps
+more than the global router's estimate. The result link's port nets still run
+far enough down the channels to break the slew limit. Both need repair after
+detailed routing, which the ECO stage is written to give. The checks that had
+not ended at this writing, and DRC, are not reported here.
+
 ECO stage on a routed slice (E1)
 ================================
 

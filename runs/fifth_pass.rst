@@ -200,3 +200,13 @@ The third try repaired the slice with few changes::
 The changed nets are timed without wire until they are routed, so the repair
 aims 5 ps above zero. The detailed router still visits the whole slice: its
 pin access and first iteration take as long as in a full route.
+
+The same round on S11, the signed-off slice (variant eco940), changed 86 of
+59,680 instances (0.14%) and took setup from -29.80 ps to +5.38 ps (estimate).
+Its detailed routing stopped twice on pins without access point of untouched
+nets, each a scan-in pin of a ray register (u_rays/g_context[0].value[3]/SI
+after about 50 minutes, u_rays/g_context[1].value[164]/SI about 60 minutes
+later). Each retry reroutes that net with its old guides but starts the router
+afresh, so a retry costs as much as the first try. Routing every net again
+from its guides would avoid the stop at the cost of a full detailed route.
+The round had not ended at this writing.

@@ -205,7 +205,7 @@ The same round on S11, the signed-off slice (variant eco940), changed 86 of
 59,680 instances (0.14%) and took setup from -29.80 ps to +5.38 ps (estimate).
 Its detailed routing stopped twice on pins without access point of untouched
 nets, each a scan-in pin of a ray register (u_rays/g_context[0].value[3]/SI
-after about 50 minutes, u_rays/g_context[1].value[164]/SI about 60 minutes
+after about 45 minutes, u_rays/g_context[1].value[164]/SI about 75 minutes
 later). Each retry reroutes that net with its old guides but starts the router
 afresh, so a retry costs as much as the first try. Routing every net again
 from its guides would avoid the stop at the cost of a full detailed route.

@@ -818,6 +818,7 @@ or pin swaps and then hold, with flops and clock gates barred from resizing
 and the clock nets untouched. New and resized cells are legalized with every
 other cell locked. The script stops if a round changes more than 3% of the
 instances, moves a cell by more than 5 um, or changes any cell on a clock net.
-Only the nets of changed cells are routed again. The result is written as the
-fill stage of the round's own flow variant, from which the flow's final report
-and GDS follow.
+Every net is then routed again from its global-route guides, because with the
+untouched wires kept the detailed router stopped on pins that found no access
+point among them. The result is written as the fill stage of the round's own
+flow variant, from which the flow's final report and GDS follow.

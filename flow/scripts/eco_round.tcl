@@ -1,11 +1,7 @@
 # Timing repair round on a routed database
 
-# A round may resize cells, swap Vt and add or remove buffers. Flops, macros,
-# clock gates and the clock tree keep their cells and places, each round
-# changes at most ECO_MAX_CHANGE_PCT of the instances, and no start cell moves
-# more than ECO_MAX_MOVE_UM. The result is written as the fill stage of the
-# round's own flow variant, so that the flow's final report and GDS stages
-# follow it.
+# Write the result as the fill stage of the round's own flow variant, so that
+# the flow's final report and GDS stages follow it.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -171,60 +167,22 @@ if {$largest_move > $max_move_um} {
   utl::error FLW 933 [format "a start cell moved %.2f um, over %.1f um" $largest_move $max_move_um]
 }
 
-# Route again only the nets that changed. The detailed router takes every net
-# that holds a guide, so the others lose theirs.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Route every net again from its guides. With the untouched nets' wires kept
+# and their guides cleared, the router stopped in every round tried (E1 on
+# S10, eco940 on S11) on a pin of an untouched net that found no access point
+# among the kept wires (DRT-1231), 14 to 38 um from any change, and rerouting
+# that net alone led only to the next such pin.
 global_route -end_incremental
-set cleared 0
+set destroyed 0
 foreach net [$block getNets] {
-  set guides [$net getGuides]
-  if {![dict exists $touched [$net getName]] && [llength $guides] > 0} {
-    foreach guide $guides {
-      lappend saved_guides([$net getName]) \
-        [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-    incr cleared
-  }
-}
-say $report "routing: [dict size $touched] nets rerouted, guides cleared on $cleared"
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# Reroute a net whose pin has no access point among the kept wires, with the
-# guides that it had. The router stops on such a pin (DRT-1231) even when its
-# net was not touched.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter 64]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    utl::error FLW 934 "detailed routing stopped: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 935 "detailed routing stopped on $pin_name, which has no net"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  if {[info exists saved_guides([$net getName])]} {
-    foreach guide $saved_guides([$net getName]) {
-      odb::dbGuide_create $net {*}$guide
-    }
-  }
-  say $report "routing: $pin_name had no access point, its net [$net getName] is rerouted"
 }
+say $report "routing: [dict size $touched] nets changed, all $destroyed routed nets routed again from their guides"
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

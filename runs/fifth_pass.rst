@@ -168,8 +168,24 @@ The register-to-register miss is the same path as in T4, from the token
 buffer to the hit lists, so the routed wires in the spine cost about 75 ps
 more than the global router's estimate. The result link's port nets still run
 far enough down the channels to break the slew limit. Both need repair after
-detailed routing, which the ECO stage is written to give. The checks that had
-not ended at this writing, and DRC, are not reported here.
+detailed routing, which the ECO stage is written to give. The rest of the run::
+
+    FAIL  routing      4 of 8 items passed
+      fail shorts: 20 shorts: VSS to slice_fill_data[17] on M5 at 33.720 185.337 um, ...
+    FAIL  lvs          6 of 7 items passed
+      fail shorts: 1 shorts: VSS to net15118 to net15590 to net15740
+    OPEN  clocks       13 of 16 items passed
+      fail port_skew/func/SS/clk_core: 0.057641 ns (at most 0.049)
+      fail slew/func/TT: 83.905 ps (at most 60), u_intake/ray_data[112]$_SDFFE_PN0P_/CLK
+    PASS  ir, power, mutants, gatesim, crossings, structure, grid, macros
+    SIGNOFF FAIL arbutus_rsu (not signed off): 21 passed; failed: equiv, rtl,
+      routing, lvs; open: slack, clocks, electrical; not run: drc, record
+
+The routing and LVS failures are the M5 strap ends above. The equiv and rtl
+checks failed only because their pending rows had nothing left to hold, and
+the routing row was added while the run was going. The static drop of the top
+is 0.69% (4.83 mV) against its 1% share, and the whole unit draws 268 mW on
+the workload, with each slice counted at its own 32.7 mW. DRC was not run.
 
 ECO stage on a routed slice (E1)
 ================================

@@ -45,6 +45,7 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S11 |
+| Top static IR drop | 1% of the 3% | 0.69% | T10, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
 | SLVT share | at most 32% | 23.5% of the whole routed design (slice S9, top T4) | `scripts/vt_share.py` |

@@ -48,8 +48,8 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 | Top static IR drop | 1% of the 3% | 0.69% | T10, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
-| SLVT share | at most 32% | 23.5% of the whole routed design (slice S9, top T4) | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 47.9% routed, spine 21.4% of its free rows | `scripts/utilization.py` on S9 and T4 |
+| SLVT share | at most 32% | 24.3% of the whole routed design (slice S11, top T10) | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 48.1% routed, spine 20.8% of its free area | `scripts/utilization.py` on S11 and T10 |
 | Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
 | Scan shift, every chain | flush and pattern out of every scan_out | slice 8,159 flops pass on S11's final netlist; top 9 chains pass on its clock-tree database (T4) | `make scan-shift`, runs/fifth_pass.rst |
 

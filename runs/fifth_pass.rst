@@ -187,6 +187,26 @@ the routing row was added while the run was going. The static drop of the top
 is 0.69% (4.83 mV) against its 1% share, and the whole unit draws 268 mW on
 the workload, with each slice counted at its own 32.7 mW. DRC was not run.
 
+Flat timing and the clock through the hierarchy (T10 with S11)
+==============================================================
+
+scripts/flat_timing.py timed T10's and S11's final netlists flat, with
+sign-off's parasitics of each (14 minutes a mode and corner, two sessions at a
+time)::
+
+    FAIL func slow: setup WNS -82.96 ps, TNS -2112.47 ps (top -82.96, crossing -5.02, slice 10.20)
+    pass func fast: hold WNS 2.97 ps, TNS 0.00 ps (top 2.97, crossing 7.05, slice 8.58)
+    pass clock slow: insertion 373.8 to 558.5 ps over 70106 clk_core pins, port driver 41.5 ps (target 595)
+    FAIL clock slow: skew 184.7 ps over every clk_core pin, 0.0 ps of common pessimism removed (target 100)
+    FAIL clock typical: slice0 nominal 138.5 ps to its pin (target 230), 239.6 ps inside (target 285),
+      skew inside 56.1 ps (target 35)
+
+Insertion now meets the budget with room, but the skew does not: the slice
+pins arrive about 90 ps earlier than the plan's 230 ps, the top's own flops
+spread from 291 to 423 ps at TT, and each slice spreads 56 ps inside against
+its 35. The idle-power script was started on the same netlists and stopped to
+free memory for the routing runs, so it has no figure from this pass.
+
 ECO stage on a routed slice (E1)
 ================================
 

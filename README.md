@@ -46,7 +46,8 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S11 |
 | Top static IR drop | 1% of the 3% | 0.69% | T10, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 175 ps, insertion 466 to 640 ps at SS, estimates | T5 with S8, `scripts/flat_timing.py --checks clock` |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 184.7 ps, insertion 374 to 559 ps at SS, routed | T10 with S11, `scripts/flat_timing.py` |
+| Flat timing of the hierarchy | slack at least 0 | setup -83.0 ps at SS, hold +3.0 ps at FF, routed | T10 with S11, `scripts/flat_timing.py` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
 | SLVT share | at most 32% | 24.3% of the whole routed design (slice S11, top T10) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 20.8% of its free area | `scripts/utilization.py` on S11 and T10 |

@@ -202,9 +202,9 @@ time)::
       skew inside 56.1 ps (target 35)
 
 Insertion now meets the budget with room, but the skew does not: the slice
-pins arrive about 90 ps earlier than the plan's 230 ps, the top's own flops
-spread from 291 to 423 ps at TT, and each slice spreads 56 ps inside against
-its 35. The idle-power script was started on the same netlists and stopped to
+pins arrive at 132 to 156 ps nominal at TT, well before the plan's 230 ps, the
+top's own flops spread from 291 to 423 ps at TT, and each slice spreads 56 ps
+inside against its 35. The idle-power script was started on the same netlists and stopped to
 free memory for the routing runs, so it has no figure from this pass.
 
 ECO stage on a routed slice (E1)

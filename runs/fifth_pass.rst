@@ -207,6 +207,10 @@ top's own flops spread from 291 to 423 ps at TT, and each slice spreads 56 ps
 inside against its 35. The idle-power script was started on the same netlists and stopped to
 free memory for the routing runs, so it has no figure from this pass.
 
+The scan shift script passed on T10's and S11's final netlists: nine chains,
+eight of them through a slice (8,752 to 8,768 flops each) and one of 42 flops
+on clk_cfg (``scan shift arbutus_rsu: PASS in 331 s``).
+
 ECO stage on a routed slice (E1)
 ================================
 

@@ -249,7 +249,8 @@ after about 45 minutes, u_rays/g_context[1].value[164]/SI about 75 minutes
 later). Each retry reroutes that net with its old guides but starts the router
 afresh, so a retry costs as much as the first try. Routing every net again
 from its guides would avoid the stop at the cost of a full detailed route.
-The third try passed the twelfth iteration but held 801 violations from its
-eleventh iteration on, where the full route of S11 had been clean by its
-sixth, so it was not converging at this writing. The script now routes every
+The third try passed the iteration where the second had stopped, but held
+801 violations from its third iteration to its fourteenth (the second try had
+held 541 from its ninth), where the full route of S11 was clean by its sixth,
+so it was not converging at this writing. The script now routes every
 net again from its guides instead; that form has not been run.

@@ -32,8 +32,11 @@ module rsu_top_output
   logic buffer_gclk;
 
   logic [2:0] beat;
+  logic [2:0] next_beat;
   logic advance;
   logic done;
+  logic [RES_W-1:0] word;
+  logic word_gclk;
 
   // Build the result word of entry n of a list
   function automatic logic [RES_W-1:0] result_word(
@@ -79,9 +82,32 @@ module rsu_top_output
     end
   end
 
-  // Send one entry per beat, starting in the cycle after the move
-  assign res_data = result_word(key[beat], beat, valid, overflow, tag);
+  // Send one entry per beat, starting in the cycle after the move. The word
+  // of each beat is built a cycle ahead and leaves from its own register,
+  // because the entry select by beat and the wires to the north edge missed
+  // the output budget when res_data was taken from the select (run T10).
+  assign next_beat = beat + 3'd1;
   assign advance = res_valid && res_ready;
+
+  rsu_icg u_icg_word (
+    .clk(clk),
+    .en(move_valid || advance || !rst_n || !cg_enable),
+    .test_mode(test_mode),
+    .gclk(word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (move_valid) begin
+      word <= result_word(list_key[move_ctx][0], 3'd0, list_valid[move_ctx], list_overflow[move_ctx],
+                          ctx_tag[move_ctx]);
+    end else if (advance) begin
+      word <= result_word(key[next_beat], next_beat, valid, overflow, tag);
+    end
+  end
+
+  assign res_data = word;
   assign done = advance && res_data[RES_LAST];
 
   always_ff @(posedge clk) begin

@@ -161,10 +161,10 @@ set change_pct [expr {100.0 * $changes / $start_count}]
 say $report [format "changes: %d added, %d removed, %d resized, %d moved, %d of %d instances (%.2f%%), largest move %.2f um" \
   $added $removed $resized $moved $changes $start_count $change_pct $largest_move]
 if {$change_pct > $max_change_pct} {
-  utl::error FLW 932 [format "the round changes %.2f%% of the instances, over %.1f%%" $change_pct $max_change_pct]
+  utl::error FLW 932 [format "the round changes %.2f%% of the instances, over %g%%" $change_pct $max_change_pct]
 }
 if {$largest_move > $max_move_um} {
-  utl::error FLW 933 [format "a start cell moved %.2f um, over %.1f um" $largest_move $max_move_um]
+  utl::error FLW 933 [format "a start cell moved %.2f um, over %g um" $largest_move $max_move_um]
 }
 
 # Route every net again from its guides. With the untouched nets' wires kept

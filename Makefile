@@ -217,28 +217,28 @@ ECO_VARIANT ?= eco$(ECO_NAME)
 ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
 ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
 
-.PHONY: eco-sources eco-slice eco-views-slice eco-top
+.PHONY: eco-sources eco-slice eco-views-slice eco-top repair-top
 
 eco-sources:
 	rm -rf $(ECO_SOURCES)/flow
 	mkdir -p $(ECO_SOURCES)
 	cp -r flow $(ECO_SOURCES)/
-	for patch in eco/$(ECO_NAME)/*.patch; do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	for patch in $(wildcard eco/$(ECO_NAME)/*.patch); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 
-# eco_round LEVEL ORFS-COMMAND SIGNOFF-FOLDER
+# eco_round LEVEL ORFS-COMMAND SLOW-SPEF FAST-SPEF
 define eco_round
 	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_FROM)/6_final.odb \
 	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_GUIDE_FROM)/route.guide \
 	  ECO_SDC=$(abspath $(ECO_SOURCES))/flow/$(1)/$(1)_flow.sdc \
-	  ECO_SPEF_SLOW=$(abspath $(3))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(3))/parasitics/FF.spef
+	  ECO_SPEF_SLOW=$(abspath $(3)) ECO_SPEF_FAST=$(abspath $(4))
 	cp $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/5_route.sdc
 	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) do-6_final.sdc do-6_report do-gds
 endef
 
 eco-slice: eco-sources
-	$(call eco_round,rsu_slice,$(SLICE),$(ECO_SIGNOFF_SLICE))
+	$(call eco_round,rsu_slice,$(SLICE),$(ECO_SIGNOFF_SLICE)/parasitics/SS.spef,$(ECO_SIGNOFF_SLICE)/parasitics/FF.spef)
 
 # The revised slice's views, timed against the revision's constraints
 ECO_VIEWS = $(ECO_SOURCES)/views
@@ -257,7 +257,16 @@ eco-views-slice:
 
 # The top's round reads the revised slice
 eco-top: eco-sources
-	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,$(ECO_SIGNOFF_TOP))
+	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,$(ECO_SIGNOFF_TOP)/parasitics/SS.spef,$(ECO_SIGNOFF_TOP)/parasitics/FF.spef)
+
+# Repair after detailed routing in the frozen revision: one round of the same
+# script on the routed top at the frozen constraints (there is no eco/980),
+# with the flow's own extraction for both corners, written as the variant
+# final
+repair-top: ECO_NAME = 980
+repair-top: ECO_VARIANT = final
+repair-top: eco-sources
+	$(call eco_round,arbutus_rsu,$(TOP),$(TOP_RESULTS)/6_final.spef,$(TOP_RESULTS)/6_final.spef)
 
 clean:
 	rm -rf $(WORK)

@@ -564,6 +564,11 @@ seen, and it changes no synthesized logic. From now on an RTL change needs a
 reason from a report, a review or a failing test, and each one is recorded in
 runs/.
 
+One change has been made since. The result word now leaves from its own
+register, built a cycle ahead, because T10's sign-off run missed the output
+budget of res_data by 88 ps through the entry select (commit 8549dc7,
+runs/sixth_pass.rst). The ports behave as before.
+
 The outline follows from the synthesized areas and the partitions' starting
 utilization of 52%. A slice has 7,564.5 um² of standard cells and 2,809 um² of
 SRAM, which at 52% is a core of 151.416 x 131.760 um and an outline of

@@ -86,12 +86,13 @@ export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-# On T10 the routed wires of the spine's long nets were 40 to 100% slower than
-# the global route's estimate, so that setup went from +0.4 ps there to -75 ps
-# at sign-off (token buffer to the hit lists) and -89 ps on the result link's
-# outputs, and the result link's port nets broke the slew limit. The repair
-# after global routing aims that far inside both.
-export GRT_SETUP_SLACK_MARGIN = 60
-export GRT_SLEW_MARGIN = 40
+# Timing is closed after detailed routing, on extracted wires (make
+# repair-top), since the spine's long nets route 40 to 100% slower than the
+# global route's estimate (T10). Aiming the global route's repair 60 ps above
+# zero gained 5.5 ps there and cost 42 minutes of slew repair and 916 hold
+# misses from Vt swaps (T12). Its hold repair only needs to reach the routed
+# repair's reach, and from 13.9 ps on it had added buffers for 70 passes
+# without gain (T10).
+export GRT_HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -5,9 +5,9 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
-# Aim the repairs after global routing further inside the limits where the
-# design sets its own margins for this stage
-foreach name {SETUP_SLACK_MARGIN SLEW_MARGIN} {
+# Take the margins of the repairs after global routing from the design's
+# own settings for this stage, where it has them
+foreach name {SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN} {
   if {[info exists ::env(GRT_$name)]} {
     set ::env($name) $::env(GRT_$name)
   }

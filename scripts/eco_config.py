@@ -35,6 +35,16 @@ def derive(level, name, period_ns):
         text = text.replace(slice_gds, f"build/flow/results/asap7/rsu_slice/eco{name}/6_final.gds")
         text = text.replace("build/flow/views/", f"build/eco/{name}/views/")
 
+    # run the power workload at the revision's period
+    workload = f'workload = "test=workload +period_ns={period_ns}"'
+    tables = text.count("\n[power]\n")
+    if tables > 1:
+        raise SystemExit(f"eco_config: {path} has more than one [power] table")
+    if tables == 1:
+        text = text.replace("\n[power]\n", f"\n[power]\n{workload}\n")
+    else:
+        text = text.rstrip("\n") + f"\n\n[power]\n{workload}\n"
+
     # replace the title line
     lines = text.split("\n")
     if not lines[0].startswith("#"):

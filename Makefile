@@ -136,7 +136,7 @@ pictures:
 	  klayout -zz -r scripts/layout_picture.py
 	convert $(WORK)/reports/asap7/rsu_slice/base/final_routing.webp.png -resize 420x -colors 48 \
 	  runs/img/rsu_slice_routed.png
-	convert $(WORK)/reports/asap7/arbutus_rsu/base/final_routing.webp.png -resize 640x -colors 48 \
+	convert $(WORK)/reports/asap7/arbutus_rsu/final/final_routing.webp.png -resize 640x -colors 48 \
 	  runs/img/arbutus_rsu_routed.png
 
 # Stages run by name, for a restart from the stage that changed
@@ -154,6 +154,7 @@ signoff:
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory repair-top
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) eco-revision
 
 # The ECO revision starts from the signed-off databases and their parasitics
@@ -182,7 +183,7 @@ signoff-top:
 
 scan-shift:
 	python3 scripts/scan_shift.py --level rsu_slice --netlist $(SLICE_RESULTS)/6_final.v
-	python3 scripts/scan_shift.py --level arbutus_rsu --netlist $(TOP_RESULTS)/6_final.v \
+	python3 scripts/scan_shift.py --level arbutus_rsu --netlist $(TOP_FINAL)/6_final.v \
 	  --slice-netlist $(SLICE_RESULTS)/6_final.v
 
 four-state:
@@ -206,16 +207,16 @@ idle-power:
 
 # Timing ECO rounds on the routed databases. The frozen flow and constraints
 # stay as they are, and a round's constraints are a copy with the patches of
-# eco/ECO_NAME applied. A round starts from the routed database of ECO_FROM,
-# with the parasitics that sign-off extracted from it, and is written as the
-# flow variant ECO_VARIANT up to its final report and GDS.
+# eco/ECO_NAME applied. A round starts from a routed database with the
+# parasitics that sign-off extracted from it, and is written as a flow variant
+# up to its final report and GDS.
 ECO_NAME ?= 940
 ECO_SOURCES = build/eco/$(ECO_NAME)
-ECO_FROM ?= base
 ECO_GUIDE_FROM ?= base
 ECO_VARIANT ?= eco$(ECO_NAME)
 ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
 ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
+TOP_FINAL = $(abspath $(WORK)/results/asap7/arbutus_rsu/final)
 
 .PHONY: eco-sources eco-slice eco-views-slice eco-top repair-top
 
@@ -225,20 +226,28 @@ eco-sources:
 	cp -r flow $(ECO_SOURCES)/
 	for patch in $(wildcard eco/$(ECO_NAME)/*.patch); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 
-# eco_round LEVEL ORFS-COMMAND SLOW-SPEF FAST-SPEF
+# eco_round LEVEL ORFS-COMMAND FROM VARIANT SIGNOFF-FOLDER SETUP-MARGIN-PS
 define eco_round
-	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
+	$(2) FLOW_VARIANT=$(4) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_FROM)/6_final.odb \
+	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(3)/6_final.odb \
 	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_GUIDE_FROM)/route.guide \
 	  ECO_SDC=$(abspath $(ECO_SOURCES))/flow/$(1)/$(1)_flow.sdc \
-	  ECO_SPEF_SLOW=$(abspath $(3)) ECO_SPEF_FAST=$(abspath $(4))
-	cp $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/asap7/$(1)/$(ECO_VARIANT)/5_route.sdc
-	$(2) FLOW_VARIANT=$(ECO_VARIANT) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) do-6_final.sdc do-6_report do-gds
+	  ECO_SPEF_SLOW=$(abspath $(5))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(5))/parasitics/FF.spef \
+	  ECO_SETUP_MARGIN=$(6)
+	cp $(WORK)/results/asap7/$(1)/$(4)/6_1_fill.sdc $(WORK)/results/asap7/$(1)/$(4)/5_route.sdc
+	$(2) FLOW_VARIANT=$(4) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) do-6_final.sdc do-6_report do-gds
 endef
 
+# Two rounds on the slice. Every net is routed again in a round, which moved
+# the first round's worst path by 27 ps at 940 ps (runs/sixth_pass.rst), so
+# the second starts from the first with sign-off's extraction of it and aims
+# 20 ps above zero.
 eco-slice: eco-sources
-	$(call eco_round,rsu_slice,$(SLICE),$(ECO_SIGNOFF_SLICE)/parasitics/SS.spef,$(ECO_SIGNOFF_SLICE)/parasitics/FF.spef)
+	$(call eco_round,rsu_slice,$(SLICE),base,$(ECO_VARIANT)_1,$(ECO_SIGNOFF_SLICE),5)
+	signoff run signoff/rsu_slice_eco$(ECO_NAME).toml -D round=$(ECO_VARIANT)_1 --only parasitics \
+	  --out build/signoff/rsu_slice_$(ECO_VARIANT)_1
+	$(call eco_round,rsu_slice,$(SLICE),$(ECO_VARIANT)_1,$(ECO_VARIANT),build/signoff/rsu_slice_$(ECO_VARIANT)_1,20)
 
 # The revised slice's views, timed against the revision's constraints
 ECO_VIEWS = $(ECO_SOURCES)/views
@@ -255,18 +264,20 @@ eco-views-slice:
 	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 || exit 1; \
 	done
 
-# The top's round reads the revised slice
+# The top's round starts from the frozen revision's final database and reads
+# the revised slice
 eco-top: eco-sources
-	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,$(ECO_SIGNOFF_TOP)/parasitics/SS.spef,$(ECO_SIGNOFF_TOP)/parasitics/FF.spef)
+	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,final,$(ECO_VARIANT),$(ECO_SIGNOFF_TOP),5)
 
 # Repair after detailed routing in the frozen revision: one round of the same
 # script on the routed top at the frozen constraints (there is no eco/980),
-# with the flow's own extraction for both corners, written as the variant
-# final
+# with sign-off's extraction of the routed top, written as the variant final.
+# The spine's long nets route 40 to 100% slower than the global route's
+# estimate, which only extracted wires show (runs/sixth_pass.rst).
 repair-top: ECO_NAME = 980
-repair-top: ECO_VARIANT = final
 repair-top: eco-sources
-	$(call eco_round,arbutus_rsu,$(TOP),$(TOP_RESULTS)/6_final.spef,$(TOP_RESULTS)/6_final.spef)
+	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
+	$(call eco_round,arbutus_rsu,$(TOP),base,final,build/signoff/arbutus_rsu_base,20)
 
 clean:
 	rm -rf $(WORK)

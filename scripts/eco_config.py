@@ -9,19 +9,33 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("rsu_slice", "arbutus_rsu")
 
+# the database of the frozen revision at each level
+FROZEN_VARIANT = {"rsu_slice": "base", "arbutus_rsu": "final"}
+
 
 def derive(level, name, period_ns):
     path = os.path.join(ROOT, "signoff", f"{level}.toml")
     with open(path) as handle:
         text = handle.read()
 
-    # point the layout at the round's variant and func at the patched constraints
+    # point the layout at the round's variant, which -D round=... can change,
+    # and func at the patched constraints
     results = f"build/flow/results/asap7/{level}"
+    frozen = FROZEN_VARIANT[level]
+    layout = "$variant" if level == "arbutus_rsu" else "base"
     for suffix in ("odb", "gds"):
-        old = f'{suffix} = "{results}/base/6_final.{suffix}"'
+        old = f'{suffix} = "{results}/{layout}/6_final.{suffix}"'
         if old not in text:
             raise SystemExit(f"eco_config: {path} has no line {old}")
-        text = text.replace(old, f'{suffix} = "{results}/eco{name}/6_final.{suffix}"')
+        text = text.replace(old, f'{suffix} = "{results}/$round/6_final.{suffix}"')
+    round_vars = f'# The layout of the last round. -D round=NAME reads another.\n[vars]\nround = "eco{name}"\n'
+    if level == "arbutus_rsu":
+        match = re.search(r'(#[^\n]*\n)*\[vars\]\nvariant = "' + frozen + '"\n', text)
+        if not match:
+            raise SystemExit(f"eco_config: {path} has no [vars] table naming {frozen}")
+        text = text[:match.start()] + round_vars + text[match.end():]
+    else:
+        text = text.replace("\n[files]\n", f"\n{round_vars}\n[files]\n", 1)
     old_sdc = f'sdc = ["flow/{level}/{level}.sdc"]'
     if old_sdc not in text:
         raise SystemExit(f"eco_config: {path} has no line {old_sdc}")
@@ -64,7 +78,7 @@ period_ns = {period_ns}
 # Each round may resize cells, swap Vt and add or remove buffers. Flops, the
 # clock tree, ports, pins and outline stay as frozen.
 [frozen]
-start = "{results}/base/6_final.odb"
+start = "{results}/{frozen}/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "timing ECO rounds on the routed database of the frozen revision"
 '''

@@ -731,7 +731,7 @@ def main():
 def run(args):
     folder = pathlib.Path(os.path.abspath(args.build)) / "scan" / args.level
     folder.mkdir(parents=True, exist_ok=True)
-    netlist = netlist_file(args.netlist or RESULTS / args.level / "base" / "6_final.v", folder)
+    netlist = netlist_file(args.netlist or RESULTS / args.level / ("final" if args.level == "arbutus_rsu" else "base") / "6_final.v", folder)
     sources = [netlist]
 
     # Write the cell models

@@ -131,7 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT cells as a share of all standard cells.")
     parser.add_argument("--slice", default=os.path.join(RESULTS, "rsu_slice", "base", "6_final.odb"),
                         help="slice database (.odb), netlist (.v) or cell list (one master a line)")
-    parser.add_argument("--top", default=os.path.join(RESULTS, "arbutus_rsu", "base", "6_final.odb"),
+    parser.add_argument("--top", default=os.path.join(RESULTS, "arbutus_rsu", "final", "6_final.odb"),
                         help="top database, netlist or cell list, or 'none' for the slice alone")
     arguments = [a for a in sys.argv[1:] if a != "--"]
     args = parser.parse_args(arguments)

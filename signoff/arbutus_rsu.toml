@@ -3,10 +3,15 @@
 include = "signoff/arbutus_rsu.limits.toml"
 design = "design.json"
 
+# The layout is the routed top after its repair round (make repair-top).
+# -D variant=base reads the routed top before it.
+[vars]
+variant = "final"
+
 [files]
 synth = "build/flow/results/asap7/arbutus_rsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/arbutus_rsu/base/6_final.odb"
-gds = "build/flow/results/asap7/arbutus_rsu/base/6_final.gds"
+odb = "build/flow/results/asap7/arbutus_rsu/$variant/6_final.odb"
+gds = "build/flow/results/asap7/arbutus_rsu/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

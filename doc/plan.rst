@@ -827,3 +827,18 @@ Every net is then routed again from its global-route guides, because with the
 untouched wires kept the detailed router stopped on pins that found no access
 point among them. The result is written as the fill stage of the round's own
 flow variant, from which the flow's final report and GDS follow.
+
+Routing every net again moves the timing of paths that the round did not
+touch. On the slice the first round at 940 ps estimated +5.4 ps and came out at
+-22.1 ps on a path from the lane's operand register into an adder, so the slice
+takes a second round that starts from the first, with sign-off's extraction of
+it, and aims 20 ps above zero (make eco-slice). A revision's sign-off
+configuration names its last round by the variable round, and ``-D
+round=NAME`` reads an earlier one.
+
+The same script closes the frozen revision at the top after detailed routing
+(make repair-top). The spine's long nets route 40 to 100% slower than the
+global route's estimate, which only extracted wires show, so the routed top is
+repaired once at the frozen constraints, with sign-off's extraction of it, and
+written as the flow variant final. That variant is the 980 ps revision's top,
+and the top's ECO rounds start from it.

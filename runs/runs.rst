@@ -250,9 +250,46 @@ records are in trial_placement.rst.
      -
      - not finished
      - 82 of 59,680 instances changed
+   * - E2
+     - rsu_slice
+     - first ECO round at 940 ps on S11 (variant eco940_1), every net routed again, sign-off
+     - -29.80 before, +5.38 estimated after repair, -22.1 at sign-off (1 endpoint)
+     - -0.092 before, -0.022 at sign-off
+     - +8.6
+     -
+     - 0 (router), DRC and LVS pass at sign-off
+     - 86 of 59,680 instances changed, largest move 0.05 um
+   * - R10
+     - arbutus_rsu
+     - repair after routing at 980 ps on T10 (make repair-top), stopped in detailed routing
+     - -88.7 before, +5.1 estimated after repair
+     - -2.01 before, 0 after
+     - -4.1 before, +5.3 after
+     -
+     - not finished
+     - 393 of 46,050 instances changed (0.85%), largest move 0.86 um
+   * - T12
+     - arbutus_rsu
+     - global route with a 60 ps setup aim, stopped in its hold repair
+     - +5.9 (estimate)
+     -
+     - -32.3 with 916 endpoints before hold repair
+     - 0
+     - not routed
+     - 1,106 buffers from slew repair, 1,425 Vt swaps
+   * - T13
+     - arbutus_rsu
+     - global route (registered result word, hold margin 5 ps there)
+     - -2.6 (estimate, one endpoint)
+     - -0.003
+     - +2.5
+     - 0
+     - routing
+     - 647.4 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
-third_pass.rst, those of S10 to T11 in fourth_pass.rst, and those of S11's sign-off, T10's
-detailed route and the ECO rounds in fifth_pass.rst.
+third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
+detailed route and the ECO rounds in fifth_pass.rst, and those of E2, R10, T12 and T13 in
+sixth_pass.rst.

@@ -43,9 +43,30 @@ Two changes follow for the next top runs:
   sign-off bench passes (16 of 16 items, ``bench_tests_per_kcycle=1333``).
   The top gains 64 flops behind one more clock gate.
 
-T12 (synthesis to clock tree of the last session, with the slices' 1 um grid
-halo) was restarted from its clock tree with the new margins. T13 is the top
-from synthesis with the registered result word and the same settings.
+Global route with a 60 ps setup aim (T12)
+=========================================
+
+T12 is the top from synthesis with the slices' 1 um grid halo and S11's
+views, restarted from its clock tree with the margins above. The aim cost far
+more than it gave::
+
+    Took 2539 seconds: repair_design -verbose -cap_margin 10 -slew_margin 40
+    final |  0 | 2074 | 141 | 15 | 69 | +0.0% | 5.914 | ... | 218 | res_data[0]
+    [INFO RSZ-0051] Resized 2074 instances: 626 up, 23 up match, 0 down, 1425 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 916 endpoints with hold violations.
+        0 |  0 |  0 |  0 | +0.0% | -32.250 | -1080.492 | u_intake/ray_data[129]$_SDFFE_PN0P_/D
+
+The slew repair took 42 minutes (3 minutes at the stock margin on T10), setup
+came out at +5.9 ps against T10's +0.35 ps, and the 1,425 Vt swaps left 916
+hold misses down to -32.3 ps, where T10 had started its hold repair at
+-8.4 ps. After 40 minutes of hold repair T12 was stopped. The margins went
+back to the stock ones, and the hold margin of the global route's repair is
+now 5 ps (commit 5ddf219), since the repair after routing (below) closes the
+rest on extracted wires.
+
+T13 is the top from synthesis with the registered result word, restarted
+from its clock tree with these settings.
 
 Clock skew through the hierarchy (T10 with S11)
 ===============================================
@@ -69,3 +90,62 @@ than estimated (the clock port's net 17 fF against 32 fF). The two east slice
 columns arrive 28 ps after the two west ones. Inside a slice the registers
 spread over 52 ps against the 35 ps of the plan. None of these is changed in
 this pass, and the row stays open.
+
+First ECO round on the slice (E2)
+=================================
+
+The round ran on S11's routed database at 940 ps with the parasitics of S11's
+sign-off run, 7 threads, and routed every net again from S11's guides
+(make eco-slice as of commit e8b7810, variant eco940_1)::
+
+    start: 6_final.odb, setup -29.80 ps (TNS -92.49), hold 8.59 ps
+    kept: 9782 cells on clock nets
+    after repair (changed nets estimated): setup 5.38 ps (TNS 0.00), hold 8.59 ps
+    changes: 20 added, 0 removed, 66 resized, 0 moved, 86 of 59680 instances (0.14%), largest move 0.05 um
+    routing: 208 nets changed, all 59603 routed nets routed again from their guides
+
+Detailed routing took 81 minutes and ended with no violation. The sign-off run
+of the revision (``signoff run signoff/rsu_slice_eco940.toml``) passed
+placement, grid, structure, macros, design, bench, crossings, equiv, frozen,
+parasitics, electrical, coverage, corners, mutants, LVS, routing and DRC, and
+failed on one path::
+
+    FAIL  slack        35 of 36 items passed
+      fail setup/func/SS: -0.022102 ns (at least 0), u_lane/operand_q[30]$_DFF_P_/QN
+        to u_lane/g_add[0].u_add/aligned_1[0]$_DFF_P_/D; 1 of 16623 endpoints miss
+    FAIL  power        2 of 3 items passed
+      fail period/clk_core: the workload test=workload runs clk_core at 0.98 ns, and the
+        mode func signs it off at 0.94 ns; pass the bench that period in power.workload
+    ERROR record       0 of 1 items passed
+
+The configuration now runs the workload with ``+period_ns=0.94`` (scripts/
+eco_config.py), and with it the power check passes. The record check needs a
+row of the revision in runs/signoff.csv, which the next full run writes with
+``--record``. The routed path missed by 27 ps against the round's estimate,
+because every net had been routed again, so a second round starts from this
+one with sign-off's extraction of it and aims 20 ps above zero.
+
+The round's own limits were each seen to stop a run on a bad input, on the
+same database::
+
+    ECO_MAX_CHANGE_PCT=0.01: [ERROR FLW-0932] the round changes 0.14% of the instances, over 0.0%
+    ECO_MAX_MOVE_UM=0.01:    [ERROR FLW-0933] a start cell moved 0.05 um, over 0.0 um
+
+(The limit is now printed with %g, so these read 0.01.)
+
+Repair after routing on the top (R10)
+=====================================
+
+make repair-top was tried on T10, the routed top of the last pass, with the
+flow's own extraction (its first form) and 6 threads::
+
+    start: 6_final.odb, setup -88.74 ps (TNS -2013.25), hold -4.10 ps
+    kept: 6138 cells on clock nets
+    after repair (changed nets estimated): setup 5.10 ps (TNS 0.00), hold 5.33 ps
+    changes: 311 added, 0 removed, 82 resized, 0 moved, 393 of 46050 instances (0.85%), largest move 0.86 um
+
+The repair took a few minutes, against 78 for the global route's repair on the
+same design. Its detailed routing was stopped in the first iteration, since T10
+carries the M5 strap ends that the grid no longer draws and T10's own routing
+had spent most of its 3.5 hours on them. The repair now reads sign-off's
+extraction of the routed top, which gives the vias their resistance.

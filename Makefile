@@ -212,7 +212,6 @@ idle-power:
 # up to its final report and GDS.
 ECO_NAME ?= 940
 ECO_SOURCES = build/eco/$(ECO_NAME)
-ECO_GUIDE_FROM ?= base
 ECO_VARIANT ?= eco$(ECO_NAME)
 ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
 ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
@@ -231,7 +230,6 @@ define eco_round
 	$(2) FLOW_VARIANT=$(4) FLOW_SDC_DIR=$(abspath $(ECO_SOURCES))/flow/$(1) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_START_DB=$(abspath $(WORK))/results/asap7/$(1)/$(3)/6_final.odb \
-	  ECO_GUIDES=$(abspath $(WORK))/results/asap7/$(1)/$(ECO_GUIDE_FROM)/route.guide \
 	  ECO_SDC=$(abspath $(ECO_SOURCES))/flow/$(1)/$(1)_flow.sdc \
 	  ECO_SPEF_SLOW=$(abspath $(5))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(5))/parasitics/FF.spef \
 	  ECO_SETUP_MARGIN=$(6)

@@ -75,9 +75,10 @@ foreach net [$block getNets] {
 }
 say $report "kept: [dict size $clock_cells] cells on clock nets"
 
-# Repair on the routed wires, with the changed nets estimated from the guides
+# Repair on the routed wires, with the changed nets estimated from the guides.
+# The database keeps the global route's guides of every net, also of nets that
+# an earlier round added, which a guide file of the frozen revision lacks.
 remove_fillers
-read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
 # The repair times a new or changed net without wire, so it aims a little
 # above zero
@@ -183,6 +184,9 @@ foreach net [$block getNets] {
 say $report "routing: [dict size $touched] nets changed, all $destroyed routed nets routed again from their guides"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+if {![design_is_routed]} {
+  utl::error FLW 937 "the round left nets without wires"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -149,3 +149,31 @@ same design. Its detailed routing was stopped in the first iteration, since T10
 carries the M5 strap ends that the grid no longer draws and T10's own routing
 had spent most of its 3.5 hours on them. The repair now reads sign-off's
 extraction of the routed top, which gives the vias their resistance.
+
+Second ECO round on the slice, first try
+========================================
+
+The second round started from E2 with the parasitics of E2's sign-off run and
+a setup aim of 20 ps (7 threads)::
+
+    start: 6_final.odb, setup -22.10 ps (TNS -22.10), hold 8.86 ps
+    after repair (changed nets estimated): setup 20.23 ps (TNS 0.00), hold 8.86 ps
+    changes: 9 added, 0 removed, 97 resized, 0 moved, 106 of 59700 instances (0.18%), largest move 0.86 um
+
+Detailed routing took 103 minutes and ended with no violation. Its sign-off run
+passed setup and hold at 940 ps (slack 36 of 36 items) but found 18 nets open::
+
+    FAIL  parasitics   0 of 3 items passed
+      fail SS: 18 of 59820 loaded nets have no or partial parasitics (unrouted or open?):
+        u_banks/net13392, u_lane/net13393, u_lane/net13394, u_lane/net13395, ...
+    FAIL  lvs          6 of 7 items passed
+      fail opens: 18 of 59822 nets open: u_lane/net13398 (u_lane/_27835_/A1 on M1 at
+        102.960 41.778 um does not reach u_lane/_20317_/A), ...
+
+The open nets are those that the first round had added. The round read the
+global route's guides from the frozen revision's guide file, which does not
+name them, while E2's database holds guides for all 59,811 of its nets and the
+global router takes them from there (``grt::have_routes`` is 1 after reading
+the database alone). The round now takes its guides from the database and
+stops with FLW-0937 if a net is left without wires. The second round was then
+run again from E2 (commit 4752249).

@@ -17,15 +17,24 @@ clock and register port from the south edge up the middle channel.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
-LVS, gate-level simulation, the RTL check and mutants). The top was first routed with its port
-nets over the slices (T4). The global router gives no track over a slice on any layer, so the
-port nets now run through the channels, which keep rows for their repeaters. T10, the first
-top routed so, misses setup by 75.3 ps and hold by 4.4 ps at sign-off, has 63 pins over the
-slew limit on the result link, and kept 150 routing markers where the spine's M5 straps ended
-beside the north slices' pins; the grid is mended for the next run (runs/fifth_pass.rst).
+LVS, gate-level simulation, the RTL check and mutants). The top's last signed-off layout, T10,
+misses setup by 75.3 ps and hold by 4.4 ps, has 63 pins over the slew limit on the result link,
+and kept 150 routing markers where the spine's M5 straps ended beside the north slices' pins.
+The spine's long nets route 40 to 100% slower than the global route's estimate, so the top is
+now repaired after detailed routing on extracted wires (`make repair-top`); on T10 that repair
+estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cells changed (R10). The
+result word now leaves from a register, and the grid's strap ends are mended. T13, the top
+with both, was in detailed routing when this was written (runs/sixth_pass.rst).
+
+The 940 ps revision of the slice takes two ECO rounds. The first (E2) changed 86 of 59,680
+cells and passed its sign-off run except for setup on one path (-22.1 ps), the power check's
+workload period (since set) and the record. The second, which aims 20 ps above zero, was in
+detailed routing when this was written, and no ECO revision is signed off yet
+(runs/sixth_pass.rst).
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
-and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
+and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
+made since, with its reason: the registered result word (commit 8549dc7).
 
 ## Targets and measured results
 
@@ -35,7 +44,7 @@ and the figures of the first full pass are in `doc/plan.rst` (RTL freeze).
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
 | clk_core setup, top | 980 ps, slack at least 0 | -75.3 ps at sign-off (57 endpoints), output setup -88.3 ps on res_data, routed, no repair after routing; +0.35 ps estimated after global routing | T10 |
 | clk_core hold, top | slack at least 0 at the fast corner | -4.4 ps at FF on one input (job_data[3]) | T10 |
-| clk_core period (after ECO) | 940 ps | not started | |
+| clk_core period (after ECO) | 940 ps | slice, first round: -22.1 ps at sign-off on one path, every other check passes; second round under way | E2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |
@@ -68,10 +77,11 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make ci` | the test command: model and unit tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` at each level and the slice flow through global placement with its checks and `signoff run --early` at both levels |
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
-| `make signoff` | both levels to GDS, the slice's views between them, then `signoff run` at each level and the project's own checks; every check runs, and the target fails if one did |
+| `make signoff` | both levels to GDS, the slice's views between them and the top's repair after routing, then `signoff run` at each level and the project's own checks, then the ECO revision; every check runs, and the target fails if one did |
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
-| `make eco-slice`, `make eco-views-slice`, `make eco-top` | one timing ECO round on the routed slice, its views at the new period, and one round on the routed top; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
+| `make repair-top` | the top's repair after detailed routing at 980 ps, on sign-off's extraction of the routed top, written as the flow variant `final` (the frozen revision's top) |
+| `make eco-slice`, `make eco-views-slice`, `make eco-top` | the slice's two timing ECO rounds, its views at the new period, and one round on the top; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
 | `python3 scripts/eco_config.py` | writes the ECO revision's sign-off configurations (`signoff/*_eco940.toml`) from the frozen ones |
 
 Build results go to `build/`, which may be a link to a cache folder. A flow stage is redone

@@ -279,12 +279,12 @@ records are in trial_placement.rst.
      - 1,106 buffers from slew repair, 1,425 Vt swaps
    * - T13
      - arbutus_rsu
-     - global route (registered result word, hold margin 5 ps there)
-     - -2.6 (estimate, one endpoint)
-     - -0.003
-     - +2.5
+     - routed (registered result word, hold margin 5 ps at global route), sign-off without DRC, no repair after routing
+     - -2.6 at global route; -62.4 at sign-off (111 endpoints)
+     - -2.99 at sign-off
+     - +2.5 at global route; -11.6 at sign-off (FF, 46 endpoints)
      - 0
-     - routing
+     - 0 (router)
      - 647.4 x 323.7 um die
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),

@@ -177,3 +177,62 @@ global router takes them from there (``grt::have_routes`` is 1 after reading
 the database alone). The round now takes its guides from the database and
 stops with FLW-0937 if a net is left without wires. The second round was then
 run again from E2 (commit 4752249).
+
+Top with the registered result word (T13)
+=========================================
+
+T13 is the top from synthesis at commit 8549dc7 (registered result word, the
+slices' 1 um grid halo, S11's views), restarted from its clock tree at commit
+5ddf219 (global route's hold margin 5 ps). The global route stage took 23
+minutes, against T10's 93::
+
+    [INFO RSZ-0094] Found 560 endpoints with setup violations.
+    final | 24 | 157 | 25 | 0 | 8 | +0.0% | -2.603 | ... | 1 | u_intake/u_icg_job/u_cell/ENA
+    [INFO RSZ-0032] Inserted 85 hold buffers.
+    M7    689031    2553    0.37%    0 / 0 / 0
+
+Detailed routing on 8 threads, beside the slice's ECO rounds, took 2 h 34 min
+and converged with no violation (16,090, 3,656, 2,840, 101, 1 and 0 after
+its six iterations), so the spine's M5 strap ends no longer block the north
+slices' pins. T13 is now the top's base variant (T10 is kept as t10).
+
+T13 was signed off without the DRC check and the RTL-level checks, with
+``-D variant=base`` (the routed top before its repair)::
+
+    OPEN  slack        31 of 36 items passed
+      fail setup/func/SS: -0.062421 ns (at least 0), u_output/busy$_SDFFE_PN0P_/QN
+        to u_output/key[276]$_SDFFE_PN0P_/D; 111 of 13978 endpoints miss, by 2.991 ns in all
+      fail hold/func/FF: -0.011566 ns (at least 0), job_data[3] to u_intake/ray_data[3]$_SDFFE_PN0P_/D;
+        46 of 13978 endpoints miss, by 0.1147 ns in all
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 81 pins over; worst res_data[5] 0.4736 ns (at most 0.32)
+
+The result link's outputs now meet their budget (no output setup miss, where
+T10 had -88.3 ps). Setup inside the spine, hold on the job link's inputs and
+the slew of the result link's port nets are what the repair after routing
+(make repair-top) is for; it was not run on T13 in this pass.
+
+The clock check also got worse on T13::
+
+    OPEN  clocks       11 of 16 items passed
+      fail port_skew/func/SS/clk_core: 0.066527 ns (at most 0.049),
+        u_intake/ray_data[216]$_SDFFE_PN0P_/CLK at 0.57, mean 0.5035; 11 of 681 port registers over
+      fail slew/func/TT: 201.97 ps (at most 60), u_intake/ray_data[216]$_SDFFE_PN0P_/CLK; 12 of 4930 pins over
+
+Twelve clock pins of the job register see 202 ps of slew, which the repair
+after routing does not touch, since it keeps the clock network as built. The
+cause in T13's clock tree was not looked at in this pass.
+
+The routing and LVS checks pass on T13, so the pending rows arbutus_rsu:routing
+and arbutus_rsu:lvs, which held T10's strap-end markers and short, are
+removed::
+
+    FAIL  routing      6 of 7 items passed
+      fail pending/*: nothing fails under the pending row arbutus_rsu:routing: remove the row
+    FAIL  lvs          7 of 8 items passed
+      fail pending/*: nothing fails under the pending row arbutus_rsu:lvs: remove the row
+    FAIL  levels       0 of 1 items passed
+      fail rsu_slice: build/signoff/rsu_slice/report.json says PASS, but changed since: rtl/rsu_top_output.sv
+
+The levels check asks for the slice's sign-off run again, because the slice's
+bench includes the top's RTL, whose result word changed.

@@ -11,20 +11,21 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after detailed routing (run T10 in runs/runs.rst): eight slices in two rows
+*The top level after detailed routing (run T13 in runs/runs.rst): eight slices in two rows
 around the spine, the job and result links from the north edge down three channels, and the
 clock and register port from the south edge up the middle channel.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
-LVS, gate-level simulation, the RTL check and mutants). The top's last signed-off layout, T10,
-misses setup by 75.3 ps and hold by 4.4 ps, has 63 pins over the slew limit on the result link,
-and kept 150 routing markers where the spine's M5 straps ended beside the north slices' pins.
-The spine's long nets route 40 to 100% slower than the global route's estimate, so the top is
-now repaired after detailed routing on extracted wires (`make repair-top`); on T10 that repair
-estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cells changed (R10). The
-result word now leaves from a register, and the grid's strap ends are mended. T13, the top
-with both, was in detailed routing when this was written (runs/sixth_pass.rst).
+LVS, gate-level simulation, the RTL check and mutants). The top, T13, now routes with no
+violation and passes the routing and LVS checks, since the spine's M5 straps end short of the
+north slices' pins. It misses setup by 62.4 ps and hold by 11.6 ps, has 81 pins over the slew
+limit on the result link's port nets, and 12 clock pins of the job register over the clock
+slew limit. The spine's long nets route 40 to 100% slower than the global route's estimate, so
+the top is now repaired after detailed routing on extracted wires (`make repair-top`); on T10
+that repair estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cells changed
+(R10). It has not yet run on T13, and the top's DRC check has not been run
+(runs/sixth_pass.rst).
 
 The 940 ps revision of the slice takes two ECO rounds. The first (E2) changed 86 of 59,680
 cells and passed its sign-off run except for setup on one path (-22.1 ps), the power check's
@@ -42,8 +43,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | -75.3 ps at sign-off (57 endpoints), output setup -88.3 ps on res_data, routed, no repair after routing; +0.35 ps estimated after global routing | T10 |
-| clk_core hold, top | slack at least 0 at the fast corner | -4.4 ps at FF on one input (job_data[3]) | T10 |
+| clk_core setup, top | 980 ps, slack at least 0 | -62.4 ps at sign-off (111 endpoints), routed, before the repair after routing; the result link's outputs meet their budget; -2.6 ps estimated after global routing | T13 |
+| clk_core hold, top | slack at least 0 at the fast corner | -11.6 ps at FF (46 endpoints, job link inputs), before the repair after routing | T13 |
 | clk_core period (after ECO) | 940 ps | slice, first round: -22.1 ps at sign-off on one path, every other check passes; second round under way | E2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |

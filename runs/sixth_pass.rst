@@ -236,3 +236,28 @@ removed::
 
 The levels check asks for the slice's sign-off run again, because the slice's
 bench includes the top's RTL, whose result word changed.
+
+Repair after routing on T13 (first try)
+=======================================
+
+The repair round ran on T13 at the frozen constraints with the parasitics of
+T13's sign-off run and a setup aim of 20 ps, into the variant final (the
+commands of make repair-top, run by hand with T13's extraction)::
+
+    start: 6_final.odb, setup -62.42 ps (TNS -3057.32), hold -12.92 ps
+    kept: 6203 cells on clock nets
+    after repair (changed nets estimated): setup -9.56 ps (TNS -9.56), hold 5.02 ps
+    changes: 522 added, 0 removed, 111 resized, 0 moved, 633 of 46445 instances (1.36%), largest move 0.43 um
+
+The slew repair buffered 184 nets (182 buffers), and the setup repair left
+one endpoint, u_intake/ready, at -9.6 ps (``RSZ-0062 Unable to repair all
+setup violations``). Its detailed routing was stopped at the end of the
+session, so this try gave only the estimate.
+
+Idle power
+==========
+
+scripts/idle_power.py was started twice on T10 with S11. Both times the
+simulator's build of the slice netlist was ended by the memory limit
+(``Verilator threw signal 9``) while detailed routing runs held most of the
+machine's memory, so there is still no idle figure from a routed top.

@@ -24,8 +24,9 @@ limit on the result link's port nets, and 12 clock pins of the job register over
 slew limit. The spine's long nets route 40 to 100% slower than the global route's estimate, so
 the top is now repaired after detailed routing on extracted wires (`make repair-top`); on T10
 that repair estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cells changed
-(R10). It has not yet run on T13, and the top's DRC check has not been run
-(runs/sixth_pass.rst).
+(R10). On T13 its estimate took setup from -62.4 to -9.6 ps (one endpoint, u_intake/ready)
+and hold from -12.9 to +5.0 ps with 1.36% of the cells changed (F13); its routing has not been
+run, and the top's DRC check has not been run (runs/sixth_pass.rst).
 
 The 940 ps revision of the slice takes two ECO rounds. The first (E2) changed 86 of 59,680
 cells and passed its sign-off run except for setup on one path (-22.1 ps), the power check's

@@ -277,15 +277,6 @@ records are in trial_placement.rst.
      - 0
      - not routed
      - 1,106 buffers from slew repair, 1,425 Vt swaps
-   * - F13
-     - arbutus_rsu
-     - repair after routing on T13 at 980 ps (variant final), stopped in detailed routing
-     - -62.4 before, -9.6 estimated after repair (u_intake/ready)
-     - -3.06 before, -0.010 after
-     - -12.9 before, +5.0 after
-     -
-     - not finished
-     - 633 of 46,445 instances changed (1.36%), largest move 0.43 um
    * - T13
      - arbutus_rsu
      - routed (registered result word, hold margin 5 ps at global route), sign-off without DRC, no repair after routing
@@ -295,6 +286,15 @@ records are in trial_placement.rst.
      - 0
      - 0 (router)
      - 647.4 x 323.7 um die
+   * - F13
+     - arbutus_rsu
+     - repair after routing on T13 at 980 ps (variant final), stopped in detailed routing
+     - -62.4 before, -9.6 estimated after repair (u_intake/ready)
+     - -3.06 before, -0.010 after
+     - -12.9 before, +5.0 after
+     -
+     - not finished
+     - 633 of 46,445 instances changed (1.36%), largest move 0.43 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

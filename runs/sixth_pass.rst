@@ -261,3 +261,8 @@ scripts/idle_power.py was started twice on T10 with S11. Both times the
 simulator's build of the slice netlist was ended by the memory limit
 (``Verilator threw signal 9``) while detailed routing runs held most of the
 machine's memory, so there is still no idle figure from a routed top.
+
+The slice's full sign-off run was repeated on S11 with the changed top RTL in
+its bench, and passes again::
+
+    SIGNOFF PASS rsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -270,12 +270,13 @@ eco-top: eco-sources
 # Repair after detailed routing in the frozen revision: one round of the same
 # script on the routed top at the frozen constraints (there is no eco/980),
 # with sign-off's extraction of the routed top, written as the variant final.
+# It also tunes the clock leaves on that extraction (flow/scripts/clock_tune.tcl).
 # The spine's long nets route 40 to 100% slower than the global route's
 # estimate, which only extracted wires show (runs/sixth_pass.rst).
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
-	$(call eco_round,arbutus_rsu,$(TOP),base,final,build/signoff/arbutus_rsu_base,20)
+	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,final,build/signoff/arbutus_rsu_base,20)
 
 clean:
 	rm -rf $(WORK)

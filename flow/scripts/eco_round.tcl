@@ -59,6 +59,14 @@ foreach inst [$block getInsts] {
   incr start_count
 }
 
+# Tune the clock leaves on the extracted tree, in the repair after routing
+# only. An ECO round keeps the clock network as placed.
+if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
+  remove_fillers
+  source [file join [file dirname [info script]] clock_tune.tcl]
+  say $report "clock tune: $::tune_summary"
+}
+
 # Keep the clock network as it is. A dont_touch cell would stop buffering on
 # its data pins (RSZ-3006), so the clock cells are checked after the repair
 # instead.
@@ -94,7 +102,8 @@ say $report "after repair (changed nets estimated): [timing_summary]"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists start($name)] || [lindex $start($name) 0] ne [[$inst getMaster] getName]} {
+  set kept [expr {[info exists start($name)] && [lindex $start($name) 0] eq [[$inst getMaster] getName]}]
+  if {!$kept && ![dict exists $clock_cells $name]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -1,0 +1,262 @@
+# Clock tuning on the routed top
+
+# Sourced by eco_round.tcl in the repair after routing, with the routed
+# tree's extracted parasitics read. The tree builder left a few registers
+# more than 100 um from their leaf buffer, whose clock pins then saw 200 ps
+# of slew, and the routed leaves of the top's registers spread over about
+# 100 ps, so that some registers capture too early for paths from the ports
+# (runs/seventh_pass.rst). Hang each stray register on the nearest leaf of
+# its own gated clock, and delay the leaves whose registers miss setup where
+# the paths that they launch have room.
+#
+# A netlist change drops the changed nets' extracted parasitics, so every
+# decision is taken on the start's timing and the stage delay is read from
+# the delay buffers that the tree already has.
+
+set tune_block [ord::get_db_block]
+set tune_dbu [$tune_block getDbUnitsPerMicron]
+set tune_stray_um [expr {[info exists ::env(CLOCK_STRAY_UM)] ? $::env(CLOCK_STRAY_UM) : 40.0}]
+set tune_margin [expr {[info exists ::env(CLOCK_TUNE_MARGIN)] ? $::env(CLOCK_TUNE_MARGIN) : 30.0}]
+set tune_hold_floor -20.0
+set tune_max_stages 4
+set tune_delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+
+array unset ::tune_pins
+foreach pin [all_registers -clock [get_clocks $::env(CLOCK_PORT)] -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    set ::tune_pins($iterm) $pin
+  }
+}
+
+proc tune_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc tune_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The net that a leaf's clock comes from: the first one up the tree that a
+# clock gate or the port drives
+proc tune_domain {net} {
+  while {1} {
+    set driver [tune_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [tune_input $driver]
+    if {$input eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc tune_distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($::tune_dbu)}]
+}
+
+proc tune_slack {pins kind} {
+  set worst 1e6
+  foreach pin $pins {
+    set slack [get_property $pin $kind]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc tune_register_pins {sinks direction} {
+  set pins {}
+  foreach iterm $sinks {
+    foreach pin [get_pins -of_objects [$::tune_pins($iterm) instance]] {
+      if {$direction eq "out" && [get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      } elseif {$direction eq "in" && [get_property $pin lib_pin_name] eq "D"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Insert one buffer in front of a leaf driver's clock input, at the driver
+proc tune_delay {driver name} {
+  set input [tune_input $driver]
+  lassign [$driver getLocation] x y
+  set buffer [odb::dbInst_create $::tune_block $::tune_delay_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::tune_block ${name}_clk]
+  $output setSigType CLOCK
+  set net [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+}
+
+# Find the leaves: clock nets that drive register clock pins
+set leaves {}
+foreach net [$tune_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[info exists ::tune_pins($iterm)]} {
+      lappend sinks $iterm
+    }
+  }
+  set driver [tune_driver $net]
+  if {[llength $sinks] > 0 && $driver ne "NULL"} {
+    dict set leaves [$net getName] [list $net $driver $sinks]
+  }
+}
+
+# Read one stage's delay from the tree's own delay buffers
+sta::find_timing
+set stage_total 0.0
+set stage_count 0
+foreach inst [$tune_block getInsts] {
+  if {[$inst getMaster] ne $tune_delay_master} {
+    continue
+  }
+  set input [tune_input $inst]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set arrivals {}
+  foreach name {A Y} {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 948 "no timing pin [$inst getName]/$name"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    lappend arrivals [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+  }
+  set stage_total [expr {$stage_total + [lindex $arrivals 1] - [lindex $arrivals 0]}]
+  incr stage_count
+}
+if {$stage_count == 0} {
+  utl::error FLW 947 "no $::env(CLOCK_DELAY_BUFFER) on the clock network to measure a stage"
+}
+set step [expr {$stage_total / $stage_count}]
+
+# Decide the stages of each leaf on the start's timing
+set delays {}
+dict for {name leaf} $leaves {
+  lassign $leaf net driver sinks
+  set inputs [tune_register_pins $sinks in]
+  set outputs [tune_register_pins $sinks out]
+  if {[llength $inputs] == 0 || [tune_input $driver] eq "NULL"} {
+    continue
+  }
+  set capture [tune_slack $inputs slack_max]
+  if {$capture >= 0} {
+    continue
+  }
+  set launch [tune_slack $outputs slack_max]
+  set hold [tune_slack $inputs slack_min]
+  set stages [expr {int(ceil(-$capture / $step))}]
+  set stages [expr {min($stages, $tune_max_stages, int(floor(($launch - $tune_margin) / $step)), \
+    int(floor(($hold - $tune_hold_floor) / $step)))}]
+  if {$stages > 0} {
+    dict set delays $name $stages
+    puts [format "Clock tune: %s by %d stages, setup %.1f ps into its registers, %.1f ps out, hold %.1f ps" \
+      $name $stages $capture $launch $hold]
+  }
+}
+
+# Move stray registers to the nearest leaf of the same gated clock
+set domains {}
+dict for {name leaf} $leaves {
+  lassign $leaf net driver sinks
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    dict lappend domains [tune_domain $net] $name
+  }
+}
+set strays 0
+dict for {name leaf} $leaves {
+  lassign $leaf net driver sinks
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [tune_distance $driver $x $y]
+    if {$distance <= $tune_stray_um} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach other [dict get $domains [tune_domain $net]] {
+      set other_distance [tune_distance [lindex [dict get $leaves $other] 1] $x $y]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best ne "" && $best_distance < $distance / 2} {
+      $iterm disconnect
+      $iterm connect [lindex [dict get $leaves $best] 0]
+      incr strays
+      puts [format "Clock tune: %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        $name $distance $best $best_distance]
+    }
+  }
+}
+
+# Remove leaf buffers left without a load
+foreach net [$tune_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [tune_driver $net]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    puts "Clock tune: [$driver getName] removed, no load left"
+    dict unset delays [$net getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# Delay the chosen leaves
+set added 0
+dict for {name stages} $delays {
+  set driver [lindex [dict get $leaves $name] 1]
+  for {set index 0} {$index < $stages} {incr index} {
+    tune_delay $driver "clock_tune_[$driver getId]_$index"
+    incr added
+  }
+}
+set ::tune_summary [format "%d strays moved, %d of %d leaves delayed with %d buffers of about %.1f ps" \
+  $strays [dict size $delays] [dict size $leaves] $added $step]
+puts "Clock tune: $::tune_summary"
+
+# Legalize the new buffers only
+set tune_locked {}
+foreach inst [$tune_block getInsts] {
+  if {[string match clock_tune_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend tune_locked $inst
+}
+detailed_placement -max_displacement 5
+foreach inst $tune_locked {
+  $inst setPlacementStatus PLACED
+}

@@ -842,3 +842,11 @@ global route's estimate, which only extracted wires show, so the routed top is
 repaired once at the frozen constraints, with sign-off's extraction of it, and
 written as the flow variant final. That variant is the 980 ps revision's top,
 and the top's ECO rounds start from it.
+
+Before that repair the top's clock leaves are tuned on the same extraction
+(flow/scripts/clock_tune.tcl), since the tree was balanced on placement
+estimates. A register more than 40 um from its leaf buffer moves to the
+nearest leaf of its own gated clock. A leaf whose registers miss setup gets
+delay buffers in front of its driver, at most four, and only as many as leave
+every path that its registers launch 30 ps above zero and their hold slack
+above -20 ps. An ECO round never tunes the clock.

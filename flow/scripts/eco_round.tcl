@@ -59,10 +59,16 @@ foreach inst [$block getInsts] {
   incr start_count
 }
 
+# Open the global route for changes, so that every net that the round adds or
+# changes gets guides. The database keeps the global route's guides of every
+# net, also of nets that an earlier round added, which a guide file of the
+# frozen revision lacks.
+remove_fillers
+global_route -start_incremental
+
 # Tune the clock leaves on the extracted tree, in the repair after routing
 # only. An ECO round keeps the clock network as placed.
 if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
-  remove_fillers
   source [file join [file dirname [info script]] clock_tune.tcl]
   say $report "clock tune: $::tune_summary"
 }
@@ -84,10 +90,6 @@ foreach net [$block getNets] {
 say $report "kept: [dict size $clock_cells] cells on clock nets"
 
 # Repair on the routed wires, with the changed nets estimated from the guides.
-# The database keeps the global route's guides of every net, also of nets that
-# an earlier round added, which a guide file of the frozen revision lacks.
-remove_fillers
-global_route -start_incremental
 # The repair times a new or changed net without wire, so it aims a little
 # above zero
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
@@ -183,6 +185,18 @@ if {$largest_move > $max_move_um} {
 # among the kept wires (DRT-1231), 14 to 38 um from any change, and rerouting
 # that net alone led only to the next such pin.
 global_route -end_incremental
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 938 "[llength $unguided] nets have no global route, first [lindex $unguided 0]"
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -194,7 +208,8 @@ say $report "routing: [dict size $touched] nets changed, all $destroyed routed n
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
 if {![design_is_routed]} {
-  utl::error FLW 937 "the round left nets without wires"
+  write_db $::env(RESULTS_DIR)/5_4_eco_open.odb
+  utl::error FLW 937 "the round left nets without wires (database in 5_4_eco_open.odb)"
 }
 
 # Fill and supplies

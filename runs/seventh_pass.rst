@@ -1,0 +1,138 @@
+=========================================
+Seventh pass: the top's clock after route
+=========================================
+
+These runs looked at the clock of the top's registers on the routed T13,
+added clock tuning to the repair after routing, routed that repair, and
+repeated the slice's second ECO round.
+
+Clock arrival of the top's registers (T13)
+==========================================
+
+The clock arrival of every clk_core register of the top was read from T13
+with the parasitics of its sign-off run (OpenSTA, slow corner, late, with the
+5% derate), and grouped by the clock net that drives it::
+
+    group                                 registers   arrival, ps
+    ungated (clk_core_regs)                     451   469.0 to 552.0, mean 505.5
+    u_fill/port_gclk, spine_gclk                528   506.6 to 528.7
+    u_list/g_list[0..3].gclk                  1,444   528.4 to 557.3
+    u_output/buffer_gclk, word_gclk             439   535.4 to 558.8
+    u_intake/job_gclk                           224   536.3 to 606.1
+    u_tokens/g_slice[0..7]                    1,400   511.3 to 568.1
+    slice clock pins (column 1, 0, 3, 2)          8   215.8, 221.6, 246.9, 261.7
+
+Two faults stand out:
+
+* Two leaf nets of the job register reach flops far from their buffer.
+  clknet_leaf_10_u_intake/job_gclk drives eight flops near x = 330 um and two
+  (ray_data[213] and [216]) at x = 505 um, 139 um away, so its wire takes
+  51 fF and the far pins see 198 ps of slew at FF and arrive at 606 ps at SS.
+  clknet_leaf_6_u_intake/job_gclk has all ten of its flops 51 to 116 um away.
+  The two leaves have twelve flops more than 40 um from their buffer, as
+  many as there are pins over the clock slew limit, and ray_data[216] is the
+  worst port register of the port skew miss. The two far flops sat there already after placement, and the
+  tree builder clustered them with the others.
+* The ungated registers spread over 83 ps on their own. u_intake/ready
+  captures at 431.8 ps (early derate), while the job link's input delay
+  counts from the registers' mean arrival, which the path report shows as
+  549.4 ps on the late side. The path from job_data[227] through the tag
+  compare to ready lost 118 ps to that difference and missed by 27.3 ps at
+  sign-off. It is the one endpoint that the repair after routing could not
+  close on T13 (F13, -9.6 ps).
+
+Balancing every leaf (tried on the estimate)
+============================================
+
+A first version of flow/scripts/clock_tune.tcl delayed every leaf whose
+registers arrived before the slices' registers (the slice pins' mean arrival
+plus the middle of the slice's internal latency, 517.9 ps). It added 89
+buffers and moved 17 stray registers, and made the worst setup path worse,
+from -62.4 to -102.7 ps, because u_output/busy is an early ungated register
+that launches into the late u_output/buffer_gclk group. The early registers
+are not all wrong: some paths need them early. This version was dropped.
+
+Clock tuning by slack
+=====================
+
+The tuning kept in flow/scripts/clock_tune.tcl runs inside the repair after
+routing (``ECO_CLOCK_TUNE=1`` in make repair-top, never in an ECO round):
+
+* Each register more than 40 um from its leaf buffer moves to the nearest leaf
+  of the same gated clock if that leaf is at least twice as close. A leaf
+  buffer left without a load is removed.
+* Each leaf whose registers miss setup gets BUFx4 stages in front of its
+  driver, as many as the miss needs, at most four, and only as many as keep
+  every path that its registers launch 30 ps above zero and their hold slack
+  above -20 ps. One stage counts 24.4 ps, the mean delay of the tree's own
+  BUFx4 stages on the extracted wires.
+
+A netlist change drops the extracted parasitics of the nets that it touches,
+so every decision is taken on the start's timing. For the same reason the
+repair's estimate sees a delayed leaf too early by the wire between its
+parent buffer and its new first stage (on clknet_leaf_30_clk_core_regs the
+parent's 74.2 ps through that wire read 25.3 ps after the change), so the
+estimate is pessimistic for setup into the delayed leaves.
+
+On T13 with T13's sign-off parasitics (run F15, variant tuned)::
+
+    start: 6_final.odb, setup -62.42 ps (TNS -3057.32), hold -12.92 ps
+    clock tune: 17 strays moved, 31 of 500 leaves delayed with 45 buffers of about 24.4 ps
+    kept: 6248 cells on clock nets
+    after repair (changed nets estimated): setup 5.04 ps (TNS 0.00), hold 5.01 ps
+    changes: 634 added, 0 removed, 68 resized, 0 moved, 702 of 46445 instances (1.51%), largest move 0.27 um
+    routing: 1241 nets changed, all 46377 routed nets routed again from their guides
+
+The delayed leaves are the result buffer's and result word's leaves, the
+list compare stage, leaves of list 2 and three ungated leaves (among them
+u_intake/ready's). Where F13 left u_intake/ready at -9.6 ps, the repair now
+closes every endpoint on the estimate.
+
+Its detailed routing (7 threads) ended after 2 h 13 min with no violation,
+and the script then stopped::
+
+    [INFO DRT-0267] cpu time = 13:05:23, elapsed time = 02:13:26, memory = 12063.59 (MB), peak = 15338.48 (MB)
+    [ERROR FLW-0937] the round left nets without wires
+
+The 45 nets between the new delay buffers had no global route: the tuning
+had changed the netlist before ``global_route -start_incremental``, so the
+incremental global route never saw those nets, and the detailed router
+routes only nets with guides. flow/scripts/eco_round.tcl now opens the
+incremental global route before the tuning, stops before detailed routing
+when a net of two or more pins has no guide (FLW-0938), and writes the
+database before it stops on nets without wires. FLW-0938 was seen to fail on
+F15's database before its detailed route (``45 nets have no global route,
+first clock_tune_54874_0_clk``) and to pass on the slice round's. The
+repair was run again as F16 (variant final, 12 threads).
+
+Second ECO round on the slice (eco940)
+======================================
+
+The second round ran again from the first (eco940_1) with the parasitics of
+the first round's sign-off extraction and a setup aim of 20 ps. Its first try
+in this pass was ended by the memory limit in detailed routing while the top's
+sign-off run and repair held the rest of the memory (``Out of memory: Killed
+process 14655 (openroad.bin)``), and was started again::
+
+    start: 6_final.odb, setup -22.10 ps (TNS -22.10), hold 8.86 ps
+    after repair (changed nets estimated): setup 20.23 ps (TNS 0.00), hold 8.86 ps
+    changes: 9 added, 0 removed, 97 resized, 0 moved, 106 of 59700 instances (0.18%), largest move 0.86 um
+    routing: 266 nets changed, all 59554 routed nets routed again from their guides
+    [INFO DRT-0267] cpu time = 09:06:40, elapsed time = 01:29:53, memory = 19008.65 (MB), peak = 21341.40 (MB)
+
+Detailed routing ended with no violation and every net routed. The views were
+written one corner at a time, and the revision's sign-off run
+(``signoff run signoff/rsu_slice_eco940.toml --record``) passes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS rsu_slice_eco940: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+At 940 ps the slice has +11.7 ps of setup slack at SS and +8.9 ps of hold at
+FF, 33.7 mW on the workload and 0.44% static drop. Against the frozen S11 the
+two rounds together added 29 cells, resized 147 and moved 7 (the frozen
+check's count), and 19 figures went to runs/signoff.csv.
+
+The slice's 940 ps revision is signed off. The top's has not been built.

@@ -295,10 +295,28 @@ records are in trial_placement.rst.
      -
      - not finished
      - 633 of 46,445 instances changed (1.36%), largest move 0.43 um
+   * - E3
+     - rsu_slice
+     - second ECO round at 940 ps on E2 (variant eco940), every net routed again, sign-off
+     - -22.10 before, +20.23 estimated after repair, +11.7 at sign-off
+     - -0.022 before, 0 at sign-off
+     - +8.9 at FF
+     -
+     - 0 (router), DRC and LVS pass, SIGNOFF PASS
+     - 106 of 59,700 instances changed (0.18%), largest move 0.86 um
+   * - F15
+     - arbutus_rsu
+     - repair after routing with clock tuning on T13 (variant tuned), detailed routing, stopped on 45 nets without guides
+     - -62.4 before, +5.04 estimated after repair
+     - -3.06 before, 0 estimated after
+     - -12.9 before, +5.0 estimated after
+     -
+     - 0 (router), 45 nets left open
+     - 702 of 46,445 instances changed (1.51%), 45 clock buffers among them
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
 third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
-detailed route and the ECO rounds in fifth_pass.rst, and those of E2, R10, T12, T13 and F13 in
-sixth_pass.rst.
+detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12, T13 and
+F13 are in sixth_pass.rst, and those of E3, F15 and F16 in seventh_pass.rst.

@@ -28,11 +28,10 @@ that repair estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cel
 and hold from -12.9 to +5.0 ps with 1.36% of the cells changed (F13); its routing has not been
 run, and the top's DRC check has not been run (runs/sixth_pass.rst).
 
-The 940 ps revision of the slice takes two ECO rounds. The first (E2) changed 86 of 59,680
-cells and passed its sign-off run except for setup on one path (-22.1 ps), the power check's
-workload period (since set) and the record. The second, which aims 20 ps above zero, was in
-detailed routing when this was written, and no ECO revision is signed off yet
-(runs/sixth_pass.rst).
+The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
+and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
+setup slack at 940 ps and +8.9 ps of hold (runs/seventh_pass.rst). The top's 940 ps revision
+has not been built yet.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
@@ -46,7 +45,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
 | clk_core setup, top | 980 ps, slack at least 0 | -62.4 ps at sign-off (111 endpoints), routed, before the repair after routing; the result link's outputs meet their budget; -2.6 ps estimated after global routing | T13 |
 | clk_core hold, top | slack at least 0 at the fast corner | -11.6 ps at FF (46 endpoints, job link inputs), before the repair after routing | T13 |
-| clk_core period (after ECO) | 940 ps | slice, first round: -22.1 ps at sign-off on one path, every other check passes; second round under way | E2 in runs/runs.rst |
+| clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
+| clk_core period (after ECO), top | 940 ps | not built | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |

@@ -105,6 +105,17 @@ F15's database before its detailed route (``45 nets have no global route,
 first clock_tune_54874_0_clk``) and to pass on the slice round's. The
 repair was run again as F16 (variant final, 12 threads).
 
+T13's full sign-off run (stopped)
+=================================
+
+The full sign-off run on T13 (``-D variant=base``, DRC included) repeated
+the figures of the run without DRC for every check that it finished (slack,
+electrical and clocks open on their pending rows, the others passing, among
+them LVS, routing, IR and gate-level simulation). DRC runs the kit's deck in
+429 windows of the top's GDS, and had finished 258 of them after about 40
+minutes, when the run was stopped to give its memory to two detailed routing
+runs. So the top's DRC check has still not given a verdict.
+
 Second ECO round on the slice (eco940)
 ======================================
 
@@ -136,3 +147,19 @@ two rounds together added 29 cells, resized 147 and moved 7 (the frozen
 check's count), and 19 figures went to runs/signoff.csv.
 
 The slice's 940 ps revision is signed off. The top's has not been built.
+
+Idle power on the routed top (T13 with S11)
+===========================================
+
+scripts/idle_power.py ran on T13's and S11's final databases with their own
+parasitics, beside one detailed routing run, and finished this time
+(``--top build/flow/results/asap7/arbutus_rsu/base/6_final.odb``)::
+
+    | top | 46443 | 6.147 | 3.096 | 0.504 |
+    | whole design, top and eight slices | | 228.927 | 10.822 | 0.047 |
+    pass: idle / full 0.047, limit 0.15 (whole design, top and eight slices)
+
+Each slice idles at 0.97 mW against 27.85 mW (3.5%). The top idles at half its
+full load, mostly in its clock tree and free-running flops, but it is small
+beside the slices, so the whole design idles at 4.7% of full load at TT with
+zero-delay activity. The figure is from T13, before the repair after routing.

@@ -62,7 +62,7 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
 | SLVT share | at most 32% | 24.3% of the whole routed design (slice S11, top T10) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 20.8% of its free area | `scripts/utilization.py` on S11 and T10 |
-| Idle standard-cell power | at most 15% of full load | 3.3% (slice final netlist, top placed, TT, zero-delay activity) | `scripts/idle_power.py` on S5 and T2 |
+| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and T13 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (T10 with S11) | `make scan-shift`, runs/fifth_pass.rst |
 
 ## Tools

@@ -273,10 +273,17 @@ eco-top: eco-sources
 # It also tunes the clock leaves on that extraction (flow/scripts/clock_tune.tcl).
 # The spine's long nets route 40 to 100% slower than the global route's
 # estimate, which only extracted wires show (runs/sixth_pass.rst).
+#
+# The clock tuning's changes drop the extracted wire to each new delay buffer,
+# so the first round reads the delayed leaves early and missed hold on their
+# scan inputs at sign-off (F16). A second round from the first, on sign-off's
+# extraction of it and without tuning, repairs what the first left.
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
-	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,final,build/signoff/arbutus_rsu_base,20)
+	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,repair_1,build/signoff/arbutus_rsu_base,20)
+	signoff run signoff/arbutus_rsu.toml -D variant=repair_1 --only parasitics --out build/signoff/arbutus_rsu_repair_1
+	$(call eco_round,arbutus_rsu,$(TOP),repair_1,final,build/signoff/arbutus_rsu_repair_1,20)
 
 clean:
 	rm -rf $(WORK)

@@ -313,6 +313,15 @@ records are in trial_placement.rst.
      -
      - 0 (router), 45 nets left open
      - 702 of 46,445 instances changed (1.51%), 45 clock buffers among them
+   * - F16
+     - arbutus_rsu
+     - F15 with the incremental global route opened before the tuning (variant final), routed, sign-off
+     - +5.04 estimated after repair, -18.9 at sign-off (6 endpoints)
+     - -0.062 at sign-off
+     - -10.1 at FF (21 scan inputs)
+     -
+     - 0 (router), LVS and routing pass; 16 slew pins over on output port nets
+     - 702 of 46,445 instances changed (1.51%)
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

@@ -163,3 +163,44 @@ Each slice idles at 0.97 mW against 27.85 mW (3.5%). The top idles at half its
 full load, mostly in its clock tree and free-running flops, but it is small
 beside the slices, so the whole design idles at 4.7% of full load at TT with
 zero-delay activity. The figure is from T13, before the repair after routing.
+
+Repair after routing with clock tuning, routed (F16)
+====================================================
+
+F16 is F15 again with the incremental global route opened before the tuning
+(variant final, 12 threads). The repair's figures are those of F15, the guard
+found a guide on every net, and detailed routing ended with no violation and
+every net routed::
+
+    routing: 1241 nets changed, all 46351 routed nets routed again from their guides
+    [INFO DRT-0267] cpu time = 12:28:21, elapsed time = 01:17:14, memory = 13189.74 (MB), peak = 17181.38 (MB)
+
+Its sign-off run (``signoff run signoff/arbutus_rsu.toml --record``) against
+T13's::
+
+                                T13 (base)                        F16 (final)
+    setup, SS                   -62.4 ps, 111 endpoints, 2.99 ns  -18.9 ps, 6 endpoints, 0.062 ns
+    hold, FF                    -11.6 ps, 46 endpoints            -10.1 ps, 21 endpoints
+    slew pins over, SS          81 (res_data[5] 474 ps)           16 (res_data[11] 472 ps)
+    clock slew, TT              202 ps on 12 pins                 passes
+    port skew, SS               66.5 ps (11 registers)            63.8 ps (11 registers)
+
+The worst setup path now runs from job_data[242] to u_dispatch/pend_odd[0],
+the record index into the dispatch's pending flags. The hold misses are on scan
+inputs of registers whose leaves the tuning delayed, such as
+u_dispatch/g_bus[2].data[4] to u_dispatch/credit[30]/SI: the tuning's hold
+guard looked only at D pins, and the repair's estimate read those leaves too
+early, as described above. The slew misses left are all on output port nets
+(res_data, scan_out and cfg_rdata), from the last cell to a pin on the die's
+edge, which the repair did not buffer. The stray registers no longer see a
+slow clock, and the port skew miss moved to early ungated port registers:
+u_output/beat[0] arrives at 442 ps against a mean of 506 ps.
+
+A second repair round from F16 on its own sign-off extraction, without
+tuning, is now part of make repair-top (variants repair_1 and final). Its
+first run (F17, variant final_2) estimated::
+
+    start: 6_final.odb, setup -20.54 ps (TNS -72.90), hold -10.14 ps
+    kept: 6248 cells on clock nets
+    after repair (changed nets estimated): setup 19.63 ps (TNS 0.00), hold 5.07 ps
+    changes: 150 added, 0 removed, 30 resized, 0 moved, 180 of 47079 instances (0.38%), largest move 0.76 um

@@ -11,22 +11,20 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after detailed routing (run T13 in runs/runs.rst): eight slices in two rows
+*The top level after its repair after routing (run F16 in runs/runs.rst): eight slices in two rows
 around the spine, the job and result links from the north edge down three channels, and the
 clock and register port from the south edge up the middle channel.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
-LVS, gate-level simulation, the RTL check and mutants). The top, T13, now routes with no
-violation and passes the routing and LVS checks, since the spine's M5 straps end short of the
-north slices' pins. It misses setup by 62.4 ps and hold by 11.6 ps, has 81 pins over the slew
-limit on the result link's port nets, and 12 clock pins of the job register over the clock
-slew limit. The spine's long nets route 40 to 100% slower than the global route's estimate, so
-the top is now repaired after detailed routing on extracted wires (`make repair-top`); on T10
-that repair estimated +5.1 ps of setup and +5.3 ps of hold with 0.85% of the cells changed
-(R10). On T13 its estimate took setup from -62.4 to -9.6 ps (one endpoint, u_intake/ready)
-and hold from -12.9 to +5.0 ps with 1.36% of the cells changed (F13); its routing has not been
-run, and the top's DRC check has not been run (runs/sixth_pass.rst).
+LVS, gate-level simulation, the RTL check and mutants). The top is routed (T13) and then
+repaired after routing on sign-off's extraction, with its clock leaves tuned on the same
+extraction (`make repair-top`, run F16, the variant final). Its sign-off run passes routing,
+LVS, IR drop, gate-level simulation, power and the clock slew limit, and misses setup by 18.9 ps
+on 6 endpoints (T13: 62.4 ps on 111), hold by 10.1 ps on 21 scan inputs, the slew limit on 16
+output port nets, and the port-register skew by 14.8 ps. A second repair round estimated
++19.6 ps of setup and +5.1 ps of hold (F17) and was in detailed routing when this was written.
+The top's DRC check has not yet given a verdict (runs/seventh_pass.rst).
 
 The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
 and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
@@ -43,8 +41,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | -62.4 ps at sign-off (111 endpoints), routed, before the repair after routing; the result link's outputs meet their budget; -2.6 ps estimated after global routing | T13 |
-| clk_core hold, top | slack at least 0 at the fast corner | -11.6 ps at FF (46 endpoints, job link inputs), before the repair after routing | T13 |
+| clk_core setup, top | 980 ps, slack at least 0 | -18.9 ps at sign-off (6 endpoints), routed and repaired; T13 before the repair -62.4 ps (111 endpoints) | F16 |
+| clk_core hold, top | slack at least 0 at the fast corner | -10.1 ps at FF (21 endpoints, scan inputs) | F16 |
 | clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
 | clk_core period (after ECO), top | 940 ps | not built | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
@@ -60,8 +58,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 184.7 ps, insertion 374 to 559 ps at SS, routed | T10 with S11, `scripts/flat_timing.py` |
 | Flat timing of the hierarchy | slack at least 0 | setup -83.0 ps at SS, hold +3.0 ps at FF, routed | T10 with S11, `scripts/flat_timing.py` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
-| SLVT share | at most 32% | 24.3% of the whole routed design (slice S11, top T10) | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 48.1% routed, spine 20.8% of its free area | `scripts/utilization.py` on S11 and T10 |
+| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F16); 24.4% with the 940 ps slice (E3, 25.0% of its cells) | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.3% of its free area | `scripts/utilization.py` on S11 and F16 |
 | Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and T13 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (T10 with S11) | `make scan-shift`, runs/fifth_pass.rst |
 

@@ -3,7 +3,7 @@
 include = "signoff/arbutus_rsu.limits.toml"
 design = "design.json"
 
-# The layout is the routed top after its repair round (make repair-top).
+# The layout is the routed top after its repair rounds (make repair-top).
 # -D variant=base reads the routed top before it.
 [vars]
 variant = "final"

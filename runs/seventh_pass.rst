@@ -204,3 +204,17 @@ first run (F17, variant final_2) estimated::
     kept: 6248 cells on clock nets
     after repair (changed nets estimated): setup 19.63 ps (TNS 0.00), hold 5.07 ps
     changes: 150 added, 0 removed, 30 resized, 0 moved, 180 of 47079 instances (0.38%), largest move 0.76 um
+
+F16's full sign-off run finished with DRC, the first verdict of the top's
+DRC check::
+
+    PASS  drc          3 of 3 items passed, 6166 s
+          note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+          note: 140322 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN arbutus_rsu (not signed off): 26 passed; open: slack, clocks, electrical
+
+The static drop is 0.69% (4.83 mV) against the top's 1% share, and the unit
+draws 268 mW on the workload. 21 figures went to runs/signoff.csv. Flat
+timing through the hierarchy and the scan shift simulation were not run on
+F16 in this pass.

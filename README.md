@@ -24,7 +24,8 @@ LVS, IR drop, gate-level simulation, power and the clock slew limit, and misses 
 on 6 endpoints (T13: 62.4 ps on 111), hold by 10.1 ps on 21 scan inputs, the slew limit on 16
 output port nets, and the port-register skew by 14.8 ps. A second repair round estimated
 +19.6 ps of setup and +5.1 ps of hold (F17) and was in detailed routing when this was written.
-The top's DRC check has not yet given a verdict (runs/seventh_pass.rst).
+The top's full sign-off run on F16 passes DRC (on the 429 windows that the check draws) and
+ends SIGNOFF OPEN with slack, clocks and electrical open (runs/seventh_pass.rst).
 
 The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
 and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
@@ -53,8 +54,9 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
+| Top DRC, LVS | no class of error beyond a stock block's | both pass | F16 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S11 |
-| Top static IR drop | 1% of the 3% | 0.69% | T10, sign-off |
+| Top static IR drop | 1% of the 3% | 0.69% | F16, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 184.7 ps, insertion 374 to 559 ps at SS, routed | T10 with S11, `scripts/flat_timing.py` |
 | Flat timing of the hierarchy | slack at least 0 | setup -83.0 ps at SS, hold +3.0 ps at FF, routed | T10 with S11, `scripts/flat_timing.py` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |

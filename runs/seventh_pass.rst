@@ -215,6 +215,10 @@ DRC check::
     SIGNOFF OPEN arbutus_rsu (not signed off): 26 passed; open: slack, clocks, electrical
 
 The static drop is 0.69% (4.83 mV) against the top's 1% share, and the unit
-draws 268 mW on the workload. 21 figures went to runs/signoff.csv. Flat
-timing through the hierarchy and the scan shift simulation were not run on
-F16 in this pass.
+draws 268 mW on the workload. 21 figures went to runs/signoff.csv.
+
+The scan shift simulation (make scan-shift) passes on F16's and S11's final
+netlists, with the new clock buffers in the top (``scan shift rsu_slice: PASS
+in 113 s``, ``scan shift arbutus_rsu: PASS in 289 s``, 4,914 scan flops in the
+top's own netlist). Flat timing through the hierarchy was not run on F16 in
+this pass, so the flat_timing and clock_tree rows keep T10's figures.

@@ -63,7 +63,7 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F16); 24.4% with the 940 ps slice (E3, 25.0% of its cells) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.3% of its free area | `scripts/utilization.py` on S11 and F16 |
 | Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and T13 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (T10 with S11) | `make scan-shift`, runs/fifth_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (F16 with S11) | `make scan-shift`, runs/seventh_pass.rst |
 
 ## Tools
 

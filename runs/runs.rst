@@ -322,6 +322,15 @@ records are in trial_placement.rst.
      -
      - 0 (router), LVS and routing pass; 16 slew pins over on output port nets
      - 702 of 46,445 instances changed (1.51%)
+   * - F17
+     - arbutus_rsu
+     - second repair round on F16 without tuning (variant final), routed, sign-off timing checks
+     - -20.5 before, +19.6 estimated after repair, -18.9 at sign-off (1 endpoint)
+     - -0.073 before, -0.019 at sign-off
+     - -10.1 before, passes at sign-off
+     -
+     - 0 (router); 15 slew pins over on output port nets
+     - 180 of 47,079 instances changed (0.38%), largest move 0.76 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

@@ -222,3 +222,24 @@ netlists, with the new clock buffers in the top (``scan shift rsu_slice: PASS
 in 113 s``, ``scan shift arbutus_rsu: PASS in 289 s``, 4,914 scan flops in the
 top's own netlist). Flat timing through the hierarchy was not run on F16 in
 this pass, so the flat_timing and clock_tree rows keep T10's figures.
+
+Second repair round, routed (F17)
+=================================
+
+F17 routed in 1 h 58 min (12 threads, beside F16's DRC) with no violation and
+every net routed. It was then made the variant final, and F16 the variant
+repair_1, as make repair-top now names them. Its sign-off run was limited to
+the timing checks (``--only parasitics,slack,electrical,clocks``) for lack of
+time::
+
+    OPEN  slack        35 of 36 items passed
+      fail setup/func/SS: -0.018895 ns (at least 0), job_data[233] to u_intake/ready$_SDFF_PN0_/D;
+        1 of 13978 endpoints miss, by 0.01889 ns in all
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 15 pins over; worst res_data[11] 0.4714 ns (at most 0.32)
+
+Hold now passes at every corner and mode. Setup misses on one endpoint, the
+job link's tag compare into u_intake/ready again, which the round estimated
+above 19 ps; the slew misses on the output port nets are unchanged. F17's
+full sign-off run (DRC, LVS, the bench on its netlist, power) has not been
+run.

@@ -11,21 +11,20 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after its repair after routing (run F16 in runs/runs.rst): eight slices in two rows
+*The top level after its first repair round after routing (run F16 in runs/runs.rst): eight slices in two rows
 around the spine, the job and result links from the north edge down three channels, and the
 clock and register port from the south edge up the middle channel.*
 
 The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
 PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
 LVS, gate-level simulation, the RTL check and mutants). The top is routed (T13) and then
-repaired after routing on sign-off's extraction, with its clock leaves tuned on the same
-extraction (`make repair-top`, run F16, the variant final). Its sign-off run passes routing,
-LVS, IR drop, gate-level simulation, power and the clock slew limit, and misses setup by 18.9 ps
-on 6 endpoints (T13: 62.4 ps on 111), hold by 10.1 ps on 21 scan inputs, the slew limit on 16
-output port nets, and the port-register skew by 14.8 ps. A second repair round estimated
-+19.6 ps of setup and +5.1 ps of hold (F17) and was in detailed routing when this was written.
-The top's full sign-off run on F16 passes DRC (on the 429 windows that the check draws) and
-ends SIGNOFF OPEN with slack, clocks and electrical open (runs/seventh_pass.rst).
+repaired after routing in two rounds on sign-off's extraction, the first with its clock leaves
+tuned on the same extraction (`make repair-top`, runs F16 and F17; F17 is the variant final).
+F16's full sign-off run passes DRC, LVS, routing, IR drop, gate-level simulation, power and the
+clock slew limit, and ends SIGNOFF OPEN. On F17 the timing checks miss setup by 18.9 ps on one
+endpoint (T13: 62.4 ps on 111), pass hold, miss the slew limit on 15 output port nets, and
+F16 missed the port-register skew by 14.8 ps. F17's full sign-off run has not been made
+(runs/seventh_pass.rst).
 
 The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
 and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
@@ -42,8 +41,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | -18.9 ps at sign-off (6 endpoints), routed and repaired; T13 before the repair -62.4 ps (111 endpoints) | F16 |
-| clk_core hold, top | slack at least 0 at the fast corner | -10.1 ps at FF (21 endpoints, scan inputs) | F16 |
+| clk_core setup, top | 980 ps, slack at least 0 | -18.9 ps at sign-off (1 endpoint), routed and repaired; T13 before the repair -62.4 ps (111 endpoints) | F17 |
+| clk_core hold, top | slack at least 0 at the fast corner | passes at every corner (F16: -10.1 ps on 21 scan inputs) | F17 |
 | clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
 | clk_core period (after ECO), top | 940 ps | not built | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |

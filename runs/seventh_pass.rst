@@ -237,9 +237,12 @@ time::
         1 of 13978 endpoints miss, by 0.01889 ns in all
     OPEN  electrical   7 of 13 items passed
       fail slew/func/SS: 15 pins over; worst res_data[11] 0.4714 ns (at most 0.32)
+    OPEN  clocks       14 of 16 items passed
+      fail port_skew/func/SS/clk_core: 0.06387 ns (at most 0.049), u_fill/ready$_SDFF_PN0_/CLK at 0.4424,
+        mean 0.5063; 11 of 681 port registers over
 
 Hold now passes at every corner and mode. Setup misses on one endpoint, the
 job link's tag compare into u_intake/ready again, which the round estimated
-above 19 ps; the slew misses on the output port nets are unchanged. F17's
+above 19 ps; the slew misses on the output port nets and the port skew miss of the early ungated port registers are unchanged. F17's
 full sign-off run (DRC, LVS, the bench on its netlist, power) has not been
 run.

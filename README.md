@@ -22,8 +22,8 @@ repaired after routing in two rounds on sign-off's extraction, the first with it
 tuned on the same extraction (`make repair-top`, runs F16 and F17; F17 is the variant final).
 F16's full sign-off run passes DRC, LVS, routing, IR drop, gate-level simulation, power and the
 clock slew limit, and ends SIGNOFF OPEN. On F17 the timing checks miss setup by 18.9 ps on one
-endpoint (T13: 62.4 ps on 111), pass hold, miss the slew limit on 15 output port nets, and
-F16 missed the port-register skew by 14.8 ps. F17's full sign-off run has not been made
+endpoint (T13: 62.4 ps on 111), pass hold, and miss the slew limit on 15 output port nets and
+the port-register skew by 14.9 ps. F17's full sign-off run has not been made
 (runs/seventh_pass.rst).
 
 The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2

@@ -277,13 +277,18 @@ eco-top: eco-sources
 # The clock tuning's changes drop the extracted wire to each new delay buffer,
 # so the first round reads the delayed leaves early and missed hold on their
 # scan inputs at sign-off (F16). A second round from the first, on sign-off's
-# extraction of it and without tuning, repairs what the first left.
+# extraction of it and without tuning, repairs what the first left. The third
+# tunes again on the second's extraction, for the early port registers and the
+# job link's ready path, and splits the port nets whose far end misses the
+# slew limit (flow/scripts/port_repeaters.tcl).
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
 	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,repair_1,build/signoff/arbutus_rsu_base,20)
 	signoff run signoff/arbutus_rsu.toml -D variant=repair_1 --only parasitics --out build/signoff/arbutus_rsu_repair_1
-	$(call eco_round,arbutus_rsu,$(TOP),repair_1,final,build/signoff/arbutus_rsu_repair_1,20)
+	$(call eco_round,arbutus_rsu,$(TOP),repair_1,repair_2,build/signoff/arbutus_rsu_repair_1,20)
+	signoff run signoff/arbutus_rsu.toml -D variant=repair_2 --only parasitics --out build/signoff/arbutus_rsu_repair_2
+	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1,repair_2,final,build/signoff/arbutus_rsu_repair_2,20)
 
 clean:
 	rm -rf $(WORK)

@@ -78,6 +78,11 @@ export CLOCK_DETACH_PIN = clk_core
 export CLOCK_STRUCTURE_TCL = $(FLOW_DIR)/scripts/slice_clock_tree.tcl
 export SLICE_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+# Repeaters for port nets whose far end misses the slew limit after routing,
+# placed in the channels between the slices, with room below the 320 ps limit
+# for the estimate of the changed nets
+export PORT_REPEATER = BUFx4f_ASAP7_75t_L
+export PORT_REPEATER_SLEW = 280
 export CLOCK_GATE_BALANCE = 1
 export SLICE_SLOW_LIB = $(VIEW_DIR)/rsu_slice_slow.lib
 export HOLD_SLACK_MARGIN = 15

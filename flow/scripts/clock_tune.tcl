@@ -7,7 +7,9 @@
 # 100 ps, so that some registers capture too early for paths from the ports
 # (runs/seventh_pass.rst). Hang each stray register on the nearest leaf of
 # its own gated clock, and delay the leaves whose registers miss setup where
-# the paths that they launch have room.
+# the paths that they launch have room. Leaves of port registers that arrive
+# well before the mean of all registers are delayed as well, since sign-off
+# holds port registers to 5% of the period from it (F17: 63.9 ps early).
 #
 # A netlist change drops the changed nets' extracted parasitics, so every
 # decision is taken on the start's timing and the stage delay is read from
@@ -87,6 +89,8 @@ proc tune_register_pins {sinks direction} {
         lappend pins $pin
       } elseif {$direction eq "in" && [get_property $pin lib_pin_name] eq "D"} {
         lappend pins $pin
+      } elseif {$direction eq "scan" && [get_property $pin lib_pin_name] in {D SI}} {
+        lappend pins $pin
       }
     }
   }
@@ -109,12 +113,15 @@ proc tune_delay {driver name} {
   $input connect $output
 }
 
-# Find the leaves: clock nets that drive register clock pins
+# Find the leaves: clock nets that drive register clock pins. An earlier
+# round leaves every clock net dont_touch, which the edits here would refuse,
+# and the round sets it again after the tuning.
 set leaves {}
 foreach net [$tune_block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
+  $net setDoNotTouch 0
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[info exists ::tune_pins($iterm)]} {
@@ -130,6 +137,7 @@ foreach net [$tune_block getNets] {
 # Read one stage's delay from the tree's own delay buffers
 sta::find_timing
 set stage_total 0.0
+set step_middle_total 0.0
 set stage_count 0
 foreach inst [$tune_block getInsts] {
   if {[$inst getMaster] ne $tune_delay_master} {
@@ -140,6 +148,7 @@ foreach inst [$tune_block getInsts] {
     continue
   }
   set arrivals {}
+  set middles {}
   foreach name {A Y} {
     set pin [sta::find_pin "[$inst getName]/$name"]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -147,14 +156,48 @@ foreach inst [$tune_block getInsts] {
     }
     set vertex [lindex [$pin vertices] 0]
     lappend arrivals [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+    set middle [::clock_arrival::at_vertex $vertex rise]
+    lappend middles [sta::time_sta_ui [dict get $middle $::env(CLOCK_PORT) [lindex $::env(CORNERS) 0]]]
   }
   set stage_total [expr {$stage_total + [lindex $arrivals 1] - [lindex $arrivals 0]}]
+  set step_middle_total [expr {$step_middle_total + [lindex $middles 1] - [lindex $middles 0]}]
   incr stage_count
 }
 if {$stage_count == 0} {
   utl::error FLW 947 "no $::env(CLOCK_DELAY_BUFFER) on the clock network to measure a stage"
 }
 set step [expr {$stage_total / $stage_count}]
+
+# Read each register's clock arrival at the slow corner, listed first, midway
+# between early and late as sign-off reads it, and the window around their
+# mean that port registers are kept in
+set tune_corner [lindex $::env(CORNERS) 0]
+lassign [::clock_arrival::measure $::env(CLOCK_PORT)] clock_name latencies means
+set mean [sta::time_sta_ui [dict get $means $tune_corner]]
+array unset ::tune_arrival
+dict for {pin corners} $latencies {
+  set ::tune_arrival([get_full_name [$pin instance]]) [sta::time_sta_ui [dict get $corners $tune_corner]]
+}
+set period [sta::time_sta_ui [[sta::find_clock $::env(CLOCK_PORT)] period]]
+set window [expr {[info exists ::env(CLOCK_PORT_WINDOW)] ? $::env(CLOCK_PORT_WINDOW) : 0.045 * $period}]
+set step_middle [expr {$step_middle_total / $stage_count}]
+
+# Find the port registers: the ends of paths from the inputs and the starts
+# of paths to the outputs
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[get_property $path endpoint] instance]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    dict set port_registers [get_full_name [$start instance]] 1
+  }
+}
+puts [format "Clock tune: %d port registers, mean arrival %.1f ps, window %.1f ps, stage %.1f ps (%.1f ps late)" \
+  [dict size $port_registers] $mean $window $step_middle $step]
 
 # Decide the stages of each leaf on the start's timing
 set delays {}
@@ -166,19 +209,33 @@ dict for {name leaf} $leaves {
     continue
   }
   set capture [tune_slack $inputs slack_max]
-  if {$capture >= 0} {
+  set wanted [expr {$capture < 0 ? int(ceil(-$capture / $step)) : 0}]
+  set room $tune_max_stages
+  set early ""
+  foreach iterm $sinks {
+    set register [get_full_name [$::tune_pins($iterm) instance]]
+    if {![dict exists $port_registers $register] || ![info exists ::tune_arrival($register)]} {
+      continue
+    }
+    set offset [expr {$::tune_arrival($register) - $mean}]
+    set early [expr {$early eq "" ? $offset : min($early, $offset)}]
+    set room [expr {min($room, int(floor(($window - $offset) / $step_middle)))}]
+  }
+  if {$early ne "" && $early < -$window} {
+    set wanted [expr {max($wanted, int(ceil((-$window - $early) / $step_middle)))}]
+  }
+  if {$wanted == 0} {
     continue
   }
   set launch [tune_slack $outputs slack_max]
-  set hold [tune_slack $inputs slack_min]
-  set stages [expr {int(ceil(-$capture / $step))}]
-  set stages [expr {min($stages, $tune_max_stages, int(floor(($launch - $tune_margin) / $step)), \
+  set hold [tune_slack [tune_register_pins $sinks scan] slack_min]
+  set stages [expr {min($wanted, $room, int(floor(($launch - $tune_margin) / $step)), \
     int(floor(($hold - $tune_hold_floor) / $step)))}]
   if {$stages > 0} {
     dict set delays $name $stages
-    puts [format "Clock tune: %s by %d stages, setup %.1f ps into its registers, %.1f ps out, hold %.1f ps" \
-      $name $stages $capture $launch $hold]
   }
+  puts [format "Clock tune: %s by %d of %d stages, setup %.1f ps into its registers, %.1f ps out, hold %.1f ps, earliest port register %s" \
+    $name [expr {max($stages, 0)}] $wanted $capture $launch $hold [expr {$early eq "" ? "none" : [format %.1f $early]}]]
 }
 
 # Move stray registers to the nearest leaf of the same gated clock
@@ -238,7 +295,11 @@ foreach net [$tune_block getNets] {
 set added 0
 dict for {name stages} $delays {
   set driver [lindex [dict get $leaves $name] 1]
-  for {set index 0} {$index < $stages} {incr index} {
+  set index 0
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    while {[$tune_block findInst "clock_tune_[$driver getId]_$index"] ne "NULL"} {
+      incr index
+    }
     tune_delay $driver "clock_tune_[$driver getId]_$index"
     incr added
   }

@@ -73,6 +73,12 @@ if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
   say $report "clock tune: $::tune_summary"
 }
 
+# Split the port nets whose far end misses the slew limit
+if {[info exists ::env(ECO_PORT_REPEATERS)] && $::env(ECO_PORT_REPEATERS)} {
+  source [file join [file dirname [info script]] port_repeaters.tcl]
+  say $report "port repeaters: $::repeater_summary"
+}
+
 # Keep the clock network as it is. A dont_touch cell would stop buffering on
 # its data pins (RSZ-3006), so the clock cells are checked after the repair
 # instead.

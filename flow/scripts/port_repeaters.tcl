@@ -1,0 +1,120 @@
+# Repeaters on long port nets
+
+# Sourced by eco_round.tcl in the repair after routing, with the routed
+# wires and their extracted parasitics read. The north and south port nets
+# reach the spine through the channels between the slices, mostly on M3, and
+# the far end of 15 of them saw up to 471 ps of slew against 320 (F17). The
+# repair's own buffering places its buffers on the straight line to the pin,
+# which crosses a slice, and gives up. Split each port net whose far end
+# misses PORT_REPEATER_SLEW at the middle of its longest straight wire, which
+# lies in the channel.
+
+set repeater_block [ord::get_db_block]
+set repeater_master [[ord::get_db] findMaster $::env(PORT_REPEATER)]
+if {$repeater_master eq "NULL"} {
+  utl::error FLW 949 "no master $::env(PORT_REPEATER) for the port repeaters"
+}
+set repeater_slew $::env(PORT_REPEATER_SLEW)
+
+# The longest straight run of a routed wire, as {length x y} of its middle
+proc repeater_longest_run {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set best {0 0 0}
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length > [lindex $best 0]} {
+          set best [list $length [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set last [lrange [$decoder getPoint] 0 1]
+    }
+  }
+  return $best
+}
+
+# The worst slew at the far end of a port net: the port of an output, the
+# cell pins of an input
+proc repeater_far_slew {bterm net} {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set pins [list [sta::get_port_pin [get_ports [$bterm getName]]]]
+  } else {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      lappend pins [sta::find_pin $name]
+    }
+  }
+  set worst 0.0
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set slew [sta::time_sta_ui [$vertex slew $rf max]]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Choose the nets on the start's parasitics
+sta::find_timing
+set repeater_nets {}
+foreach bterm [$repeater_block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set slew [repeater_far_slew $bterm $net]
+  if {$slew <= $repeater_slew} {
+    continue
+  }
+  lassign [repeater_longest_run [$net getWire]] length x y
+  lappend repeater_nets [list $bterm $net $x $y]
+  puts [format "Port repeater: %s, %.1f ps at the far end, longest run %.1f um" \
+    [$bterm getName] $slew [expr {$length / double([$repeater_block getDbUnitsPerMicron])}]]
+}
+
+# Put each repeater between the port and the cells, so that the port keeps
+# its net. An output's repeater drives the port, an input's the cells.
+set repeater_count 0
+foreach entry $repeater_nets {
+  lassign $entry bterm net x y
+  set name "port_repeater_[$bterm getId]"
+  set repeater [odb::dbInst_create $repeater_block $repeater_master $name]
+  $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] $y
+  $repeater setPlacementStatus PLACED
+  set inner [odb::dbNet_create $repeater_block ${name}_net]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$repeater findITerm A] connect $inner
+    [$repeater findITerm Y] connect $net
+  } else {
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $inner
+  }
+  incr repeater_count
+}
+set ::repeater_summary "$repeater_count port nets split by $::env(PORT_REPEATER)"
+puts "Port repeater: $::repeater_summary"

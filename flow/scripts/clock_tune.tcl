@@ -191,9 +191,9 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -g
 }
 foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
   -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-  set start [get_property $path startpoint]
-  if {![$start is_top_level_port]} {
-    dict set port_registers [get_full_name [$start instance]] 1
+  set port_start [get_property $path startpoint]
+  if {![$port_start is_top_level_port]} {
+    dict set port_registers [get_full_name [$port_start instance]] 1
   }
 }
 puts [format "Clock tune: %d port registers, mean arrival %.1f ps, window %.1f ps, stage %.1f ps (%.1f ps late)" \

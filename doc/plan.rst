@@ -839,14 +839,30 @@ round=NAME`` reads an earlier one.
 The same script closes the frozen revision at the top after detailed routing
 (make repair-top). The spine's long nets route 40 to 100% slower than the
 global route's estimate, which only extracted wires show, so the routed top is
-repaired once at the frozen constraints, with sign-off's extraction of it, and
-written as the flow variant final. That variant is the 980 ps revision's top,
-and the top's ECO rounds start from it.
+repaired in three rounds at the frozen constraints, each with sign-off's
+extraction of the round before (variants repair_1, repair_2 and final). The
+variant final is the 980 ps revision's top, and the top's ECO rounds start
+from it.
 
 Before that repair the top's clock leaves are tuned on the same extraction
 (flow/scripts/clock_tune.tcl), since the tree was balanced on placement
 estimates. A register more than 40 um from its leaf buffer moves to the
 nearest leaf of its own gated clock. A leaf whose registers miss setup gets
 delay buffers in front of its driver, at most four, and only as many as leave
-every path that its registers launch 30 ps above zero and their hold slack
-above -20 ps. An ECO round never tunes the clock.
+every path that its registers launch 30 ps above zero and the hold slack of
+their D and scan inputs above -20 ps. A leaf whose earliest port register
+arrives more than 4.5% of the period before the mean arrival is delayed in the
+same way, as long as its latest port register stays within 4.5% after it.
+Arrivals are read as sign-off reads them, midway between early and late at
+the slow corner. The first and the third round tune, and the second repairs
+the hold and setup left by the first, since a netlist change drops the
+extracted wire of each new delay buffer and the round reads those leaves
+early. An ECO round never tunes the clock.
+
+The north and south port nets reach the spine through the 3.84 um channels
+between the slices, mostly on M3, where a 140 um wire alone gives over 300 ps
+of slew. The third round splits each port net whose far end sees more than
+280 ps with a BUFx4f repeater at the middle of its longest straight wire,
+which lies in the channel (flow/scripts/port_repeaters.tcl). The repair's own
+buffering cannot do this, because it places buffers on the straight line to
+the pin, over a slice.

@@ -324,17 +324,27 @@ records are in trial_placement.rst.
      - 702 of 46,445 instances changed (1.51%)
    * - F17
      - arbutus_rsu
-     - second repair round on F16 without tuning (variant final), routed, sign-off timing checks
+     - second repair round on F16 without tuning (variant final, now repair_2), routed, sign-off timing checks
      - -20.5 before, +19.6 estimated after repair, -18.9 at sign-off (1 endpoint)
      - -0.073 before, -0.019 at sign-off
      - -10.1 before, passes at sign-off
      -
      - 0 (router); 15 slew pins over on output port nets
      - 180 of 47,079 instances changed (0.38%), largest move 0.76 um
+   * - F18
+     - arbutus_rsu
+     - third repair round on F17 with clock tuning for port skew and port repeaters (variant final), routed, sign-off
+     - -20.3 before, +20.9 estimated after repair, +13.0 at sign-off
+     - -0.020 before, 0 at sign-off
+     - +3.4 at FF
+     -
+     - 0 (router); slew, port skew and clock slew pass
+     - 56 of 47,229 instances changed (0.12%), largest move 0.27 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
 third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
 detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12, T13 and
-F13 are in sixth_pass.rst, and those of E3, F15 and F16 in seventh_pass.rst.
+F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
+analysis of F17's misses and the record of F18 in eighth_pass.rst.

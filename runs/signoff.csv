@@ -6,20 +6,20 @@ arbutus_rsu,bench_round_robin_tests_per_kcycle,1153.5
 arbutus_rsu,bench_tests_per_kcycle,1333
 arbutus_rsu,bench_workload_end_ns,7496.5
 arbutus_rsu,bench_workload_start_ns,2979.7
-arbutus_rsu,cell_area_um2,5978.02
+arbutus_rsu,cell_area_um2,5995.28
 arbutus_rsu,core_area_um2,207492
 arbutus_rsu,die_area_um2,209591
 arbutus_rsu,excepted_endpoints,304
 arbutus_rsu,exceptions,14
-arbutus_rsu,hold_slack_ns,-0.010142
+arbutus_rsu,hold_slack_ns,0.003367
 arbutus_rsu,lane_utilization,0.99975
 arbutus_rsu,max_delays_ns,0.98
 arbutus_rsu,period_ns,0.98
-arbutus_rsu,power_mw,268.295
-arbutus_rsu,setup_slack_ns,-0.018856
+arbutus_rsu,power_mw,268.315
+arbutus_rsu,setup_slack_ns,0.01303
 arbutus_rsu,synth_cells,39052
 arbutus_rsu,timed_endpoints,33096
-arbutus_rsu,wire_length_um,744913
+arbutus_rsu,wire_length_um,745028
 rsu_slice,bench_idle_end_ns,9393.8
 rsu_slice,bench_idle_start_ns,8414
 rsu_slice,bench_multipliers,2

@@ -1,0 +1,146 @@
+=====================================
+Eighth pass: port nets and port skew
+=====================================
+
+These runs read the three misses that F17 left at the top, added a third
+repair round for them, and routed and signed off its result (F18).
+
+F17's misses
+============
+
+All the figures below come from F17's sign-off extraction at SS, read in
+OpenSTA with the sign-off constraints.
+
+Slew on port nets. The 15 pins over the 320 ps limit are the far ends of port
+nets on the north and south edges (res_data, scan_out, cfg_rdata) and one
+input buffer (scan_in_8__buffer/A). Each net runs from a BUFx2 port buffer
+in the spine to a pin about 140 um away, and its wire lies almost wholly on
+M3 in the 3.84 um channel between two slices::
+
+    net             M2      M3      M4      M5    (um)
+    res_data[11]    1.4   137.8     6.1      -
+    res_data[5]     3.0   140.5     2.9      -
+    scan_out[6]     6.8   138.8     5.1      -
+    job_ready       0.5     8.4     6.8      -
+
+On M3 the wire alone takes 148 ps of delay on res_data[11], and the pin sees
+471 ps of slew. A larger port buffer does not help enough, since the wire's
+resistance dominates::
+
+    res_data[11] driver   BUFx2   BUFx4f   BUFx8   BUFx12f   BUFx16f
+    slew at the pin, ps     471      404     372       361       356
+
+The repair after routing does not buffer these nets because its buffering
+places the new buffer on the straight line to the pin, which crosses a slice
+and has no row. The channels do have rows.
+
+Port skew. Eleven port registers lie more than 49 ps before the mean arrival
+of 506.3 ps (midway between early and late, SS). All are ungated registers on
+four leaves of the core clock::
+
+    leaf                          registers                            earliest, ps
+    clknet_leaf_45_clk_core_regs  u_fill/ready, slice_fill_pre[2,3,5,7]   -63.9
+    clknet_leaf_33_clk_core_regs  u_output/beat[0..2]                     -63.6
+    clknet_leaf_2_clk_core_regs   u_dispatch/credit[1]                    -56.3
+    clknet_leaf_32_clk_core_regs  u_output/busy, list_sent                -55.7
+
+The latest port registers (u_output/res_data, word_gclk) lie 46.9 ps after the
+mean, so the early ones can move about 90 ps before the window closes on the
+late side.
+
+The ready path. job_data[233] to u_intake/ready misses by 18.9 ps. The path
+passes a hold buffer (hold25257, 48.5 ps) that a hold repair put on the port
+net for the job register, and u_intake/ready captures at 463.7 ps
+(early), 76 ps before the late mean arrival from which the input delay
+counts::
+
+    job_data[233] (in)                          899.6
+    hold25257/Y (BUFx2)          48.5           948.0
+    u_intake/wire25145/Y (BUFx3) 32.6          1010.8
+    u_intake/_1603_/B (wire)     64.6          1075.4
+    ... tag compare, five levels               1282.4
+    u_intake/ready/D                           1395.4
+    data required time                         1376.5
+    slack                                       -18.9
+
+Third repair round (F18)
+========================
+
+The third round starts from F17 (now the variant repair_2) with sign-off's
+extraction of it. Two changes were made to the round's scripts:
+
+* Clock tuning (flow/scripts/clock_tune.tcl) reads each register's arrival as
+  sign-off does, midway between early and late at the slow corner, and also
+  delays a leaf whose earliest port register lies more than 44.1 ps (4.5% of
+  the period) before the mean, as long as its latest port register stays
+  inside the window. Its hold guard now covers scan inputs as well as D pins,
+  after F16's hold misses on scan inputs.
+* Port nets whose far end sees more than 280 ps of slew get a BUFx4f repeater
+  in the middle of their longest straight wire, which lies in the channel
+  (flow/scripts/port_repeaters.tcl).
+
+make repair-top now runs three rounds (repair_1, repair_2, final). The third
+round's log::
+
+    start: 6_final.odb, setup -20.29 ps (TNS -20.29), hold 3.36 ps
+    Clock tune: 741 port registers, mean arrival 506.3 ps, window 44.1 ps, stage 23.7 ps (25.2 ps late)
+    Clock tune: clknet_leaf_28_clk_core_regs by 1 of 1 stages, setup -20.3 ps into its registers, 203.0 ps out, hold 12.1 ps
+    Clock tune: 0 strays moved, 5 of 499 leaves delayed with 5 buffers of about 25.2 ps
+    Port repeater: 23 port nets split by BUFx4f_ASAP7_75t_L
+    after repair (changed nets estimated): setup 20.92 ps (TNS 0.00), hold 5.24 ps
+    changes: 48 added, 0 removed, 6 resized, 2 moved, 56 of 47229 instances (0.12%), largest move 0.27 um
+
+The tuning delayed the ready register's leaf for setup and the four leaves of
+early port registers above for port skew. Before the run, the same decisions
+were tried on F17's database without routing: the ready path then read
+-0.2 ps before repair and the worst hold -2.3 ps on scan inputs.
+
+F18 routed in 1 h 5 min of detailed routing (12 threads, alone) with no
+violation, and became the variant final; F17 is now the variant repair_2.
+Sign-off's timing checks on F18 (``--only parasitics,slack,electrical,clocks``)
+passed at once, and the full run then gave the top's first SIGNOFF PASS::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed, 4874 s
+          note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+    SIGNOFF PASS arbutus_rsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F17
+     - F18
+   * - setup, func, SS
+     - -18.9 ps (u_intake/ready)
+     - +13.0 ps
+   * - hold, func, FF
+     - +3.4 ps
+     - +3.4 ps
+   * - slew pins over 320 ps, SS
+     - 15 (worst res_data[11], 471 ps)
+     - 0 (worst res_data[6], 301 ps)
+   * - port skew, clk_core, SS
+     - 63.9 ps (11 of 681 over)
+     - 47.2 ps (u_fill/ready, 0 over)
+   * - port skew, clk_core, TT
+     - 50.8 ps
+     - 37.8 ps
+   * - clock slew, TT
+     - passes
+     - 58.6 ps against 60
+   * - mean clock arrival, SS
+     - 506.3 ps
+     - 509.8 ps
+
+The port skew passes with 1.8 ps to spare: u_fill/ready moved from 442.4 to
+462.6 ps, and the mean rose 3.5 ps. res_data[6] was under the 280 ps threshold
+on F17 (so it got no repeater) and reads 301 ps after the nets around it were
+routed again. The 980 ps revision is signed off at both levels with S11 and
+F18.
+
+Idle power on F18 and S11 (make idle-power, build/h3/power_f18) is 4.7% of
+full load (10.86 mW idle against 229.0 mW, TT, zero-delay activity), as on
+T13.

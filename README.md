@@ -11,25 +11,24 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after its first repair round after routing (run F16 in runs/runs.rst): eight slices in two rows
+*The signed-off top level after its third repair round after routing (run F18 in runs/runs.rst): eight slices in two rows
 around the spine, the job and result links from the north edge down three channels, and the
 clock and register port from the south edge up the middle channel.*
 
-The design is **not signed off**. The slice is: its full `signoff` run on S11 gives SIGNOFF
-PASS (28 checks pass, among them setup, hold, slew, port-register skew, static IR drop, DRC,
-LVS, gate-level simulation, the RTL check and mutants). The top is routed (T13) and then
-repaired after routing in two rounds on sign-off's extraction, the first with its clock leaves
-tuned on the same extraction (`make repair-top`, runs F16 and F17; F17 is the variant final).
-F16's full sign-off run passes DRC, LVS, routing, IR drop, gate-level simulation, power and the
-clock slew limit, and ends SIGNOFF OPEN. On F17 the timing checks miss setup by 18.9 ps on one
-endpoint (T13: 62.4 ps on 111), pass hold, and miss the slew limit on 15 output port nets and
-the port-register skew by 14.9 ps. F17's full sign-off run has not been made
-(runs/seventh_pass.rst).
+The 980 ps revision is signed off at both levels. The slice's full `signoff` run on S11 gives
+SIGNOFF PASS (28 checks), and the top's on F18 gives SIGNOFF PASS (29 checks, among them setup,
+hold, slew, port-register skew, clock slew, static IR drop, DRC, LVS, gate-level simulation, the
+RTL check and mutants). The top is routed (T13) and then repaired after routing in three rounds
+on sign-off's extraction (`make repair-top`, runs F16, F17 and F18; F18 is the variant final).
+The first and third rounds tune its clock leaves, and the third splits the long port nets in the
+channels with repeaters (runs/eighth_pass.rst). The design as a whole is **not yet signed off**:
+the 940 ps revision of the top has no sign-off run, and three of the project's own checks stand
+in `signoff/pending`.
 
 The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
 and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
-setup slack at 940 ps and +8.9 ps of hold (runs/seventh_pass.rst). The top's 940 ps revision
-has not been built yet.
+setup slack at 940 ps and +8.9 ps of hold (runs/seventh_pass.rst). The top's 940 ps ECO round
+starts from F18.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
@@ -41,8 +40,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | -18.9 ps at sign-off (1 endpoint), routed and repaired; T13 before the repair -62.4 ps (111 endpoints) | F17 |
-| clk_core hold, top | slack at least 0 at the fast corner | passes at every corner (F16: -10.1 ps on 21 scan inputs) | F17 |
+| clk_core setup, top | 980 ps, slack at least 0 | +13.0 ps at sign-off, routed and repaired in three rounds, SIGNOFF PASS; T13 before the repair -62.4 ps (111 endpoints) | F18 in runs/runs.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | +3.4 ps at sign-off | F18 |
 | clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
 | clk_core period (after ECO), top | 940 ps | not built | |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
@@ -53,15 +52,15 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
-| Top DRC, LVS | no class of error beyond a stock block's | both pass | F16 |
+| Top DRC, LVS | no class of error beyond a stock block's | both pass | F18 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S11 |
-| Top static IR drop | 1% of the 3% | 0.69% | F16, sign-off |
+| Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) | F18, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 184.7 ps, insertion 374 to 559 ps at SS, routed | T10 with S11, `scripts/flat_timing.py` |
 | Flat timing of the hierarchy | slack at least 0 | setup -83.0 ps at SS, hold +3.0 ps at FF, routed | T10 with S11, `scripts/flat_timing.py` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
-| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F16); 24.4% with the 940 ps slice (E3, 25.0% of its cells) | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.3% of its free area | `scripts/utilization.py` on S11 and F16 |
-| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and T13 |
+| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16) | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area | `scripts/utilization.py` on S11 and F18 |
+| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and F18 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (F16 with S11) | `make scan-shift`, runs/seventh_pass.rst |
 
 ## Tools
@@ -81,7 +80,7 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make signoff` | both levels to GDS, the slice's views between them and the top's repair after routing, then `signoff run` at each level and the project's own checks, then the ECO revision; every check runs, and the target fails if one did |
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
-| `make repair-top` | the top's repair after detailed routing at 980 ps, on sign-off's extraction of the routed top, written as the flow variant `final` (the frozen revision's top) |
+| `make repair-top` | the top's three repair rounds after detailed routing at 980 ps, each on sign-off's extraction of the round before, the last written as the flow variant `final` (the frozen revision's top) |
 | `make eco-slice`, `make eco-views-slice`, `make eco-top` | the slice's two timing ECO rounds, its views at the new period, and one round on the top; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
 | `python3 scripts/eco_config.py` | writes the ECO revision's sign-off configurations (`signoff/*_eco940.toml`) from the frozen ones |
 
@@ -108,7 +107,6 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   16 ps of slew at SS (estimate), with clock buffers on the net.
 - The top's own registers spread over about 140 ps on T5's global route: the clock gates
   agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
-- The idle-power script has not run on a routed top.
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
   26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).

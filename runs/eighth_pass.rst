@@ -144,3 +144,20 @@ F18.
 Idle power on F18 and S11 (make idle-power, build/h3/power_f18) is 4.7% of
 full load (10.86 mW idle against 229.0 mW, TT, zero-delay activity), as on
 T13.
+
+Flat timing and the clock through the hierarchy (scripts/flat_timing.py, F18
+with S11, sign-off's parasitics of both, build/flat_f18) still miss::
+
+    FAIL func slow: setup WNS -25.66 ps, TNS -59.70 ps (top 13.03, crossing -25.66, slice 10.20)
+    FAIL func fast: hold WNS -8.34 ps, TNS -44.74 ps (top -8.34, crossing 5.86, slice 8.58)
+    FAIL clock slow: insertion 420.0 to 600.1 ps over 70170 clk_core pins, port driver 44.9 ps (target 595)
+    FAIL clock slow: skew 167.7 ps over every clk_core pin, 12.4 ps of common pessimism removed (target 100)
+    FAIL clock slow: nominal skew among the slice clock pins 43.6 ps (target 25)
+
+The worst setup path runs from u_fill/slice_fill_data[91] into the fill
+register of slice 7's banks, which the top's run times through the slice's
+Liberty view and passes. The worst hold path is the job link's
+job_data[50] into u_intake/ray_data[50]. Against T10 (setup -82.96 ps, skew
+184.7 ps) both figures improved, while the upper end of the insertion rose
+from 559 to 600 ps. Scan shift passes on F18 with S11 (``scan shift
+arbutus_rsu: PASS in 316 s``).

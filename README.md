@@ -55,13 +55,13 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass | F18 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S11 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 184.7 ps, insertion 374 to 559 ps at SS, routed | T10 with S11, `scripts/flat_timing.py` |
-| Flat timing of the hierarchy | slack at least 0 | setup -83.0 ps at SS, hold +3.0 ps at FF, routed | T10 with S11, `scripts/flat_timing.py` |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 167.7 ps, insertion 420.0 to 600.1 ps at SS, routed (both missed) | F18 with S11, `scripts/flat_timing.py` |
+| Flat timing of the hierarchy | slack at least 0 | setup -25.7 ps at SS (top into slice), hold -8.3 ps at FF (job link), routed | F18 with S11, `scripts/flat_timing.py` |
 | Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
 | SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16) | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area | `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and F18 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (F16 with S11) | `make scan-shift`, runs/seventh_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (F18 with S11) | `make scan-shift`, runs/eighth_pass.rst |
 
 ## Tools
 

@@ -95,18 +95,14 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
-- The flow has no timing repair after detailed routing. The detailed router routes every net
-  that keeps a guide, and a routed database keeps them all; with the guides of untouched nets
-  cleared it took only the 57 changed nets, but stopped in its first iteration on a pin
-  without access point (DRT-1231) of an untouched net (runs/fourth_pass.rst).
+- A repair round after detailed routing routes every net again from its guides, which takes
+  about an hour at the top on 12 threads, because with the untouched nets' wires kept the
+  router stopped on pins without access point (DRT-1231) of nets that the round did not
+  change (runs/fourth_pass.rst).
 - The global router gives no track over a slice on any layer, whatever the slice's abstract
-  blocks, so the top's port nets use the 3.84 um channels (runs/fourth_pass.rst).
-- Behind the top's clock gate u_dispatch/g_bus[7] the clock pins reached 253 ps of slew at TT
-  on T4, against 60 ps. The gate's output net carried buffers from the placement repair
-  (wire19900, wire19901), not clock buffers. On T6's clock-tree database the same pins read
-  16 ps of slew at SS (estimate), with clock buffers on the net.
-- The top's own registers spread over about 140 ps on T5's global route: the clock gates
-  agree within 24 ps, the ungated registers do not (runs/second_pass.rst).
+  blocks, so the top's port nets use the 3.84 um channels, mostly on M3. The third repair
+  round splits the slowest of them with repeaters; the worst port net left reads 301 ps of
+  slew against 320 (F18, runs/eighth_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
   26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).

@@ -262,10 +262,17 @@ eco-views-slice:
 	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 || exit 1; \
 	done
 
-# The top's round starts from the frozen revision's final database and reads
-# the revised slice
+# The top's rounds start from the frozen revision's final database and read
+# the revised slice. As on the slice, the first round's estimate (+5.2 ps)
+# came out at -48.2 ps at sign-off (G1, runs/eighth_pass.rst), so a second
+# round starts from it with sign-off's extraction and aims 20 ps above zero.
+ECO_TOP = $(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds
+
 eco-top: eco-sources
-	$(call eco_round,arbutus_rsu,$(TOP) VIEW_DIR=$(abspath $(ECO_VIEWS)) ADDITIONAL_GDS=$(ECO_SLICE_DB)/6_final.gds,final,$(ECO_VARIANT),$(ECO_SIGNOFF_TOP),5)
+	$(call eco_round,arbutus_rsu,$(ECO_TOP),final,$(ECO_VARIANT)_1,$(ECO_SIGNOFF_TOP),5)
+	signoff run signoff/arbutus_rsu_eco$(ECO_NAME).toml -D round=$(ECO_VARIANT)_1 --only parasitics \
+	  --out build/signoff/arbutus_rsu_$(ECO_VARIANT)_1
+	$(call eco_round,arbutus_rsu,$(ECO_TOP),$(ECO_VARIANT)_1,$(ECO_VARIANT),build/signoff/arbutus_rsu_$(ECO_VARIANT)_1,20)
 
 # Repair after detailed routing in the frozen revision: one round of the same
 # script on the routed top at the frozen constraints (there is no eco/980),

@@ -832,7 +832,8 @@ Routing every net again moves the timing of paths that the round did not
 touch. On the slice the first round at 940 ps estimated +5.4 ps and came out at
 -22.1 ps on a path from the lane's operand register into an adder, so the slice
 takes a second round that starts from the first, with sign-off's extraction of
-it, and aims 20 ps above zero (make eco-slice). A revision's sign-off
+it, and aims 20 ps above zero (make eco-slice). The top's rounds at 940 ps
+take the same two steps (make eco-top). A revision's sign-off
 configuration names its last round by the variable round, and ``-D
 round=NAME`` reads an earlier one.
 

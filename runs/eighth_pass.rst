@@ -161,3 +161,29 @@ job_data[50] into u_intake/ray_data[50]. Against T10 (setup -82.96 ps, skew
 184.7 ps) both figures improved, while the upper end of the insertion rose
 from 559 to 600 ps. Scan shift passes on F18 with S11 (``scan shift
 arbutus_rsu: PASS in 316 s``).
+
+First ECO round at 940 ps on the top (G1)
+=========================================
+
+make eco-top took F18 to 940 ps with the 940 ps slice's views (E3), in one
+round aiming 5 ps above zero::
+
+    start: 6_final.odb, setup -26.97 ps (TNS -2173.31), hold 3.18 ps
+    after repair (changed nets estimated): setup 5.23 ps (TNS 0.00), hold 5.02 ps
+    changes: 26 added, 0 removed, 63 resized, 0 moved, 89 of 47277 instances (0.19%), largest move 0.65 um
+    routing: 195 nets changed, all 47632 routed nets routed again from their guides
+
+It routed with no violation (8 threads, beside F18's DRC). Its sign-off run
+(signoff/arbutus_rsu_eco940.toml) passed the frozen check (6 of 6), the
+electrical check and hold (+4.7 ps at FF), and missed setup::
+
+    FAIL  slack        35 of 36 items passed
+      fail setup/func/SS: -0.048213 ns (at least 0), job_data[238] to u_dispatch/pend_even[2]$_SDFF_PN0_/D;
+        17 of 13978 endpoints miss, by 0.4386 ns in all
+
+The worst path carries the job word's swept bit from the north edge through a
+channel to the dispatch, and two of its buffers drive long wires (102 and
+133 ps of delay) that the round's estimate read far shorter. The run was
+stopped after the timing checks, and as on the slice (E2 to E3) a second round
+now starts from the first with sign-off's extraction of it and aims 20 ps
+above zero (make eco-top, variants eco940_1 and eco940).

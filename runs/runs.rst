@@ -340,6 +340,15 @@ records are in trial_placement.rst.
      -
      - 0 (router); slew, port skew and clock slew pass
      - 56 of 47,229 instances changed (0.12%), largest move 0.27 um
+   * - G1
+     - arbutus_rsu
+     - first ECO round at 940 ps on F18 (variant eco940_1), routed, sign-off timing checks
+     - -26.97 before, +5.23 estimated after repair, -48.2 at sign-off (17 endpoints)
+     - -2.173 before, -0.439 at sign-off
+     - +4.7 at FF
+     -
+     - 0 (router); frozen check passes
+     - 89 of 47,277 instances changed (0.19%), largest move 0.65 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -347,4 +356,4 @@ first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
 third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
 detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12, T13 and
 F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
-analysis of F17's misses and the record of F18 in eighth_pass.rst.
+analysis of F17's misses and the records of F18 and G1 in eighth_pass.rst.

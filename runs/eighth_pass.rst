@@ -187,3 +187,20 @@ channel to the dispatch, and two of its buffers drive long wires (102 and
 stopped after the timing checks, and as on the slice (E2 to E3) a second round
 now starts from the first with sign-off's extraction of it and aims 20 ps
 above zero (make eco-top, variants eco940_1 and eco940).
+
+The second round (G2, from G1 with G1's sign-off extraction) stopped in the
+repair, at its first moves::
+
+    start: 6_final.odb, setup -49.80 ps (TNS -465.55), hold 4.75 ps
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place18777/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18776/Y' and net 'net18775'
+      at grid (333165, 175845): found route to 1 pins, expected 8
+
+net18775 lies on the worst path (place18777 to place18776 carry the swept bit
+to the dispatch). The repair builds a net's tree from the global route that
+the database keeps, and G1's database keeps a route of that net that reaches
+one of its eight pins. The round's own check (FLW-0938) finds only nets with
+no guides at all. G2 was not run again: a fresh global route of the whole top
+took 23 minutes in the flow, and the round with it would not have been routed
+and signed off in this pass. The 940 ps revision of the top is therefore open,
+with G1 as its best routed database.

@@ -349,6 +349,15 @@ records are in trial_placement.rst.
      -
      - 0 (router); frozen check passes
      - 89 of 47,277 instances changed (0.19%), largest move 0.65 um
+   * - G2
+     - arbutus_rsu
+     - second ECO round at 940 ps on G1 (variant eco940), stopped in the repair on a net whose kept global route reaches 1 of 8 pins (RSZ-0074)
+     - -49.8 before (20 ps margin counted in the round's endpoints)
+     - -0.466 before
+     - +4.75 before
+     -
+     -
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -356,4 +365,4 @@ first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
 third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
 detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12, T13 and
 F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
-analysis of F17's misses and the records of F18 and G1 in eighth_pass.rst.
+analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst.

@@ -29,7 +29,9 @@ The 940 ps revision of the slice is signed off. It took two ECO rounds on the ro
 and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
 setup slack at 940 ps and +8.9 ps of hold (runs/seventh_pass.rst). The top's first ECO round at
 940 ps (G1, from F18) missed setup by 48.2 ps on 17 endpoints at sign-off, and `make eco-top`
-now takes a second round from it, as the slice did (runs/eighth_pass.rst).
+now takes a second round from it, as the slice did. That round (G2) stopped in its repair on a
+net whose kept global route reaches only one of its pins, so the top's 940 ps revision is open
+(runs/eighth_pass.rst).
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
@@ -44,7 +46,7 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | clk_core setup, top | 980 ps, slack at least 0 | +13.0 ps at sign-off, routed and repaired in three rounds, SIGNOFF PASS; T13 before the repair -62.4 ps (111 endpoints) | F18 in runs/runs.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | +3.4 ps at sign-off | F18 |
 | clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
-| clk_core period (after ECO), top | 940 ps | first ECO round: -48.2 ps setup at sign-off (17 endpoints), hold +4.7 ps, 89 cells changed; a second round is in progress | G1 in runs/runs.rst |
+| clk_core period (after ECO), top | 940 ps | first ECO round: -48.2 ps setup at sign-off (17 endpoints), hold +4.7 ps, 89 cells changed; the second round stopped in its repair (RSZ-0074) | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |

@@ -204,3 +204,17 @@ no guides at all. G2 was not run again: a fresh global route of the whole top
 took 23 minutes in the flow, and the round with it would not have been routed
 and signed off in this pass. The 940 ps revision of the top is therefore open,
 with G1 as its best routed database.
+
+One more try of G2 marked for the incremental global route every signal
+net with a pin outside its kept guides (10,573 nets flagged, far more than
+are broken, so the test was too coarse) and stopped the same way on another
+net::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_fill/slice_fill_data\[104\]$_SDFF_PN0_/QN
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_intake/place14592/Y' and net
+      'u_intake/net14591' at grid (489345, 174135): found route to 1 pins, expected 8
+
+In both runs the error follows a failed rebuffering (RSZ-0075) at once, on a
+net that the rebuffering did not name. The change was not kept. The next step
+is a second round whose setup repair leaves out the buffer move (repair_timing
+-sequence), to see whether the failed rebuffering leaves the route behind.

@@ -214,7 +214,10 @@ net::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_intake/place14592/Y' and net
       'u_intake/net14591' at grid (489345, 174135): found route to 1 pins, expected 8
 
-In both runs the error follows a failed rebuffering (RSZ-0075) at once, on a
-net that the rebuffering did not name. The change was not kept. The next step
-is a second round whose setup repair leaves out the buffer move (repair_timing
--sequence), to see whether the failed rebuffering leaves the route behind.
+A third try left the buffer moves out of the setup repair (repair_timing
+-skip_buffering) and stopped on net18775 again, with no rebuffering before
+it. The kept global route of G1 is therefore itself stale on some nets, and
+marking only the nets found by the coarse test does not catch all of them.
+Neither change was kept. The next step is a fresh global route of the whole
+top at the start of a round (about 23 minutes), which replaces every kept
+route while the extraction still times the untouched nets.

@@ -90,3 +90,10 @@ load_ff = 4.0
 figure = "lane_utilization"
 value = "bench_tests_per_kcycle * 12 / (8000 * bench_multipliers)"
 min = 0.9
+
+# Outline fixed at RTL freeze: 647.424 x 323.730 um (2.00:1), from the slices
+# at 52% utilization and 3.84 um channels.
+[[goal]]
+figure = "die_area_um2"
+min = 209500
+max = 209600

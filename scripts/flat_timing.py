@@ -25,6 +25,7 @@ SDC = {
     "func": ROOT / "flow" / TOP / f"{TOP}.sdc",
     "shift": ROOT / "flow" / TOP / f"{TOP}_shift.sdc",
 }
+SDC_GIVEN = {}
 TIMING_CORNERS = ("slow", "fast")
 CLOCK_CORNERS = ("slow", "fast", "typical")
 LIBRARY_VARIABLES = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES", "typical": "TYPICAL_LIB_FILES"}
@@ -133,9 +134,8 @@ def estimate(level, odb, folder, libraries):
     return netlist, str(spef)
 
 
-def routed(level):
+def routed(level, signoff):
     """The level's final netlist and parasitics: sign-off's, or else the flow's."""
-    signoff = SIGNOFF / level
     if (signoff / "layout" / "final.v").exists() and (signoff / "parasitics" / "SS.spef").exists():
         return signoff / "layout" / "final.v", str(signoff / "parasitics" / "{kit}.spef")
     flow = RESULTS / level / ("final" if level == "arbutus_rsu" else "base")
@@ -148,17 +148,26 @@ def corner_file(pattern, corner):
     return pattern.format(corner=corner, kit=KIT_CORNERS[corner])
 
 
+def constraints(mode, corner, signoff):
+    """The constraints that the top's sign-off run timed this mode and corner
+    with, or the mode's own SDC where --sdc names one."""
+    if SDC_GIVEN.get(mode):
+        return SDC[mode], False
+    return signoff / "timing" / mode / KIT_CORNERS[corner] / "effective.sdc", True
+
+
 def run_session(session, inputs, libraries, folder):
     mode, corner, timing, clock = session
     stem = f"{mode}_{corner}"
     log = folder / f"{stem}.log"
+    sdc, effective = constraints(mode, corner, inputs["top_signoff"])
     environment = dict(os.environ,
                        FLAT_LIBS=" ".join(map(str, libraries[corner])),
                        FLAT_TOP_NETLIST=str(inputs["top_netlist"]),
                        FLAT_SLICE_NETLIST=str(inputs["slice_netlist"]),
                        FLAT_TOP_SPEF=corner_file(inputs["top_spef"], corner),
                        FLAT_SLICE_SPEF=corner_file(inputs["slice_spef"], corner),
-                       FLAT_SDC=str(SDC[mode]), FLAT_MODE=mode, FLAT_CORNER=corner,
+                       FLAT_SDC=str(sdc), FLAT_SDC_EFFECTIVE=str(int(effective)), FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_REPORTS=str(folder / "reports"), FLAT_TIMING=str(int(timing)), FLAT_CLOCK=str(int(clock)))
     command = ["sta", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
     say(f"flat: {stem} started, log {log}")
@@ -318,8 +327,13 @@ def main():
                         "or {kit} for SS, FF or TT")
     parser.add_argument("--top-odb", type=Path, help="estimate the top from this database instead")
     parser.add_argument("--slice-odb", type=Path, help="estimate the slice from this database instead")
+    parser.add_argument("--top-signoff", type=Path, default=SIGNOFF / TOP,
+                        help="the top's sign-off folder, whose netlist, parasitics and constraints are timed")
+    parser.add_argument("--slice-signoff", type=Path, default=SIGNOFF / SLICE,
+                        help="the slice's sign-off folder, whose netlist and parasitics are timed")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                        help="time a mode with other constraints than the top's own")
+                        help="time a mode with this SDC instead of the constraints of the top's sign-off run; "
+                        "its port budgets then count from the mean arrival of every register in the hierarchy")
     parser.add_argument("--modes", default="func,shift", help="modes to time, of func and shift")
     parser.add_argument("--checks", default="timing,clock", help="timing, clock or both")
     parser.add_argument("--target", action="append", default=[], metavar="NAME=PS",
@@ -339,6 +353,7 @@ def main():
         if mode not in SDC:
             sys.exit(f"flat_timing: no mode {mode}; the modes are {', '.join(SDC)}")
         SDC[mode] = Path(os.path.abspath(path))
+        SDC_GIVEN[mode] = True
     checks = set(args.checks.split(","))
     modes = args.modes.split(",")
     if not checks <= {"timing", "clock"} or not set(modes) <= set(SDC):
@@ -353,8 +368,10 @@ def main():
     # Find or estimate the inputs
     inputs = {}
     estimated = []
+    inputs["top_signoff"] = Path(os.path.abspath(args.top_signoff))
+    signoffs = {"top": inputs["top_signoff"], "slice": Path(os.path.abspath(args.slice_signoff))}
     for level, key, odb in ((TOP, "top", args.top_odb), (SLICE, "slice", args.slice_odb)):
-        netlist, spef = routed(level)
+        netlist, spef = routed(level, signoffs[key])
         netlist = getattr(args, f"{key}_netlist") or netlist
         spef = getattr(args, f"{key}_spef") or spef
         if odb:
@@ -373,7 +390,22 @@ def main():
             if not path.exists() and str(path) not in missing:
                 missing.append(str(path))
     missing += [str(library) for corner in corners for library in libraries[corner] if not library.exists()]
-    missing += [str(SDC[mode]) for mode in modes if not SDC[mode].exists()]
+    sessions = []
+    for mode in modes:
+        for corner in TIMING_CORNERS:
+            clock = "clock" in checks and mode == "func"
+            if "timing" in checks or clock:
+                sessions.append((mode, corner, "timing" in checks, clock))
+    if "clock" in checks:
+        sessions.append(("func", "typical", False, True))
+    for mode, corner, _, _ in sessions:
+        sdc, effective = constraints(mode, corner, inputs["top_signoff"])
+        if not sdc.exists() and str(sdc) not in missing:
+            missing.append(str(sdc))
+    for mode in modes:
+        if SDC_GIVEN.get(mode):
+            say(f"flat: {mode} constraints from {SDC[mode]}; the ports count from the mean arrival of every "
+                "register of the hierarchy, not from the top's sign-off reference")
     for key, value in inputs.items():
         say(f"flat: {key.replace('_', ' ')} {value}")
     if estimated:
@@ -384,14 +416,6 @@ def main():
         return 1
 
     # Time each mode and corner in a session of its own
-    sessions = []
-    for mode in modes:
-        for corner in TIMING_CORNERS:
-            clock = "clock" in checks and mode == "func"
-            if "timing" in checks or clock:
-                sessions.append((mode, corner, "timing" in checks, clock))
-    if "clock" in checks:
-        sessions.append(("func", "typical", False, True))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         logs = dict(zip(sessions, pool.map(lambda session: run_session(session, inputs, libraries, folder), sessions)))
 

@@ -17,8 +17,22 @@ puts "result slices [llength $slices]"
 # Constrain the mode before the parasitics are read, because a load set after
 # them is timed wrongly until they are read again. Both levels have their
 # tree, so the ports count from the built tree.
+#
+# The top's sign-off run writes its constraints out with every port budget
+# counted from a register of the top near the mean arrival, at each corner.
+# Read in this session, the top's SDC would count them from the mean of
+# every register of the hierarchy, slices included, before any parasitics are
+# read, which moved job_data[50]'s hold by 11.7 ps on F18. The written
+# constraints are in ns.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_SDC_EFFECTIVE)} {
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  read_sdc $::env(FLAT_SDC)
+  set_cmd_units -time ps -capacitance fF -resistance kohm
+} else {
+  read_sdc $::env(FLAT_SDC)
+}
+puts "Flat: constraints from $::env(FLAT_SDC)"
 set_propagated_clock [all_clocks]
 
 # Derate the SRAMs 10% each way as the slice's constraints do, since they have

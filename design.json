@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 40,
     "plusargs": [

@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "instance": "dut.g_slice[0].u_slice",
     "seconds": 40,

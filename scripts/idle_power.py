@@ -446,7 +446,7 @@ def reference_run(folder, models):
 def check_idle_vectors():
     """The workload writes no register and resets nothing, so CONTROL keeps its reset value."""
     writes = 0
-    path = ROOT / "tb" / "vectors" / "workload.cmd"
+    path = ROOT / "tests" / "cases" / "vectors" / "workload.cmd"
     if not path.is_file():
         raise Failure(f"{path} is missing")
     with open(path) as handle:

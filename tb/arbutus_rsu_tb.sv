@@ -1180,9 +1180,9 @@ module arbutus_rsu_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
-    $readmemh($sformatf("tb/vectors/%s.cmd", test_name), cmd_mem);
-    $readmemh($sformatf("tb/vectors/%s.ray", test_name), ray_mem);
-    $readmemh($sformatf("tb/vectors/%s.alt", test_name), alt_mem);
+    $readmemh($sformatf("tests/cases/vectors/%s.cmd", test_name), cmd_mem);
+    $readmemh($sformatf("tests/cases/vectors/%s.ray", test_name), ray_mem);
+    $readmemh($sformatf("tests/cases/vectors/%s.alt", test_name), alt_mem);
     for (int k = 0; k < CMD_DEPTH; k++) begin
       if (cmd_mem[k][303:296] == OP_JOB && int'(cmd_mem[k][287:272]) + 1 > ray_count)
         ray_count = int'(cmd_mem[k][287:272]) + 1;

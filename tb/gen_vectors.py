@@ -15,7 +15,7 @@ from model import rsu_arith as arith  # noqa: E402
 from model import rsu_model as rm  # noqa: E402
 
 COMMAND = "python3 tb/gen_vectors.py"
-VECTORS = ROOT / "tb" / "vectors"
+VECTORS = ROOT / "tests" / "cases" / "vectors"
 
 # Opcodes of the command stream
 END, JOB, FILL, SYNC, DRAIN, GAP, REGS = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06

@@ -11,6 +11,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "top"
+CLOCK_GATE = ROOT / "tests" / "cases" / "models" / "ICGx1_ASAP7_75t_R.v"
 BUILD = ROOT / "build" / "tests" / "top"
 SIM_TIMEOUT = 300
 
@@ -47,8 +48,7 @@ def main():
         return 1
 
     BUILD.mkdir(parents=True, exist_ok=True)
-    sources = rtl_files(args.slice) + [sram, HERE / "ICGx1_ASAP7_75t_R.v",
-                                       HERE / "rsu_top_smoke_tb.sv"]
+    sources = rtl_files(args.slice) + [sram, CLOCK_GATE, HERE / "rsu_top_smoke_tb.sv"]
     print("building the smoke testbench")
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",

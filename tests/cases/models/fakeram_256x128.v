@@ -1,4 +1,4 @@
-// SRAM macro model for netlist simulation
+// SRAM macro model for simulation
 
 module fakeram_256x128 (
   output reg [127:0] rd_out,

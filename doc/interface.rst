@@ -660,8 +660,65 @@ Both resets are asserted asynchronously and released synchronously to their
 own clock. job_ready, fill_ready and res_valid fall as soon as rst_core_n
 falls, and cfg_ack falls as soon as rst_cfg_n falls, without waiting for a
 clock edge. No transfer therefore completes at an edge at which the reset of
-its domain is low. These four outputs are never unknown once their reset has
-been asserted, whatever the state before.
+its domain is low.
+
+Each reset must stay asserted for at least 16 clk_core cycles and 6 clk_cfg
+cycles, whether it is asserted alone or together with the other, and both
+clocks must run during that time.
+
+Power-on
+--------
+
+At power-on every register of the unit is undefined, including CONTROL, which
+belongs to the register-port domain. You must assert rst_core_n and rst_cfg_n
+together, each for at least its minimum length, before you use any port. From
+then on you can assert either reset alone, and every control output stays
+defined through it.
+
+A control output is defined (0 or 1, not X in a four-state simulation) once
+the resets in the table below have been asserted since power-on. An output
+that depends on a register of the other domain needs that domain's reset as
+well, so a core reset alone from power-on leaves some outputs undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Output
+     - Defined after
+     - Behaviour
+   * - job_ready
+     - rst_core_n, and rst_cfg_n once a job is offered
+     - 0 from the fall of rst_core_n. After the release job_ready follows
+       CONTROL.job_enable, so without a register-port reset since power-on
+       it is defined only while job_valid is 0.
+   * - fill_ready
+     - rst_core_n and rst_cfg_n
+     - 0 from the fall of rst_core_n up to the 6th clk_core edge after the
+       release. From that edge on it follows CONTROL.fill_enable, and without
+       a register-port reset since power-on it is undefined. It is defined
+       again by the release of the register-port reset.
+   * - res_valid
+     - rst_core_n
+     - 0 from the fall of rst_core_n until a list of a job accepted after the
+       release moves into the output buffer.
+   * - cfg_ack
+     - rst_cfg_n, and rst_core_n for STATUS, ERROR and the counters
+     - 0 from the fall of rst_cfg_n. ID, CONFIG, CONTROL and unmapped
+       addresses are answered in clk_cfg alone. An access to STATUS, ERROR
+       or a counter waits for the core's reset flag or acknowledge, so it
+       also needs a core reset since power-on.
+   * - scan_out
+     - Neither
+     - The scan flops have no reset. In scan shift, the output of a chain is
+       defined once the chain has shifted as many cycles as it has flops
+       with scan_in defined.
+
+A job or fill beat that you offer while job_ready or fill_ready is undefined
+can leave the core undefined until the next core reset.
+
+Release and resets of one domain
+--------------------------------
 
 After the release the ports open at fixed edges. Counted from the first
 clk_core edge that samples rst_core_n = 1, fill_ready rises at the 6th edge
@@ -704,11 +761,9 @@ value from before the reset or the in-reset answer, and a read close to the
 release returns either the in-reset answer or the live value. Every such access
 completes.
 
-Each reset must stay asserted for at least 16 clk_core cycles and 6 clk_cfg
-cycles, whether it is asserted alone or together with the other, and both
-clocks must run during that time. After the release, a job, fill beat or
-register request that you present in the first cycle waits for job_ready,
-fill_ready or cfg_ack and then transfers normally.
+After the release, a job, fill beat or register request that you present in
+the first cycle waits for job_ready, fill_ready or cfg_ack and then transfers
+normally.
 
 
 Concurrent requests

@@ -64,7 +64,7 @@ class Drain:
 
 @dataclass
 class CoreReset:
-    """A core reset, applied between two transfers."""
+    """A core reset alone after power-on, applied between two transfers."""
 
 
 @dataclass
@@ -160,6 +160,11 @@ class RsuModel:
     so the model gives lists per ray. A testbench compares each list as a
     unit, matched by ray tag, and the lists of one tag in the order of
     their rays (see lists_by_tag).
+
+    A new model is the unit after power-on with both resets asserted
+    together: records undefined unless given below, counters and ERROR 0,
+    CONTROL 0x7. A reset of one domain alone from power-on is not
+    modelled, because it leaves the other domain's registers undefined.
 
     records: optional initial SRAM contents, a mapping index -> 4 patterns
     or a sequence of 4096 entries (None marks an undefined record).
@@ -274,7 +279,8 @@ class RsuModel:
         self.undrained = [ray for ray in self.undrained if not ray.complete]
 
     def core_reset(self):
-        """Core reset between transfers: contexts, counters, ERROR and records are lost."""
+        """Core reset between transfers: contexts, counters, ERROR and records
+        are lost. CONTROL is kept, as it belongs to the register-port domain."""
         for ray in self.undrained:
             ray.cut = True
             ray.exact = False

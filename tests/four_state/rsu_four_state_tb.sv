@@ -6,11 +6,17 @@ module rsu_four_state_tb;
 
   import rsu_pkg::*;
 
+  // Every clock edge falls on a multiple of 10 ps, and every reset edge 7 ps
+  // past one, so that no reset edge races a clock edge or a sample.
   localparam int CORE_PERIOD = 980;
   localparam int CFG_PERIOD = 4000;
   localparam int SHIFT_PERIOD = 10000;
+  localparam int RESET_OFFSET = 137;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 6;
+  localparam int RESET_PS = CORE_RESET_CYCLES * CORE_PERIOD > CFG_RESET_CYCLES * CFG_PERIOD
+                          ? CORE_RESET_CYCLES * CORE_PERIOD : CFG_RESET_CYCLES * CFG_PERIOD;
+  localparam int FILL_OPEN_EDGE = 6;
   localparam int SHIFT_CYCLES = 64;
   localparam int REPORT_LIMIT = 10;
 
@@ -20,6 +26,24 @@ module rsu_four_state_tb;
   localparam logic [31:0] FP_TEN = 32'h4120_0000;
   localparam logic [31:0] FP_ELEVEN = 32'h4130_0000;
   localparam logic [31:0] FP_HUNDRED = 32'h42c8_0000;
+
+  // Outputs under check
+  localparam int JOB_READY = 0;
+  localparam int FILL_READY = 1;
+  localparam int RES_VALID = 2;
+  localparam int CFG_ACK = 3;
+  localparam int SCAN_OUT = 4;
+  localparam int OUTPUTS = 5;
+
+  // What the interface specification gives an output at a sample: not
+  // judged, defined, undefined before its own reset, or undefined because
+  // CONTROL has not been reset since power-on
+  typedef enum logic [1:0] {OPEN, DEFINED, BEFORE_RESET, NO_CONTROL} expect_t;
+  localparam int REASONS = 4;
+
+  // History of a domain since power-on, and of CONTROL
+  typedef enum logic [1:0] {POWER_ON, SCRAMBLED, RESET} domain_t;
+  typedef enum logic [1:0] {CONTROL_UNKNOWN, CONTROL_SCRAMBLED, CONTROL_SETTING, CONTROL_SET} control_t;
 
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
@@ -50,13 +74,24 @@ module rsu_four_state_tb;
 
   string test;
   string bad;
-  logic core_armed = 1'b0;
-  logic cfg_armed = 1'b0;
-  logic scan_armed = 1'b0;
+  string names [OUTPUTS] = '{"job_ready", "fill_ready", "res_valid", "cfg_ack", "scan_out"};
+  domain_t core_domain = POWER_ON;
+  domain_t cfg_domain = POWER_ON;
+  control_t control_state = CONTROL_UNKNOWN;
+  logic started = 1'b0;
+  int core_open_edges = 0;
+  int core_low_core_edges = 0;
+  int core_low_cfg_edges = 0;
+  int cfg_low_core_edges = 0;
+  int cfg_low_cfg_edges = 0;
+
   int checks = 0;
   int unknowns = 0;
   int errors = 0;
   int beats = 0;
+  int x_count [OUTPUTS][REASONS];
+  int known_count [OUTPUTS][REASONS];
+  logic was_x [OUTPUTS];
 
   // Clocks, both at 10 ns in shift
   always begin
@@ -99,35 +134,75 @@ module rsu_four_state_tb;
     .scan_out(scan_out)
   );
 
-  // Check the armed outputs
-  task automatic flag(input logic value, input int which);
+  // Count the edges of each reset and of the core's release
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_low_core_edges++;
+    if (!rst_cfg_n) cfg_low_core_edges++;
+    if (rst_core_n && core_open_edges < FILL_OPEN_EDGE) core_open_edges++;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!rst_core_n) core_low_cfg_edges++;
+    if (!rst_cfg_n) cfg_low_cfg_edges++;
+  end
+
+  // Expected state of each output, from the reset table of the specification
+  function automatic expect_t domain_expect(input domain_t domain);
+    case (domain)
+      POWER_ON: return BEFORE_RESET;
+      SCRAMBLED: return OPEN;
+      default: return DEFINED;
+    endcase
+  endfunction
+
+  function automatic expect_t expected(input int which);
+    if (which == SCAN_OUT && shift) return DEFINED;
+    if (which == SCAN_OUT || shift) return OPEN;
+    if (which == CFG_ACK) return domain_expect(cfg_domain);
+    if (which != FILL_READY || core_domain != RESET) return domain_expect(core_domain);
+
+    // fill_ready follows CONTROL.fill_enable from the 6th edge after the release
+    if (!rst_core_n || core_open_edges < FILL_OPEN_EDGE) return DEFINED;
+    case (control_state)
+      CONTROL_UNKNOWN: return NO_CONTROL;
+      CONTROL_SET: return DEFINED;
+      default: return OPEN;
+    endcase
+  endfunction
+
+  // Check every output against its expectation
+  // An undefined output may read 0 or 1 in simulation as well, so both are
+  // counted, and each stretch of X is reported where it starts and ends.
+  task automatic judge(input int which, input logic value);
+    expect_t state;
+    logic known;
+    state = expected(which);
+    known = value === 1'b0 || value === 1'b1;
     checks++;
-    if (value !== 1'b0 && value !== 1'b1) begin
+    if (known) known_count[which][int'(state)]++;
+    else x_count[which][int'(state)]++;
+
+    if (!known && state == DEFINED) begin
       unknowns++;
-      if (unknowns <= REPORT_LIMIT) begin
-        case (which)
-          0: $display("UNKNOWN job_ready = %b at %0t ps", job_ready, $time);
-          1: $display("UNKNOWN fill_ready = %b at %0t ps", fill_ready, $time);
-          2: $display("UNKNOWN res_valid = %b at %0t ps", res_valid, $time);
-          3: $display("UNKNOWN cfg_ack = %b at %0t ps", cfg_ack, $time);
-          default: $display("UNKNOWN scan_out = %b at %0t ps", scan_out, $time);
-        endcase
-      end
+      if (unknowns <= REPORT_LIMIT) $display("UNKNOWN %s = %b at %0t ps", names[which], value, $time);
+    end else if (!known && state == NO_CONTROL && !was_x[which]) begin
+      $display("%s undefined as specified from %0t ps, CONTROL not reset since power-on", names[which], $time);
+    end else if (!known && state == BEFORE_RESET && !was_x[which]) begin
+      $display("%s undefined as specified from %0t ps, no reset since power-on", names[which], $time);
+    end else if (known && was_x[which]) begin
+      $display("%s defined from %0t ps", names[which], $time);
     end
+    was_x[which] = !known && state != DEFINED;
   endtask
 
+  // Judge from the first reset on, as nothing is defined before it
   task automatic inspect();
-    if (core_armed) begin
-      flag(job_ready, 0);
-      flag(fill_ready, 1);
-      flag(res_valid, 2);
-    end
-    if (cfg_armed) begin
-      flag(cfg_ack, 3);
-    end
-    if (scan_armed) begin
-      flag(^scan_out, 4);
-    end
+    if (!started) return;
+    judge(JOB_READY, job_ready);
+    judge(FILL_READY, fill_ready);
+    judge(RES_VALID, res_valid);
+    judge(CFG_ACK, cfg_ack);
+    judge(SCAN_OUT, ^scan_out);
   endtask
 
   always @(posedge clk_core or negedge clk_core) begin
@@ -157,72 +232,59 @@ module rsu_four_state_tb;
     $display("ERROR %s at %0t ps", what, $time);
   endtask
 
-  // Reset helpers, each held for its minimum length on both clocks
-  task automatic assert_core();
-    if (bad == "skip_reset") begin
-      $display("skipping the core reset");
-    end else begin
-      rst_core_n = 1'b0;
-    end
-    core_armed = 1'b1;
-    #1;
-    inspect();
-  endtask
-
-  task automatic assert_cfg();
-    rst_cfg_n = 1'b0;
-    cfg_armed = 1'b1;
-    #1;
-    inspect();
-  endtask
-
-  task automatic hold_reset();
-    fork
-      repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-      repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
-      #(CORE_RESET_CYCLES * CORE_PERIOD);
-      #(CFG_RESET_CYCLES * CFG_PERIOD);
-    join
-  endtask
-
-  task automatic release_core();
+  // Assert, hold for the minimum length and release
+  task automatic pulse_reset(input logic core, input logic cfg);
+    longint since;
+    int hold;
+    string which;
+    which = core && cfg ? "both resets" : core ? "rst_core_n" : "rst_cfg_n";
+    hold = bad == "short_reset" ? RESET_PS - CORE_PERIOD : RESET_PS;
     @(posedge clk_core);
-    #100;
-    rst_core_n = 1'b1;
-  endtask
+    #RESET_OFFSET;
+    $display("assert %s at %0t ps", which, $time);
+    if (core) begin
+      if (bad == "skip_reset") $display("skipping the core reset");
+      else rst_core_n = 1'b0;
+      core_domain = RESET;
+      core_low_core_edges = 0;
+      core_low_cfg_edges = 0;
+    end
+    if (cfg) begin
+      rst_cfg_n = 1'b0;
+      cfg_domain = RESET;
+      cfg_low_core_edges = 0;
+      cfg_low_cfg_edges = 0;
+      if (control_state == CONTROL_UNKNOWN) control_state = CONTROL_SETTING;
+    end
+    since = $time;
+    started = 1'b1;
+    #1;
+    inspect();
+    #(hold - 1);
 
-  task automatic release_cfg();
-    @(posedge clk_cfg);
-    #100;
-    rst_cfg_n = 1'b1;
+    if (core) begin
+      rst_core_n = 1'b1;
+      core_open_edges = 0;
+    end
+    if (cfg) begin
+      rst_cfg_n = 1'b1;
+      control_state = CONTROL_SET;
+    end
+    $display("released %s at %0t ps after %0d ps low (%0d clk_core and %0d clk_cfg edges)", which, $time,
+             $time - since, core ? core_low_core_edges : cfg_low_core_edges,
+             core ? core_low_cfg_edges : cfg_low_cfg_edges);
   endtask
 
   task automatic reset_both();
-    $display("assert both resets at %0t ps", $time);
-    assert_core();
-    assert_cfg();
-    hold_reset();
-    fork
-      release_core();
-      release_cfg();
-    join
-    $display("released both resets at %0t ps", $time);
+    pulse_reset(1'b1, 1'b1);
   endtask
 
   task automatic reset_core();
-    $display("assert rst_core_n alone at %0t ps", $time);
-    assert_core();
-    hold_reset();
-    release_core();
-    $display("released rst_core_n at %0t ps", $time);
+    pulse_reset(1'b1, 1'b0);
   endtask
 
   task automatic reset_cfg();
-    $display("assert rst_cfg_n alone at %0t ps", $time);
-    assert_cfg();
-    hold_reset();
-    release_cfg();
-    $display("released rst_cfg_n at %0t ps", $time);
+    pulse_reset(1'b0, 1'b1);
   endtask
 
   // Traffic
@@ -314,27 +376,28 @@ module rsu_four_state_tb;
   endtask
 
   // Shift with every clock gate open, then leave test mode
+  // The register state after a shift is arbitrary, so each domain counts as
+  // unknown again until its next reset.
   task automatic shift_phase();
     $display("shift for %0d cycles", SHIFT_CYCLES);
-    core_armed = 1'b0;
-    cfg_armed = 1'b0;
     @(negedge clk_core);
     shift = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
-    scan_armed = 1'b1;
+    core_domain = SCRAMBLED;
+    cfg_domain = SCRAMBLED;
+    control_state = CONTROL_SCRAMBLED;
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge clk_core);
       scan_in = SCAN_CHAINS'(cycle * 7 + 3);
     end
-    scan_armed = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     shift = 1'b0;
     scan_in = '0;
   endtask
 
-  // Both resets together from the unknown state, then a scan shift and both again
+  // Power-on with both resets, then a scan shift and both again
   task automatic test_both();
     reset_both();
     one_job(14'h12);
@@ -345,25 +408,19 @@ module rsu_four_state_tb;
     one_job(14'h13);
   endtask
 
-  // The core reset alone first, the register port still unknown
-  task automatic test_core();
+  // Power-on with both resets, then each reset alone with an access right after it
+  task automatic test_alone();
+    reset_both();
+    one_job(14'h51);
     reset_core();
-    repeat (40) @(posedge clk_core);
-    reset_cfg();
-    one_job(14'h21);
+    one_job(14'h52);
     cfg_read(8'h14);
+    reset_cfg();
+    cfg_read(8'h08);
+    one_job(14'h53);
   endtask
 
-  // The register-port reset alone first, the core still unknown
-  task automatic test_cfg();
-    reset_cfg();
-    cfg_read(8'h00);
-    reset_core();
-    one_job(14'h31);
-    cfg_read(8'h14);
-  endtask
-
-  // Each reset alone in mid-traffic
+  // Power-on with both resets, then each reset alone in mid-traffic
   task automatic test_traffic();
     reset_both();
     one_job(14'h41);
@@ -379,25 +436,65 @@ module rsu_four_state_tb;
       cfg_read(8'h14);
       begin
         @(posedge clk_cfg);
-        #500;
         reset_cfg();
       end
     join
     cfg_read(8'h14);
   endtask
 
+  // The core reset alone from power-on, CONTROL and the register port unknown
+  task automatic test_core();
+    reset_core();
+    repeat (40) @(posedge clk_core);
+    reset_cfg();
+    one_job(14'h21);
+    cfg_read(8'h14);
+  endtask
+
+  // The register-port reset alone from power-on, the core unknown
+  task automatic test_cfg();
+    reset_cfg();
+    cfg_read(8'h00);
+    reset_core();
+    one_job(14'h31);
+    cfg_read(8'h14);
+  endtask
+
+  task automatic summary();
+    for (int k = 0; k < OUTPUTS; k++) begin
+      $display("output %s: %0d defined, %0d unknown; before its reset %0d X, %0d known; without CONTROL %0d X, %0d known; %0d open",
+               names[k], known_count[k][DEFINED], x_count[k][DEFINED], x_count[k][BEFORE_RESET],
+               known_count[k][BEFORE_RESET], x_count[k][NO_CONTROL],
+               known_count[k][NO_CONTROL], x_count[k][OPEN] + known_count[k][OPEN]);
+    end
+    $display("four-state %s: %0d checks, %0d unknown, %0d errors", test, checks, unknowns, errors);
+  endtask
+
   initial begin
+    for (int k = 0; k < OUTPUTS; k++) begin
+      was_x[k] = 1'b0;
+      for (int r = 0; r < REASONS; r++) begin
+        x_count[k][r] = 0;
+        known_count[k][r] = 0;
+      end
+    end
     if (!$value$plusargs("test=%s", test)) test = "both";
     void'($value$plusargs("bad=%s", bad));
+
+    // A wrong expectation on purpose: CONTROL counted as set at power-on
+    if (bad == "expect_defined") control_state = CONTROL_SET;
+
     $display("four-state test %s", test);
+    $display("clocks: clk_core %0d ps, clk_cfg %0d ps", CORE_PERIOD, CFG_PERIOD);
     repeat (3) @(posedge clk_core);
     if (test == "both") test_both();
+    else if (test == "alone") test_alone();
+    else if (test == "traffic") test_traffic();
     else if (test == "core") test_core();
     else if (test == "cfg") test_cfg();
-    else if (test == "traffic") test_traffic();
     else fail("unknown test name");
     repeat (8) @(posedge clk_core);
-    $display("four-state %s: %0d checks, %0d unknown, %0d errors", test, checks, unknowns, errors);
+    summary();
     $finish;
   end
 
@@ -408,7 +505,7 @@ module rsu_four_state_tb;
   initial begin
     #(CORE_PERIOD * 40000);
     fail("watchdog expired");
-    $display("four-state %s: %0d checks, %0d unknown, %0d errors", test, checks, unknowns, errors);
+    summary();
     $finish;
   end
 

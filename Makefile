@@ -56,7 +56,12 @@ grt-slice:
 	$(SLICE) grt
 
 # Timing views and abstract of the most advanced slice database. Each corner is
-# written in a session of its own, from constraints without a driving cell.
+# written in a session of its own, from constraints without a driving cell,
+# and the three sessions run side by side. The checks at the inputs are
+# tables over the input transition, up to the top's 320 ps limit, and the
+# clock pin takes the 30 ps that the top's tree gives it at SS (F18: 29 to
+# 36 ps).
+VIEW_SETTINGS = "VIEW_INPUT_TRANSITIONS=0 40 80 160 320" VIEW_CLOCK_TRANSITION=30
 SLICE_VIEW_DB = $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 
 views-slice:
@@ -68,12 +73,15 @@ $(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/rsu_s
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell flow/rsu_slice/rsu_slice.sdc > $(VIEWS)/rsu_slice_views.sdc
 	sed '1,/^source/d' flow/rsu_slice/rsu_slice_flow.sdc >> $(VIEWS)/rsu_slice_views.sdc
-	for corner in slow fast typical; do \
-	  $(SLICE) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	pids=; for corner in slow fast typical; do \
+	  $(SLICE) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(abspath $(VIEWS))/rsu_slice_views.sdc \
-	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) \
-	    VIEW_TREE=$(if $(filter 3_%,$(notdir $(SLICE_VIEW_DB))),0,1) || exit 1; \
-	done
+	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SETTINGS) \
+	    VIEW_TREE=$(if $(filter 3_%,$(notdir $(SLICE_VIEW_DB))),0,1) > $(VIEWS)/views_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^Views:" $(VIEWS)/views_*.out; test $$failed = 0
 
 # Top
 
@@ -255,12 +263,15 @@ eco-views-slice:
 	mkdir -p $(ECO_VIEWS)
 	grep -v set_driving_cell $(ECO_SOURCES)/flow/rsu_slice/rsu_slice.sdc > $(ECO_VIEWS)/rsu_slice_views.sdc
 	sed '1,/^source/d' $(ECO_SOURCES)/flow/rsu_slice/rsu_slice_flow.sdc >> $(ECO_VIEWS)/rsu_slice_views.sdc
-	for corner in slow fast typical; do \
-	  $(SLICE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	pids=; for corner in slow fast typical; do \
+	  $(SLICE) NUM_CORES=2 FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DB=$(ECO_SLICE_DB)/6_final.odb \
 	    VIEW_SDC=$(abspath $(ECO_VIEWS))/rsu_slice_views.sdc VIEW_SPEF=$(ECO_SLICE_DB)/6_final.spef \
-	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 || exit 1; \
-	done
+	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 $(VIEW_SETTINGS) > $(ECO_VIEWS)/views_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^Views:" $(ECO_VIEWS)/views_*.out; test $$failed = 0
 
 # The top's rounds start from the frozen revision's final database and read
 # the revised slice. As on the slice, the first round's estimate (+5.2 ps)

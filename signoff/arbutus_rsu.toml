@@ -4,9 +4,11 @@ include = "signoff/arbutus_rsu.limits.toml"
 design = "design.json"
 
 # The layout is the routed top after its repair rounds (make repair-top).
-# -D variant=base reads the routed top before it.
+# -D variant=base reads the routed top before it, and -D views=FOLDER reads
+# the slice's views from another folder.
 [vars]
 variant = "final"
+views = "build/flow/views"
 
 [files]
 synth = "build/flow/results/asap7/arbutus_rsu/base/1_2_yosys.v"
@@ -26,9 +28,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "rsu_slice"
-lef = "build/flow/views/rsu_slice.lef"
+lef = "$views/rsu_slice.lef"
 gds = "build/flow/results/asap7/rsu_slice/base/6_final.gds"
-lib = { slow = "build/flow/views/rsu_slice_slow.lib", fast = "build/flow/views/rsu_slice_fast.lib", typical = "build/flow/views/rsu_slice_typical.lib" }
+lib = { slow = "$views/rsu_slice_slow.lib", fast = "$views/rsu_slice_fast.lib", typical = "$views/rsu_slice_typical.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -315,6 +315,42 @@ def judge_clock(verdict, corner, results, targets):
     if "clock_cfg_max" in results:
         say(f"note {stem}: clk_cfg, {results.get('clock_sinks_cfg', 0):.0f} pins, {results['clock_cfg_min']:.1f} to "
             f"{results['clock_cfg_max']:.1f} ps, spread {results['clock_cfg_spread']:.1f} ps (no target)")
+    groups = figure("groups")
+    if groups is not None:
+        say(f"note {stem}: {groups:.0f} groups in reports/clock_groups_{corner}.txt, the clock cells before both ends "
+            f"in reports/clock_ends_{corner}.txt")
+    if "clock_top_ungated_count" in results:
+        say(f"note {stem}: the top's ungated registers: {results['clock_top_ungated_count']:.0f}, "
+            f"{results['clock_top_ungated_min']:.1f} to {results['clock_top_ungated_max']:.1f} ps")
+    if results.get("clock_top_tuned_count"):
+        say(f"note {stem}: the top's registers behind clock_tune buffers: {results['clock_top_tuned_count']:.0f}, "
+            f"{results['clock_top_tuned_min']:.1f} to {results['clock_top_tuned_max']:.1f} ps")
+    if "clock_top_gate_count" in results:
+        say(f"note {stem}: the top's {results['clock_top_gate_count']:.0f} clock gates: "
+            f"{results['clock_top_gated_min']:.1f} ps under {results['clock_top_gate_earliest']} to "
+            f"{results['clock_top_gated_max']:.1f} ps under {results['clock_top_gate_latest']}")
+    pins = [(results[f"clock_slice{index}_entry_early"], results[f"clock_slice{index}_entry"]) for index in range(SLICES)
+            if f"clock_slice{index}_entry_early" in results and f"clock_slice{index}_entry" in results]
+    if pins:
+        early, late = zip(*pins)
+        say(f"note {stem}: slice clock pins late {min(late):.1f} to {max(late):.1f} ps, early {min(early):.1f} to "
+            f"{max(early):.1f} ps")
+    inside = []
+    for label, what in (("ungated", "ungated"), ("gated", "gated"), ("sram", "SRAM")):
+        names = [f"clock_{kind}inside_{label}_{side}" for kind in ("", "nominal_") for side in ("min", "max")]
+        if all(name in results for name in names):
+            low, high, nominal_low, nominal_high = (results[name] for name in names)
+            inside.append(f"{what} {low:.1f} to {high:.1f} (nominal {nominal_low:.1f} to {nominal_high:.1f})")
+    if inside:
+        say(f"note {stem}: inside the slices, from each slice's pin: {', '.join(inside)} ps; earliest gate "
+            f"{results.get('clock_inside_gate_earliest', 'none')}, latest {results.get('clock_inside_gate_latest', 'none')} "
+            f"(budget {targets['slice']:g} ps and {targets['slice_skew']:g} ps skew, nominal)")
+    for label in ("latest", "earliest", "slice_latest", "slice_earliest"):
+        if f"clock_{label}_group" in results:
+            say(f"note {stem}: {label.replace('_', ' ')} pin under {results[f'clock_{label}_group']}, "
+                f"{results.get(f'clock_{label}_levels', 0):.0f} clock cells from the port, "
+                f"{results.get(f'clock_{label}_delay_buffers', 0):.0f} of them delay buffers, "
+                f"{results.get(f'clock_{label}_tune_buffers', 0):.0f} of those clock_tune")
 
 
 def main():

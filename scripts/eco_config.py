@@ -44,10 +44,11 @@ def derive(level, name, period_ns):
     # the top reads the revision's slice and its views
     if level == "arbutus_rsu":
         slice_gds = "build/flow/results/asap7/rsu_slice/base/6_final.gds"
-        if slice_gds not in text or "build/flow/views/" not in text:
+        views = 'views = "build/flow/views"\n'
+        if slice_gds not in text or views not in text or "$views/" not in text:
             raise SystemExit(f"eco_config: {path} does not name the slice's GDS and views")
         text = text.replace(slice_gds, f"build/flow/results/asap7/rsu_slice/eco{name}/6_final.gds")
-        text = text.replace("build/flow/views/", f"build/eco/{name}/views/")
+        text = text.replace(views, f'views = "build/eco/{name}/views"\n')
 
     # run the power workload at the revision's period
     workload = f'workload = "test=workload +period_ns={period_ns}"'

@@ -59,12 +59,8 @@ foreach inst [$block getInsts] {
   incr start_count
 }
 
-# Open the global route for changes, so that every net that the round adds or
-# changes gets guides. The database keeps the global route's guides of every
-# net, also of nets that an earlier round added, which a guide file of the
-# frozen revision lacks.
+# Take out the fill
 remove_fillers
-global_route -start_incremental
 
 # Tune the clock leaves on the extracted tree, in the repair after routing
 # only. An ECO round keeps the clock network as placed.
@@ -73,11 +69,31 @@ if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
   say $report "clock tune: $::tune_summary"
 }
 
-# Split the port nets whose far end misses the slew limit
+# Split the port nets whose far end misses the slew limit, at their routed
+# wires
 if {[info exists ::env(ECO_PORT_REPEATERS)] && $::env(ECO_PORT_REPEATERS)} {
   source [file join [file dirname [info script]] port_repeaters.tcl]
   say $report "port repeaters: $::repeater_summary"
 }
+
+# Route the netlist globally again, then open that route for changes. The
+# global route that a routed database keeps can be stale after an earlier
+# round: on the top's first 940 ps round it reached 1 of the 8 pins of a net
+# that the round had rebuffered, and the next round's repair stopped on it
+# (RSZ-0074). The global router leaves a net with wires alone, and every net
+# is routed again from its guides at the end of the round, so the wires go
+# first.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
+global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+say $report "global route: wires of $destroyed nets removed, every net routed globally again"
+global_route -start_incremental
 
 # Keep the clock network as it is. A dont_touch cell would stop buffering on
 # its data pins (RSZ-3006), so the clock cells are checked after the repair
@@ -203,14 +219,7 @@ foreach net [$block getNets] {
 if {[llength $unguided] > 0} {
   utl::error FLW 938 "[llength $unguided] nets have no global route, first [lindex $unguided 0]"
 }
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-say $report "routing: [dict size $touched] nets changed, all $destroyed routed nets routed again from their guides"
+say $report "routing: [dict size $touched] nets changed, every net routed again from its guides"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
 if {![design_is_routed]} {

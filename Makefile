@@ -76,7 +76,7 @@ $(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/rsu_s
 	pids=; for corner in slow fast typical; do \
 	  $(SLICE) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(abspath $(VIEWS))/rsu_slice_views.sdc \
-	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SETTINGS) \
+	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SETTINGS) VIEW_ROUTE_COPY=1 \
 	    VIEW_TREE=$(if $(filter 3_%,$(notdir $(SLICE_VIEW_DB))),0,1) > $(VIEWS)/views_$$corner.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -267,7 +267,7 @@ eco-views-slice:
 	  $(SLICE) NUM_CORES=2 FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DB=$(ECO_SLICE_DB)/6_final.odb \
 	    VIEW_SDC=$(abspath $(ECO_VIEWS))/rsu_slice_views.sdc VIEW_SPEF=$(ECO_SLICE_DB)/6_final.spef \
-	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 $(VIEW_SETTINGS) > $(ECO_VIEWS)/views_$$corner.out 2>&1 & \
+	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_TREE=1 $(VIEW_SETTINGS) VIEW_ROUTE_COPY=1 > $(ECO_VIEWS)/views_$$corner.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
@@ -307,6 +307,149 @@ repair-top: eco-sources
 	$(call eco_round,arbutus_rsu,$(TOP),repair_1,repair_2,build/signoff/arbutus_rsu_repair_1,20)
 	signoff run signoff/arbutus_rsu.toml -D variant=repair_2 --only parasitics --out build/signoff/arbutus_rsu_repair_2
 	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1,repair_2,final,build/signoff/arbutus_rsu_repair_2,20)
+
+# Hand-off views for chip integration, one folder for each revision and level
+# (build/handoff/REVISION/LEVEL) with a manifest in each revision's folder.
+# Layout and netlist come from the level's final database, the parasitics from
+# its sign-off run, and the Liberty views and abstract are written here on
+# those parasitics, the top's with the slice views of its own revision. The
+# 940 ps revision's constraints are the copy that make eco-sources patched.
+HANDOFF = build/handoff
+HANDOFF_REVISIONS ?= 980 940
+HANDOFF_LEVELS ?= rsu_slice arbutus_rsu
+HANDOFF_SESSIONS ?= 2
+
+# Flow variant, sign-off run and constraints of each revision
+HANDOFF_VARIANT_rsu_slice_980 ?= base
+HANDOFF_VARIANT_arbutus_rsu_980 ?= final
+HANDOFF_VARIANT_rsu_slice_940 ?= eco940
+HANDOFF_VARIANT_arbutus_rsu_940 ?= eco940
+HANDOFF_SIGNOFF_rsu_slice_980 ?= build/signoff/rsu_slice
+HANDOFF_SIGNOFF_arbutus_rsu_980 ?= build/signoff/arbutus_rsu
+HANDOFF_SIGNOFF_rsu_slice_940 ?= build/signoff/rsu_slice_eco940
+HANDOFF_SIGNOFF_arbutus_rsu_940 ?= build/signoff/arbutus_rsu_eco940
+HANDOFF_CONSTRAINTS_980 ?= flow
+HANDOFF_CONSTRAINTS_940 ?= build/eco/940/flow
+
+.PHONY: handoff handoff-level handoff-manifest
+
+handoff:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  for level in $(HANDOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory handoff-level HANDOFF_REVISION=$$revision HANDOFF_LEVEL=$$level || exit 1; \
+	  done; \
+	  $(MAKE) --no-print-directory handoff-manifest HANDOFF_REVISION=$$revision || exit 1; \
+	done
+
+HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_REVISION)
+HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+HANDOFF_WORK = $(abspath $(HANDOFF))/work/$(HANDOFF_REVISION)/$(HANDOFF_LEVEL)
+HANDOFF_DB = $(WORK)/results/asap7/$(HANDOFF_LEVEL)/$(HANDOFF_VARIANT_$(HANDOFF_LEVEL)_$(HANDOFF_REVISION))
+HANDOFF_RUN = $(HANDOFF_SIGNOFF_$(HANDOFF_LEVEL)_$(HANDOFF_REVISION))
+HANDOFF_SDC = $(HANDOFF_CONSTRAINTS_$(HANDOFF_REVISION))/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)
+HANDOFF_PATCHES = $(wildcard eco/$(HANDOFF_REVISION)/*.patch)
+HANDOFF_SLICE_VIEWS = $(foreach corner,slow fast typical,$(HANDOFF_DIR)/rsu_slice/rsu_slice_$(corner).lib)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_DB)/6_final.,odb gds v) $(HANDOFF_RUN)/layout/final.v \
+  $(foreach corner,SS FF TT,$(HANDOFF_RUN)/parasitics/$(corner).spef) \
+  $(addprefix $(HANDOFF_SDC),.sdc _shift.sdc _flow.sdc) \
+  $(if $(filter arbutus_rsu,$(HANDOFF_LEVEL)),$(HANDOFF_SLICE_VIEWS))
+HANDOFF_FLOW = $(if $(filter rsu_slice,$(HANDOFF_LEVEL)),$(SLICE),$(TOP)) WORK_HOME=$(HANDOFF_WORK)
+HANDOFF_NOTE = printf '  %-22s %s\n'
+
+handoff-level:
+	@echo "Hand-off: $(HANDOFF_LEVEL) at $(HANDOFF_REVISION) ps from $(HANDOFF_DB)"
+	@test -n "$(HANDOFF_VARIANT_$(HANDOFF_LEVEL)_$(HANDOFF_REVISION))" -a -n "$(HANDOFF_RUN)" || \
+	  { echo "handoff: no database or sign-off run named for $(HANDOFF_LEVEL) at $(HANDOFF_REVISION)"; exit 1; }
+
+# Check the inputs
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; test $$missing = 0
+	@cmp -s $(HANDOFF_DB)/6_final.v $(HANDOFF_RUN)/layout/final.v || \
+	  { echo "handoff: $(HANDOFF_RUN) signed off another netlist than $(HANDOFF_DB)/6_final.v"; exit 1; }
+	@set -e; if [ -n "$(HANDOFF_PATCHES)" ]; then \
+	  patched=$(abspath $(HANDOFF))/work/$(HANDOFF_REVISION)/patched; \
+	  rm -rf $$patched; mkdir -p $$patched; cp -r flow $$patched/; \
+	  for patch in $(HANDOFF_PATCHES); do patch -s -p1 -d $$patched < $$patch; done; \
+	  for suffix in .sdc _shift.sdc _flow.sdc; do \
+	    cmp -s $$patched/flow/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)$$suffix $(HANDOFF_SDC)$$suffix || \
+	      { echo "handoff: $(HANDOFF_SDC)$$suffix is not flow/ with eco/$(HANDOFF_REVISION)'s patches; run make eco-sources"; exit 1; }; \
+	  done; \
+	fi
+
+# Copy layout, netlist, parasitics and constraints
+	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
+	cp $(HANDOFF_DB)/6_final.gds $(HANDOFF_OUT)/$(HANDOFF_LEVEL).gds
+	cp $(HANDOFF_DB)/6_final.v $(HANDOFF_OUT)/$(HANDOFF_LEVEL).v
+	for corner in SS FF TT; do \
+	  cp $(HANDOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$corner.spef || exit 1; \
+	done
+	cp $(HANDOFF_SDC).sdc $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_func.sdc
+	cp $(HANDOFF_SDC)_shift.sdc $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_shift.sdc
+
+# Write the Liberty views and the abstract, HANDOFF_SESSIONS corners at a time
+	grep -v set_driving_cell $(HANDOFF_SDC).sdc > $(HANDOFF_WORK)/views.sdc
+	sed '1,/^source/d' $(HANDOFF_SDC)_flow.sdc >> $(HANDOFF_WORK)/views.sdc
+	$(if $(filter arbutus_rsu,$(HANDOFF_LEVEL)),cp $(HANDOFF_SLICE_VIEWS) $(HANDOFF_WORK)/)
+	@pids=; failed=0; for pair in slow:SS fast:FF typical:TT; do \
+	  corner=$${pair%:*}; \
+	  echo "Hand-off: $(HANDOFF_LEVEL) $$corner corner, log in $(HANDOFF_WORK)/views_$$corner.out"; \
+	  $(HANDOFF_FLOW) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DB=$(abspath $(HANDOFF_DB))/6_final.odb VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
+	    VIEW_SPEF=$(abspath $(HANDOFF_RUN))/parasitics/$${pair#*:}.spef VIEW_DIR=$(HANDOFF_WORK) VIEW_TREE=1 \
+	    $(VIEW_SETTINGS) VIEW_ROUTE_COPY=0 > $(HANDOFF_WORK)/views_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	  if [ $$(echo $$pids | wc -w) -ge $(HANDOFF_SESSIONS) ]; then \
+	    for pid in $$pids; do wait $$pid || failed=1; done; pids=; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^Views:" $(HANDOFF_WORK)/views_*.out; test $$failed = 0
+	cp $(foreach corner,slow fast typical,$(HANDOFF_WORK)/$(HANDOFF_LEVEL)_$(corner).lib) \
+	  $(HANDOFF_WORK)/$(HANDOFF_LEVEL).lef $(HANDOFF_OUT)/
+
+# Note what each file was made from
+	@database=$(HANDOFF_DB)/6_final; run=$(HANDOFF_RUN); level=$(HANDOFF_LEVEL); \
+	verdict=$$(sed -n 's/^ *"verdict": *"\([A-Z]*\)".*/\1/p' $$run/report.json 2>/dev/null | head -1); \
+	slices=; merged=; if [ $$level = arbutus_rsu ]; then \
+	  slices=", with the slice views of this revision"; merged=", with the slices' layout merged by the flow"; \
+	fi; \
+	{ \
+	  echo "$$level: flow variant $(notdir $(HANDOFF_DB)), sign-off run $$run (verdict $${verdict:-none, no report})"; \
+	  echo "  database $$database.odb, sha256 $$(sha256sum $$database.odb | cut -c1-16)"; \
+	  $(HANDOFF_NOTE) $$level/$$level.gds "$$database.gds$$merged"; \
+	  $(HANDOFF_NOTE) $$level/$$level.v "$$database.v, the netlist that sign-off ran on"; \
+	  for corner in SS FF TT; do \
+	    $(HANDOFF_NOTE) $$level/$${level}_$$corner.spef "$$run/parasitics/$$corner.spef, sign-off's extraction"; \
+	  done; \
+	  $(HANDOFF_NOTE) $$level/$${level}_func.sdc "$(HANDOFF_SDC).sdc, functional mode"; \
+	  $(HANDOFF_NOTE) $$level/$${level}_shift.sdc "$(HANDOFF_SDC)_shift.sdc, scan shift mode"; \
+	  for pair in slow:SS fast:FF typical:TT; do \
+	    $(HANDOFF_NOTE) $$level/$${level}_$${pair%:*}.lib \
+	      "write_views.tcl on the database, $${pair%:*} corner, $${pair#*:} parasitics$$slices"; \
+	  done; \
+	  $(HANDOFF_NOTE) $$level/$$level.lef "write_views.tcl on the database, abstract"; \
+	} > $(HANDOFF_WORK)/manifest.txt
+	@ls -l $(HANDOFF_OUT)
+
+handoff-manifest:
+	@{ \
+	  echo "Arbutus-RSU hand-off views, $(HANDOFF_REVISION) ps revision"; \
+	  echo "Written by make handoff at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow eco || echo ' with local changes in flow/ or eco/'), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  for level in rsu_slice arbutus_rsu; do \
+	    cat $(abspath $(HANDOFF))/work/$(HANDOFF_REVISION)/$$level/manifest.txt 2>/dev/null || echo "$$level: not written"; \
+	    echo; \
+	  done; \
+	  echo "Corners: slow is the kit's WC libraries with SS parasitics, fast BC with FF, typical TC with TT."; \
+	  echo "Liberty: the checks at the inputs are tables over the input transition, with on-chip variation"; \
+	  echo "added ($(subst ",,$(VIEW_SETTINGS)), in ps)."; \
+	  echo "Layout: the SRAM fakeram_256x128 is an empty cell of the kit's abstract."; \
+	  echo "Constraints: they source the sign-off command's sdc.tcl for at_mean_arrival."; \
+	} > $(HANDOFF_DIR)/manifest.txt
+	@echo "Hand-off: wrote $(HANDOFF_DIR)"
+	@find $(HANDOFF_DIR) -type f -printf '%12s  %p\n' | sort -k2
 
 clean:
 	rm -rf $(WORK)

@@ -11,3 +11,5 @@ ray-tracing core, built in ASAP7.
   microarchitecture, floorplan, clocks, power, scan, verification and ECO.
 * `Arbutus-RSU design review <design_review.html>`_ lists the faults found in
   the plan, their fixes and the runs and tests that cover them.
+* `Arbutus-RSU integration notes <integration.html>`_ gives the outline, pins,
+  power grid, clocks, port budgets and hand-off views for chip integration.

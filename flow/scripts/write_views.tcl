@@ -166,12 +166,18 @@ dict for {port checks} $added {
 }
 puts [format "Views: %s.lib from %s, %d checks over %d input transitions, variation adds up to %.1f ps" \
   $name [file tail $::env(VIEW_DB)] $tables [llength $slews] $largest]
+# End with exit, since openroad -exit fails a script on a top-level return
 if {$corner ne "slow"} {
-  return
+  exit
 }
 set abstract $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $abstract
 puts "Views: $::env(DESIGN_NAME).lef"
+
+# The routing copy serves only the top's own flow
+if {!$::env(VIEW_ROUTE_COPY)} {
+  exit
+}
 
 # Give the top a copy of the abstract whose obstruction ends at M5. The
 # global router also takes most of the layer above a block's highest

@@ -61,6 +61,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_PORT = clk_core
 export CLOCK_DETACH_MASTERS = fakeram*
 export CLOCK_DETACH_PIN = clk
+# A copy of each clock gate for every 24 nearby registers takes the gates'
+# own trees out of the slice's insertion: 258 to 284 ps at the clock-tree
+# stage, against 289 to 333 ps with the gates near the root (nominal, SS)
+export CLOCK_GATE_FANOUT = 24
 # SLVT clock buffers take about 50 ps off the slice's insertion (run S6)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15

@@ -13,3 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   puts "Clock: [$inst getName] detached for the tree"
 }
+
+# Copy the clock gates out to their registers
+if {[info exists ::env(CLOCK_GATE_FANOUT)]} {
+  source [file join [file dirname [info script]] clock_gate_clone.tcl]
+}

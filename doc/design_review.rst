@@ -5,7 +5,8 @@ Arbutus-RSU design review
 The plan was reviewed against the requirements before design work began, and
 a second review later worked four more cases through it (R2 rows). A change
 of the floorplan after the first full pass was reviewed the same way (R3
-rows). Each row is
+rows), and a reading of the signed-off 980 ps databases and their scripts
+found seven more (R4 rows). Each row is
 a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
 or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
 
@@ -229,4 +230,87 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
      - low
      - Corrected to 0.192 um over 107.3 um of 155.904 um, M4, and M2.
      - the slice and top floorplan logs
-
+   * - R4-1
+     - F18 with S11 gives 167.7 ps of clock skew at SS over every clk_core
+       pin (100 allowed) and insertion up to 600.1 ps (595 allowed). The
+       slice pins are 43.6 ps apart (25 planned), each slice has 67 ps inside
+       it (35 planned), and the latest sinks arrive about 390 ps after their
+       slice pin. The top's repair rounds also delay clock leaves for setup.
+     - high
+     - Measured by group (runs/ninth_pass.rst): the latest sink sits behind
+       two leaf-tuning buffers, the top's own registers span 120 ps, the
+       right half of the slice pins' tree routes 32 ps longer, and inside
+       the slice ungated registers and SRAMs sit below ten balancing buffers
+       while the lane's gates drive 750 registers each through trees of
+       their own. The slice now copies each clock gate for every 24 nearby
+       registers before its tree is built (S12: latest sink 284 ps, spread
+       25.6 ps at the tree stage, against 333 and 43.9 ps), and the slice
+       pins' tree takes the tree builder's double-width rule. Still open:
+       the top's leaf tuning bounded by the hierarchy's latest sink and the
+       slice pins balanced after routing, in the top's rebuild.
+     - scripts/flat_timing.py clock measurement by group; runs S12 and the
+       top's rebuild
+   * - R4-2
+     - u_fill/slice_fill_data[91] into slice 7 fails setup by 25.7 ps in the
+       flat run and passes at +13.0 ps in the top's run through the slice's
+       view; job_data[50] into u_intake/ray_data[50] fails hold by 8.3 ps
+       flat and passes at +3.4 ps in the top's run.
+     - high
+     - The hold case: the flat run counted the ports from the mean of every
+       register in the hierarchy, read before the parasitics, where the
+       top's run counts them from a register of the top. The top's run is
+       right, and the flat run now reads the top's sign-off constraints. The
+       setup case: the views left out the slice's on-chip variation and
+       timed its inputs at 0 ps of transition. The views now carry both, and
+       the top's run reads -23.2 ps on that path against -25.7 ps flat.
+     - scripts/flat_timing.py on F18 with S11; the top's sign-off timing
+       with S11's new views (runs/ninth_pass.rst)
+   * - R4-3
+     - The four-state core test leaves fill_ready unknown after a core reset
+       alone from power-on, because CONTROL.fill_enable is in the register
+       port's domain, while the interface promised every output known once
+       its own reset was asserted.
+     - medium
+     - *Arbutus-RSU interface*, section *Power-on*, now requires both resets
+       together at power-on and gives, for each control output, the resets
+       that define it. The RTL is frozen, so fill_ready stays undefined in
+       that case, as now specified.
+     - scripts/four_state.py (power-on, each reset alone, mid-traffic, and
+       each reset alone from power-on, at exactly the minimum length)
+   * - R4-4
+     - The north links' 324 nets run about 140 um down the 3.84 um channels
+       on M3, with port slew 301 ps of 320, clock slew 58.6 of 60 and port
+       skew 47.2 of 49 on F18, and the first 940 ps round missed by 48.2 ps
+       on two channel wires. Probes found no M7 over a slice.
+     - medium
+     - A probe showed that the global router also takes the layer above a
+       block's highest obstruction, so the slice's M6 obstruction closed M7.
+       The top reads the abstract with its obstruction up to M5 and closes
+       M6 over the slices itself, and the side groups of north pins stand
+       over the middle north slices.
+     - probe in runs/ninth_pass.rst; top global routes m7test and m7test2;
+       the top's rebuild
+   * - R4-5
+     - The top's second 940 ps round stopped twice on RSZ-0074, on a kept
+       global route that reaches 1 of 8 pins; make repair-top runs the same
+       kind of round.
+     - medium
+     - Every round now removes the signal wires and routes the netlist
+       globally before its repair (a global route of a routed database
+       routes nothing).
+     - run G2 (runs/ninth_pass.rst)
+   * - R4-6
+     - tb/vectors (generated by tb/gen_vectors.py) sat outside tests/cases,
+       and the SRAM simulation model was committed twice.
+     - low
+     - Vectors in tests/cases/vectors, one copy of each model in
+       tests/cases/models; every generated file names its generator.
+     - make unit-tests, the benches of both levels, scan shift
+   * - R4-7
+     - make ci took 45 minutes at commit 7c54031 on a loaded machine,
+       against an aim of 20.
+     - low
+     - None needed now: CI's run at the landing of commit 955e1f4 took
+       1,039 s (17.3 minutes) from an empty checkout, with the unit tests,
+       both levels' sign-off checks and the flow side by side (make ci -j4).
+     - CI's own timing, stated in the README

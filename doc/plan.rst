@@ -360,6 +360,8 @@ to the centre of the spine, where it splits into two trees.
   half, a buffer at the middle of each half, and one buffer at each slice
   column, which drives the clock pins of the slice below and the slice above
   it. Every slice pin sees the same four buffers and the same wire length.
+  Its nets take the tree builder's double-width rule, since on F18, without
+  it, the right half routed longer and its pins came 32 ps later.
 * The register tree is built by the tree builder over the top's registers and
   clock gates, with the slice pins taken off the net. The tree builder
   balances the subtree below each gate but not the gates against each other,
@@ -375,9 +377,18 @@ to the centre of the spine, where it splits into two trees.
 A path from a spine register to a slice register therefore sees no skew from
 the hierarchy.
 
-Inside a slice the tree builder drives the clock gates from the root and
-balances the few ungated registers against the gated subtrees with a chain of
-delay buffers. Its estimate of those subtrees runs long, and the ungated valid
+Inside a slice each clock gate is first copied once for every 24 nearby
+registers (flow/scripts/clock_gate_clone.tcl), each copy at the centre of its
+group and with the gate's own clock, enable and test inputs, so that a gate
+drives its registers through one buffer instead of a tree of its own. With the
+29 gates near the root, as in S11, the lane's gates drove about 750 registers
+each through five levels, the tree builder matched them with ten delay
+buffers ahead of the ungated registers and the SRAMs, and the slice's latest
+sink came 306 ps after its pin with 51 ps of spread inside it (nominal, SS).
+With 422 copies the tree stage gave 258 to 290 ps from the slice's port,
+SRAMs included, against 289 to 342 ps (S12 and S11). The tree builder then
+drives the copies from the root and balances the few ungated registers
+against them with a chain of delay buffers. Its estimate of those subtrees runs long, and the ungated valid
 flops sit at the ports, so flow/scripts/clock_trim.tcl shortens the chain
 until the ungated registers are within half a stage of the mean of the gated
 port registers. Each SRAM then gets a clock buffer of its own at its clock
@@ -407,6 +418,15 @@ port's driving cell included.
 The 100 ps skew limit through the hierarchy is shared as 25 ps in the top tree,
 35 ps inside a slice and 40 ps for the derate on the unshared part of the
 tree.
+
+On F18 with S11 the hierarchy gave 167.7 ps of skew and up to 600.1 ps of
+insertion at SS (runs/ninth_pass.rst): the top's repair rounds had delayed
+350 of its registers for setup, two of them to the latest sink, the top's
+own registers spread over 120 ps at nominal, the slice pins over 45.7 ps and
+the inside of a slice over 51 ps. The copies above take the slice's part.
+The top's leaf tuning is to stay below the hierarchy's latest sink and
+within the skew that the budget leaves, and the slice pins are to be
+balanced after routing, both in the top's next rebuild.
 
 clk_cfg enters at the south centre and drives only the register block and the
 clk_cfg halves of the crossings, which sit next to its pin. The two clocks are
@@ -532,25 +552,43 @@ A slice has 560 pins, all on its spine-facing edge on M5. At a pitch of
 0.192 um they take 107.3 um of the 155.904 um edge. Partitions route on M2 to
 M6, and the top on M2 to M7.
 
-The job and result pins (324) sit on the north edge in three groups of 108, one
-at each channel, at a pitch of three M5 tracks (0.144 um). The groups stay
-within the middle half of the edge, so the two side groups stand 5.7 um inward
-of their channels' centres. The middle group holds the four handshake pins,
-which reach the intake's clock gates, and job_data[211:108]. The west group
-holds job_data[107:0], and the east group job_data[255:212] and the result
-link. With the tag, leaf and result pins in the middle group instead, the
-intake's clock-gate enable missed by 221.5 ps after the clock tree (run T11),
-where this order missed by 0.09 ps, which the repair after global routing
-closed (run T10). The fill pins (269) sit on the west edge at the spine's
-height, on M4. The register, test, clock and reset pins sit on the south edge
-near the centre. The global router gives no track over a slice on any layer, M7
-included, although the slice's abstract blocks only M1 to M6 (run T7,
-runs/fourth_pass.rst). The north and south port nets therefore reach the spine
-through the channels between the slices, of which one carries only about half
-of the north pins' nets (run T8). Each channel keeps rows for their repeaters
-up to 0.54 um from the slices' sides, which carry no pins, so a 3.84 um channel
-holds 2.76 um of rows. Without those rows the port nets ran unbuffered down the
-channels, up to 987 ps of slew on res_data[20] (run T4, runs/third_pass.rst).
+The job and result pins (324) sit on the north edge in three groups of 108,
+at a pitch of three M5 tracks (0.144 um), within the middle half of the edge.
+The middle group stands over the middle channel and holds the four handshake
+pins, which reach the intake's clock gates, and job_data[211:108]. The west
+group holds job_data[107:0] and stands over the middle of slice 5, and the
+east group holds job_data[255:212] and the result link and stands over the
+middle of slice 6, so that their nets cross those slices on M7. With the tag,
+leaf and result pins in the middle group instead, the intake's clock-gate
+enable missed by 221.5 ps after the clock tree (run T11), where this order
+missed by 0.09 ps, which the repair after global routing closed (run T10).
+The fill pins (269) sit on the west edge at the spine's height, on M4. The
+register, test, clock and reset pins sit on the south edge near the centre.
+
+The global router closes every layer that a block's obstruction covers, and
+also takes most of the layer above the highest one: about 57% of its free
+tracks, and all of them when it is the top's last routing layer. A probe with
+one slice and the top's layers, tracks, adjustments, keep-outs and grid read
+the router's own capacity over the slice (runs/ninth_pass.rst)::
+
+    variant                        free M7 tracks per gcell over the slice   nets on M7
+    slice obstruction M1 to M6     0.16 (5.10 beside it)                     23 of 324
+    slice obstruction M1 to M5     4.84                                      305 of 324
+
+So with the slice's abstract blocking M1 to M6, M7 was closed over every
+slice, whatever else the probe removed (straps, supply pins, keep-outs,
+adjustments), and F18's north and south port nets ran about 140 um down the
+3.84 um channels on M3, up to 301 ps of slew against 320. The top therefore
+reads a copy of the slice's abstract whose obstruction ends at M5
+(rsu_slice_route.lef, written with the views) and closes M6 over each slice
+with an obstruction of its own (flow/arbutus_rsu/keepouts.tcl), which gives
+the top 3.1 million M7 resources against 0.69 million before (m7test). The
+hand-off abstract keeps M6 in its obstruction. The router still prefers a
+channel's M3 for a pin near a channel, hence the side groups over the slices.
+Each channel keeps rows for repeaters up to 0.54 um from the slices' sides,
+which carry no pins, so a 3.84 um channel holds 2.76 um of rows. Without those
+rows the port nets ran unbuffered down the channels, up to 987 ps of slew on
+res_data[20] (run T4, runs/third_pass.rst).
 
 
 RTL freeze
@@ -774,27 +812,63 @@ milestone.
        keep-outs, pin sides, macro orientation, scan chains and routing
        layers of the placed design and the flow's settings.
    * - Scan shift simulation
-     - Planned
+     - Runs (make scan-shift)
      - A pattern shifted through each of the nine chains of the final netlist
        in shift mode.
    * - Four-state simulation
-     - Planned
-     - A short Icarus run from an unknown state, in which no control output is
-       unknown after reset.
+     - Runs (make four-state)
+     - Short Icarus runs from an unknown state: power-on with both resets,
+       each reset alone after it and in mid-traffic, and each reset alone
+       from power-on, every reset at exactly its minimum length, with each
+       control output judged against *Arbutus-RSU interface*, section
+       *Power-on*.
    * - Flat timing
-     - Planned
-     - The whole hierarchy flattened with its parasitics, at both corners.
+     - Runs (make flat-timing)
+     - The whole hierarchy flattened with sign-off's parasitics of both levels,
+       at both corners and in both modes, against the constraints that the
+       top's sign-off run wrote out.
    * - Clock measurement
-     - Planned
+     - Runs (make flat-timing)
      - Insertion delay and skew from the clock port through both levels, at
        every corner, against the clock budget above.
    * - Idle power
-     - Planned
+     - Runs (make idle-power)
      - Standard-cell power of the routed netlist in the idle window against
        the workload window (at most 15%), and the share of free-running flops.
    * - SLVT share
-     - Planned
+     - Runs (make vt-share)
      - SLVT cells as a share of all cells (at most 32%), for every revision.
+
+
+Flat timing and the levels' own runs
+------------------------------------
+
+The top's sign-off run times each slice through its Liberty views, and flat
+timing times the same netlists and parasitics with the slices' cells in
+place. On F18 with S11 the two disagreed on two paths by 12 and 43 ps
+(runs/ninth_pass.rst), and each disagreement had its own cause.
+
+* Port budgets count from the register nearest the mean clock arrival. The
+  top's run takes the mean over the top's registers, with the parasitics
+  read, and that is the reference that the chip's clock is balanced to. Flat
+  timing read the same constraints over every register of the hierarchy and
+  before the parasitics, and took a register inside a slice 11.7 ps later.
+  The top's run is right, and flat timing now reads the constraints that the
+  top's sign-off run wrote out for each mode and corner.
+* Flat timing is right about paths across a slice's edge. write_timing_model
+  leaves the derates out, and gives a check at an input as one number at the
+  input transition that its session sets, which was 0 ps. The top's nets
+  reach the slices' inputs with 15 to 266 ps at SS. flow/scripts/write_views.tcl
+  therefore writes models at 0, 40, 80, 160 and 320 ps, joins their checks
+  into tables over the input transition, and adds to each check what the
+  derates add inside the slice. With these views the top's run reads within
+  2.5 to 4 ps of flat timing on the boundary paths, on the optimistic side.
+
+One master serves eight placements, so the view is the same for all of them
+and the top's run times each placement with its own slice pin arrival and its
+own input transitions. The slice's port budgets (60% of the cycle to the
+spine) stay as they are: they shape the slice's own repair, and the boundary
+paths themselves are closed in the top's run through the views.
 
 
 ECO to 940 ps

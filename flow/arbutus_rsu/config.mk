@@ -22,7 +22,9 @@ export CORNER = WC
 export CORNERS = slow fast
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export ADDITIONAL_LEFS = $(SRAM_LEF) $(VIEW_DIR)/rsu_slice.lef
+# The slices' abstract with its obstruction up to M5, so that the global
+# router leaves M7 open over them (flow/scripts/write_views.tcl)
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(VIEW_DIR)/rsu_slice_route.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(VIEW_DIR)/rsu_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_fast.lib

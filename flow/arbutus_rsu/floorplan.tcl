@@ -89,23 +89,28 @@ proc bits {name width} {
   return $names
 }
 
-# Job and result links on the north edge, in three groups over the three
-# channels between the slices, since the global router crosses no slice and
-# one 3.84 um channel holds about half of these nets (run T8). The handshake
-# pins stand in the middle group, nearest the intake and the clock gates that
-# they enable (run T9). Moving the tag and result pins there as well left the
-# intake's clock-gate enable 221.5 ps short after the clock tree (run T11).
-# Each group stays within the middle half of the edge.
+# Job and result links on the north edge, in three groups of 108. The side
+# groups stand over the middle of the two middle north slices, so that their
+# nets cross the slices on M7 to the spine, and the middle group stands over
+# the middle channel. The global router takes the channels first wherever a
+# pin is near one, and the channels' M3 gave these nets up to 301 ps of slew
+# (F18). The handshake pins stand in the middle group, nearest the intake and
+# the clock gates that they enable (run T9); moving the tag and result pins
+# there as well left the intake's clock-gate enable 221.5 ps short after the
+# clock tree (run T11). Each group stays within the middle half of the edge.
 set job [bits job_data 256]
 set north [concat [lrange $job 0 107] \
   job_valid job_ready res_valid res_ready [lrange $job 108 211] \
   [lrange $job 212 255] [bits res_data 64]]
 set group_size 108
 set north_step 0.144
-foreach channel {0 1 2} {
-  set pins [lrange $north [expr {$channel * $group_size}] [expr {($channel + 1) * $group_size - 1}]]
+set centres [list [expr {$margin_x + $pitch + $slice_width / 2.0}] \
+  [expr {$margin_x + 2 * $pitch - ($pitch - $slice_width) / 2.0}] \
+  [expr {$margin_x + 2 * $pitch + $slice_width / 2.0}]]
+foreach group {0 1 2} {
+  set pins [lrange $north [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
   set half [expr {([llength $pins] - 1) * $north_step / 2.0}]
-  set centre [expr {$margin_x + ($channel + 1) * $pitch - ($pitch - $slice_width) / 2.0}]
+  set centre [lindex $centres $group]
   set centre [expr {min(max($centre, $die_width / 4.0 + $half + 0.1), 3.0 * $die_width / 4.0 - $half - 0.1)}]
   place_edge $pins M5 north $die_height $centre $north_step
 }

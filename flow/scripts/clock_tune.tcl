@@ -199,6 +199,40 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 puts [format "Clock tune: %d port registers, mean arrival %.1f ps, window %.1f ps, stage %.1f ps (%.1f ps late)" \
   [dict size $port_registers] $mean $window $step_middle $step]
 
+# Read the slices' clock pins and the earliest and latest registers behind
+# them, from the slice's slow timing view. A leaf of the top is delayed no
+# later than the hierarchy's latest register, since the skew limit holds
+# over every register of both levels (F18: two tuning buffers made the
+# latest one, 600.1 ps against 595).
+set view [open $::env(SLICE_SLOW_LIB)]
+set view_text [read $view]
+close $view
+set pattern {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach type {min max} {
+  if {![regexp [string map [list TYPE $type] $pattern] $view_text -> tune_internal($type)]} {
+    utl::error FLW 949 "no ${type}_clock_tree_path in $::env(SLICE_SLOW_LIB)"
+  }
+}
+set slice_pins {}
+foreach cell [get_cells -filter "ref_name == rsu_slice"] {
+  foreach pin [get_pins -of_objects $cell] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] ne $::env(CLOCK_PORT)} {
+      continue
+    }
+    set middle [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set slice_pins $iterm [sta::time_sta_ui [dict get $middle $::env(CLOCK_PORT) $tune_corner]]
+  }
+}
+if {[dict size $slice_pins] != 8} {
+  utl::error FLW 950 "found [dict size $slice_pins] slice clock pins, expected 8"
+}
+set pin_latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
+set hierarchy_latest [expr {$pin_latest + $tune_internal(max)}]
+puts [format "Clock tune: %d slice pins at %.1f to %.1f ps, slice registers %.1f to %.1f ps after the pin, latest %.1f ps" \
+  [dict size $slice_pins] [tcl::mathfunc::min {*}[dict values $slice_pins]] $pin_latest $tune_internal(min) \
+  $tune_internal(max) $hierarchy_latest]
+
 # Decide the stages of each leaf on the start's timing
 set delays {}
 dict for {name leaf} $leaves {
@@ -220,6 +254,12 @@ dict for {name leaf} $leaves {
     set offset [expr {$::tune_arrival($register) - $mean}]
     set early [expr {$early eq "" ? $offset : min($early, $offset)}]
     set room [expr {min($room, int(floor(($window - $offset) / $step_middle)))}]
+  }
+  foreach iterm $sinks {
+    set register [get_full_name [$::tune_pins($iterm) instance]]
+    if {[info exists ::tune_arrival($register)]} {
+      set room [expr {min($room, int(floor(($hierarchy_latest - $::tune_arrival($register)) / $step_middle)))}]
+    }
   }
   if {$early ne "" && $early < -$window} {
     set wanted [expr {max($wanted, int(ceil((-$window - $early) / $step_middle)))}]
@@ -291,6 +331,37 @@ foreach net [$tune_block getNets] {
   }
 }
 
+# Delay each slice's clock pin that arrives more than half a stage before the
+# latest one, with its own buffers at the column buffer that drives it. The
+# pins' tree is drawn symmetric, but its routes are not (F18: 45.7 ps
+# between the slice pins at SS).
+set pins_delayed 0
+dict for {iterm arrival} $slice_pins {
+  set stages [expr {int(round(($pin_latest - $arrival) / $step_middle))}]
+  if {$stages == 0} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [tune_driver $net]
+  lassign [$driver getLocation] x y
+  set input $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clock_tune_pin_[[$iterm getInst] getId]_$stage"
+    set buffer [odb::dbInst_create $::tune_block $::tune_delay_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::tune_block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+  $iterm disconnect
+  $iterm connect $input
+  incr pins_delayed $stages
+  puts [format "Clock tune: %s pin at %.1f ps delayed by %d stages" [[$iterm getInst] getName] $arrival $stages]
+}
+
 # Delay the chosen leaves
 set added 0
 dict for {name stages} $delays {
@@ -304,8 +375,8 @@ dict for {name stages} $delays {
     incr added
   }
 }
-set ::tune_summary [format "%d strays moved, %d of %d leaves delayed with %d buffers of about %.1f ps" \
-  $strays [dict size $delays] [dict size $leaves] $added $step]
+set ::tune_summary [format "%d strays moved, %d of %d leaves delayed with %d buffers of about %.1f ps, %d buffers at slice pins" \
+  $strays [dict size $delays] [dict size $leaves] $added $step $pins_delayed]
 puts "Clock tune: $::tune_summary"
 
 # Legalize the new buffers only

@@ -78,6 +78,19 @@ foreach side {left right} half_x [list $left_x $right_x] columns_x [list [lrange
     }
   }
 }
+# Route the tree with the tree builder's rule for root nets (double width and
+# spacing). Without it the right half's nets came out longer than the left's
+# on F18, which put the right slices' pins 30 ps later.
+set rule [$block findNonDefaultRule CTS_NDR_0]
+if {$rule eq "NULL"} {
+  utl::error FLW 945 "no rule CTS_NDR_0 from the tree builder for the slice clock tree"
+}
+foreach net [$block getNets] {
+  if {[string match slice_clock_*_clk [$net getName]]} {
+    $net setNonDefaultRule $rule
+  }
+}
+
 puts [format "Slice clock: root at %.2f %.2f, halves at %.2f and %.2f" [expr {$root_x / double($dbu)}] \
   [expr {$spine_y / double($dbu)}] [expr {$left_x / double($dbu)}] [expr {$right_x / double($dbu)}]]
 
@@ -91,6 +104,13 @@ foreach type {min max} {
   if {![regexp [string map [list TYPE $type] $pattern] $text -> internal($type)]} {
     utl::error FLW 942 "no ${type}_clock_tree_path in $::env(SLICE_SLOW_LIB)"
   }
+}
+# A view of a slice without its tree (ideal clocks) gives no usable latency:
+# one written from the placed slice read 0 to 14252.5 ps
+set period [get_property [get_clocks $::env(CLOCK_PORT)] period]
+if {$internal(max) >= $period} {
+  utl::error FLW 946 [format "slice latency %.1f to %.1f ps in %s is not below the %.1f ps period; write the views from a slice with its clock tree" \
+    $internal(min) $internal(max) $::env(SLICE_SLOW_LIB) $period]
 }
 
 # Measure the slice pins and the top's registers
@@ -172,3 +192,4 @@ while {$stages < 40} {
   }
 }
 puts [format "Slice clock: %d delay stages, top registers now at %.1f ps" $stages $mid]
+

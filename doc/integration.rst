@@ -11,9 +11,13 @@ ECO rounds on the 980 ps databases. What the block does at its ports and
 registers is specified in *Arbutus-RSU interface*, and how it is built in
 *Arbutus-RSU implementation plan*.
 
-Runs are named as in *Arbutus-RSU runs*. The 980 ps revision is the top F18
-with the slice S11, and the 940 ps revision is the slice E3 with the top's
-first ECO round G1, until its second round G2 is routed and signed off.
+Runs are named as in *Arbutus-RSU runs*. The databases of the earlier
+machine (the slice S11 and E3, the top F18 and G1) are gone, and both levels
+are being rebuilt from the repository. The 980 ps slice is now S13, which
+gives SIGNOFF PASS; the top is being rebuilt on S13's views as T14, and the
+top's figures below are F18's until T14 is signed off. Outline, pins, power
+grid and clock entry are the floorplan's and hold for every rebuild, except
+the north pin groups, which now stand over slices 5 and 6 (see Pins).
 
 
 Outline
@@ -47,7 +51,7 @@ Pins
 Every signal pin lies on the die edge, on M5 on the north and south edges and
 on M4 on the west edge. A pin is 0.024 x 0.144 um on M5 and 0.144 x 0.024 um
 on M4. The east edge has no pins. The positions below are pin centres in the
-databases of both revisions (F18 and G1 have the same pins).
+current floorplan (T14; read from its placed database).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +66,7 @@ databases of both revisions (F18 and G1 have the same pins).
      - M5
      - job_data[0] to job_data[107]
      - 108
-     - x 161.964 to 177.372, pitch 0.144
+     - x 236.124 to 251.532, pitch 0.144
    * - North
      - M5
      - job_valid, job_ready, res_valid, res_ready, job_data[108] to
@@ -73,7 +77,7 @@ databases of both revisions (F18 and G1 have the same pins).
      - M5
      - job_data[212] to job_data[255], res_data[0] to res_data[63]
      - 108
-     - x 470.076 to 485.484, pitch 0.144
+     - x 395.868 to 411.276, pitch 0.144
    * - West
      - M4
      - fill_valid, fill_addr[0] to [10], fill_data[0] to [255], fill_ready
@@ -92,10 +96,9 @@ west pins at x = 0.072 um. The job and result links face the traversal unit,
 the fill link faces L1 and the register port, test, clock and reset pins sit
 at the south centre.
 
-The current floorplan script of the top moves the west and east groups of
-north pins over the middle of slices 5 and 6, so that their nets can cross
-the slices on M7. That change takes effect in the top's next rebuild and
-changes the x positions of those two groups, not their edge, layer or order.
+The west and east groups of north pins stand over the middle of slices 5
+and 6, so that their nets cross the slices on M7; F18 and G1 had them over
+the channels, at x 161.964 to 177.372 and 470.076 to 485.484 um.
 
 
 Power grid
@@ -269,14 +272,15 @@ Revisions
        the period, the reset and crossing bounds, the port budgets and the
        slice's spine budget (588 to 564 ps) to the new period
    * - Slice database
-     - S11, SIGNOFF PASS, setup +10.2 ps, hold +8.6 ps
-     - E3, two ECO rounds on S11 (E2 and E3, 86 and 106 cells changed),
-       SIGNOFF PASS, setup +11.7 ps, hold +8.9 ps
+     - S13, SIGNOFF PASS, setup +7.1 ps, hold +10.3 ps (before it S11,
+       setup +10.2 ps, hold +8.6 ps)
+     - E4, two ECO rounds on S13, being built (before it E3, two rounds on
+       S11, SIGNOFF PASS, setup +11.7 ps, hold +8.9 ps)
    * - Top database
-     - F18, T13 repaired after routing in three rounds, SIGNOFF PASS, setup
-       +13.0 ps, hold +3.4 ps
-     - G1, one ECO round on F18 (89 cells changed), setup -48.2 ps on 17
-       endpoints and hold +4.7 ps at sign-off, so not signed off
+     - T14, being built on S13's views (before it F18, SIGNOFF PASS on views
+       that proved optimistic; see Open items)
+     - none yet (before it G1, one round on F18, setup -48.2 ps on 17
+       endpoints at sign-off, so not signed off)
    * - Flow variants
      - rsu_slice base, arbutus_rsu final
      - rsu_slice eco940, arbutus_rsu eco940_1 (eco940 once G2 is routed)
@@ -336,11 +340,10 @@ pins are driven at 30 ps. The constraints source the sign-off command's
 sdc.tcl, which defines at_mean_arrival, so a tool that reads them needs that
 file as well.
 
-The views of the 980 ps slice were written by ``make handoff
-HANDOFF_REVISIONS=980 HANDOFF_LEVELS=rsu_slice
+The views of the 980 ps slice were written on the earlier machine by ``make
+handoff HANDOFF_REVISIONS=980 HANDOFF_LEVELS=rsu_slice
 HANDOFF_VARIANT_rsu_slice_980=base_s11`` from S11 with the parasitics of its
-sign-off run. The top's views and the 940 ps revision were not written in
-that run.
+sign-off run. The top's views and the 940 ps revision have not been written.
 
 
 Estimates
@@ -371,11 +374,11 @@ Open items
   until it is repaired against the current views (*Ninth pass: flat timing,
   the clock tree and M7 routing*, section *Flat timing against the levels'
   own runs*).
-* The 940 ps top is not signed off. G1 misses setup by 48.2 ps at sign-off,
-  and its second round G2 is being routed.
+* The 940 ps revision is not signed off at either level: its rounds start
+  again from the rebuilt S13 and T14.
 * The clock through the hierarchy misses its insertion and skew targets
-  (see Clocks).
-* The current slice database folder (base) is being rebuilt as S12, and the
-  hand-off of the 980 ps slice above was taken from the copy of S11. The
-  top's layout contains the slice that its flow read, so the slice's views
-  and the top's layout must come from the same slice run.
+  (see Clocks). S13 brings the latest register inside a slice from 321.6 to
+  248.0 ps after the slice's clock pin at SS (*Tenth pass: both levels
+  rebuilt from the repository*).
+* The top's layout contains the slice that its flow read, so the slice's
+  views and the top's layout must come from the same slice run.

@@ -358,6 +358,69 @@ records are in trial_placement.rst.
      -
      -
      -
+   * - G2 (again)
+     - arbutus_rsu
+     - the same round with a fresh global route at its start: repair passed; detailed routing cut off at its fourth iteration (2,265 violations) when the machine was replaced
+     - -49.80 before, +29.84 estimated after repair
+     - -0.466 before, 0 estimated
+     - +5.02 estimated
+     - 0
+     - not finished
+     - 572 of 47,303 instances changed (1.21%), largest move 0.00 um
+   * - F18, new views
+     - arbutus_rsu
+     - F18's sign-off timing with S11's views written with on-chip variation and input transition tables (-D views=build/s10/views_test, --only parasitics,slack)
+     - -30.7 at sign-off (4 endpoints, into slices 0, 3 and 7)
+     - -0.087
+     - +3.4 at FF
+     -
+     -
+     -
+   * - S12
+     - rsu_slice
+     - S11's placement with clock-gate copies (422 of 29 gates), clock tree; detailed routing cut off in its first iteration when the machine was replaced
+     - registers 258.4 to 284.0 ps from the slice pin (nominal, SS, clock-tree stage)
+     -
+     -
+     -
+     - not finished
+     - 5,435 hold buffers at the tree stage (S11: 6,490)
+   * - m7test
+     - arbutus_rsu
+     - F18's floorplan to global routing with the abstract's obstruction up to M5 and M6 closed by the top
+     -
+     -
+     -
+     - 0; M7 resources 3,119,401 (F18: 689,031), M7 usage 3,988
+     - not routed
+     -
+   * - S13
+     - rsu_slice
+     - from an empty build with clock-gate copies (422 of 29 gates), GDS, full sign-off run: all checks pass but record (power and timed endpoints moved from S11's figures), then with --record SIGNOFF PASS (27 checks)
+     - +7.1 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 8,176.7 um2 of cells
+   * - T14x
+     - arbutus_rsu
+     - from synthesis to global routing (variant t14x) on the views of S13's global route, with the north pins over the slices and M7 open over them
+     - -91.5 before repair, +0.23 after (flow constraints, estimate)
+     -
+     - +5.0
+     - 0; M7 usage 52,597; 201 of 324 north nets on M7
+     - not routed
+     -
+   * - ctsA, ctsC
+     - arbutus_rsu
+     - T14x's placement, clock tree with tighter clusters (ctsA) and with clock-gate copies too (ctsC)
+     - top registers 460.1 to 675.4 ps and 478.9 to 659.7 ps, against 449.6 to 686.8 ps in T14x (SS, mean of early and late, placement estimate)
+     -
+     - 5,493 and 4,934 hold buffers (T14x: 5,016)
+     -
+     - not routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -365,4 +428,6 @@ first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
 third_pass.rst, those of S10 to T11 in fourth_pass.rst, those of S11's sign-off, T10's
 detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12, T13 and
 F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
-analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst.
+analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. The
+records of G2's second try, F18 with the new views, S12 and m7test are in
+ninth_pass.rst, and those of S13, T14x, ctsA and ctsC in tenth_pass.rst.

@@ -1,0 +1,136 @@
+==================================================
+Tenth pass: both levels rebuilt from the repository
+==================================================
+
+The machine that held every database of the earlier passes was replaced, so
+this pass rebuilt the slice from synthesis (``make slice-finish``, 8 threads)
+with the clock-gate copies of the ninth pass, and took the top with the
+abstract whose obstruction ends at M5 and the north pins over the slices
+through global routing on views of the slice before its detailed route
+(T14x). Runs are named as in runs.rst.
+
+S13: the slice from synthesis with clock-gate copies
+===================================================
+
+The flow from an empty build/ took 8 minutes to the clock tree. Synthesis,
+floorplan and placement are as in S11 (the copies come in at the clock-tree
+stage); the clock-gate step printed::
+
+    Clock gate: u_lane/g_gate\[7\].u_gate/u_cell, 4832 registers in 256 groups
+    Clock gate: 422 copies of 29 gates, at most 24 registers each
+    Clock trim: 35 ungated registers at 287.0 ps behind a chain of 10, 1301 gated port registers at 283.9 ps
+    Clock trim: 1 buffers removed, ungated registers now at 266.8 ps
+
+Global routing and its repair (flow constraints, SS, estimated)::
+
+    repair_timing: 12 endpoints, WNS -38.45 ps before, +0.21 ps after (30 resized, 14 buffers)
+    hold: 91 buffers, WNS +15.03 ps
+
+Detailed routing took 5 iterations to 0 violations, and the flow ended
+with the GDS after 99 minutes in all (5,969 s on 8 threads). The full
+sign-off run (build/signoff/rsu_slice) passed 27 checks and failed only
+``record``, whose figures in runs/signoff.csv were S11's::
+
+    fail power_mw: 36.477, recorded as 32.745 (within 0.655)
+    fail timed_endpoints: 42343, recorded as 41499 (within 830)
+
+The gate copies add 422 clock gates and about 600 clock buffers, which is
+the rise in clock power and endpoints. ``signoff run signoff/rsu_slice.toml
+--record`` then gave::
+
+    SIGNOFF PASS rsu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - S11
+     - S13
+   * - setup slack, SS
+     - +10.2 ps
+     - +7.1 ps
+   * - hold slack, FF
+     - +8.6 ps
+     - +10.3 ps
+   * - clock skew (sign-off's clocks check)
+     -
+     - 30.3 ps
+   * - clock latency at SS (mean arrival)
+     -
+     - 243.8 ps
+   * - port-register skew
+     - 23.5 ps
+     - 18.7 ps
+   * - power, TT
+     - 32.7 mW
+     - 36.5 mW (clock 10.2 mW)
+   * - cell area
+     - 8,074.1 um2
+     - 8,176.7 um2
+   * - static IR drop
+     - 0.42%
+     - 0.42%
+
+The slow view written from the routed S13 with the flow's extraction
+(``make views-slice``) gives the slice's registers and SRAMs 207.8 to
+248.0 ps after its clock pin (min and max clock-tree path, with derates),
+where S11's ran from 231.8 to 321.6 ps (runs/ninth_pass.rst), so the
+latest sink inside a slice moved 73.6 ps earlier and the spread inside it
+went from 89.8 to 40.2 ps. Scan shift (scripts/scan_shift.py on the final
+netlist) passes its chain of 8,159 flops.
+
+T14x: the top on the slice's global-route views
+================================================
+
+T14x is the top from synthesis to global routing in the flow variant t14x,
+with the slice's views written from S13's global-route database (the clock
+tree in place, placement parasitics; ``make VIEWS=... views-slice``). A first
+try on views of the placed slice, without its tree, read the slice's
+internal latency as 0 to 14,252.5 ps from the view's clock-tree paths, and
+the slice clock step then put 40 delay stages ahead of the top's registers.
+It was stopped, and the slice clock step now stops with FLW 946 when the
+view's latency is not below the period.
+
+The top took 24 minutes from synthesis to the end of global routing on 6
+threads. The M6 keep-outs and the routing copy of the abstract gave::
+
+    Floorplan: M6 closed over 8 slices
+    [INFO GRT-0053] M7  Vertical  4603001  3119401  32.23%     (F18: 689,031 resources)
+    M7   3119401   52597   1.69%   0 / 0 / 0                   (usage; overflow 0 on every layer)
+
+Of the 324 north link nets, 201 have M7 in their global route, with 27.5 mm
+of M7 against 2.9 mm of M3 (route.guide; m7test, with the pins at the
+channels, had 3,988 M7 usages in all). The global route's repair::
+
+    repair_design: 96 slew violations, 96 buffers
+    repair_timing: 185 endpoints, WNS -91.47 ps before (u_intake/ready), +0.23 ps after
+    hold: 174 buffers, WNS +5.01 ps
+
+T14x was stopped in its first detailed-routing iteration once S13 was
+routed, to give its cores to T14.
+
+The top's clock at the tree stage
+---------------------------------
+
+An OpenSTA session on the tree database (a probe, not a project script) read the clock arrival at
+every register of the top and at each slice pin on T14x's tree database,
+with placement parasitics, the mean of the early and late arrival at SS::
+
+    slice pins                 345.1 to 347.8 ps
+    top registers (4,882)      449.6 to 686.8 ps, median 527.1 ps
+      440-500 ps: 210   500-540 ps: 3,505   540-580 ps: 1,026   580-690 ps: 141
+
+The latest registers (u_tokens/tok_credit[3], u_tokens/g_slice[2].write_ptr)
+sit on a leaf whose four sinks span 127 um, behind two long-wire buffers of
+the tree's own repair (wire19812, wire19813, 109 and 135 ps). Two tries from
+T14x's placement, with tighter clusters (CTS_CLUSTER_DIAMETER = 20,
+CTS_CLUSTER_SIZE = 20, CTS_BUF_DISTANCE = 60), one of them with clock-gate
+copies in the top as well (170 copies of 64 gates), read::
+
+    try                         top registers          median    hold buffers at the tree stage
+    T14x (stock clustering)     449.6 to 686.8 ps      527.1     5,016
+    tighter clusters (ctsA)     460.1 to 675.4 ps      580.9     5,493
+    and gate copies (ctsC)      478.9 to 659.7 ps      607.6     4,934
+
+Neither narrowed the bulk of the registers, and both moved it later, so the
+top keeps its stock clustering, without gate copies.

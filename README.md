@@ -11,27 +11,30 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The signed-off top level after its third repair round after routing (run F18 in runs/runs.rst): eight slices in two rows
-around the spine, the job and result links from the north edge down three channels, and the
-clock and register port from the south edge up the middle channel.*
+*The top level F18 after its third repair round after routing, on the earlier machine (runs/runs.rst):
+eight slices in two rows around the spine, the job and result links from the north edge down three
+channels, and the clock and register port from the south edge up the middle channel.*
 
-The 980 ps revision is signed off at both levels. The slice's full `signoff` run on S11 gives
-SIGNOFF PASS (28 checks), and the top's on F18 gives SIGNOFF PASS (29 checks, among them setup,
-hold, slew, port-register skew, clock slew, static IR drop, DRC, LVS, gate-level simulation, the
-RTL check and mutants). The top is routed (T13) and then repaired after routing in three rounds
-on sign-off's extraction (`make repair-top`, runs F16, F17 and F18; F18 is the variant final).
-The first and third rounds tune its clock leaves, and the third splits the long port nets in the
-channels with repeaters (runs/eighth_pass.rst). The design as a whole is **not yet signed off**:
-the 940 ps revision of the top has no sign-off run, and three of the project's own checks stand
-in `signoff/pending`.
+**State.** The machine that held the earlier databases (S11, F18, E3, G1, G2)
+was replaced, and every result is being rebuilt from the repository. At this
+commit:
 
-The 940 ps revision of the slice is signed off. It took two ECO rounds on the routed S11 (E2
-and E3, 86 and 106 cells changed), and its sign-off run gives SIGNOFF PASS with +11.7 ps of
-setup slack at 940 ps and +8.9 ps of hold (runs/seventh_pass.rst). The top's first ECO round at
-940 ps (G1, from F18) missed setup by 48.2 ps on 17 endpoints at sign-off, and `make eco-top`
-now takes a second round from it, as the slice did. That round (G2) stopped in its repair on a
-net whose kept global route reaches only one of its pins, so the top's 940 ps revision is open
-(runs/eighth_pass.rst).
+- The slice's 980 ps revision is rebuilt from an empty build/ with copies of
+  its clock gates (S13, flow inputs of commit 8dc9f59) and gives **SIGNOFF
+  PASS** (27 checks): setup +7.1 ps, hold +10.3 ps, clock skew 30.3 ps inside
+  the slice (runs/tenth_pass.rst). Its scan chain passes the shift
+  simulation.
+- The top's 980 ps revision is **not signed off**. F18 gave SIGNOFF PASS on
+  the earlier machine, but on slice views that left out the slice's on-chip
+  variation and timed its inputs at 0 ps of transition; with views that carry
+  both, F18 read -30.7 ps of setup on 4 paths into the slices, and flat timing
+  -34.6 ps (runs/ninth_pass.rst). The top is being rebuilt on S13's views with
+  M7 open over the slices (T14); T14x, the same top on S13's global-route
+  views, put 201 of the 324 north link nets on M7 with no overflow.
+- The 940 ps revision is **open** at both levels: the slice's ECO rounds on
+  S13 (E4) and the top's rounds start from the rebuilt databases.
+- Of the project's own checks, the clock through the hierarchy (clock_tree)
+  and flat timing stand in `signoff/pending` with F18's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been

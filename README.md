@@ -44,12 +44,12 @@ made since, with its reason: the registered result word (commit 8549dc7).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +10.2 ps, sign-off, routed | S11 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +8.6 ps, sign-off, routed | S11 |
-| clk_core setup, top | 980 ps, slack at least 0 | +13.0 ps at sign-off, routed and repaired in three rounds, SIGNOFF PASS; T13 before the repair -62.4 ps (111 endpoints) | F18 in runs/runs.rst |
+| clk_core setup, slice | 980 ps, slack at least 0 | +7.1 ps, sign-off, routed, SIGNOFF PASS (S11 on the earlier machine: +10.2 ps) | S13 in runs/runs.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: F18 (earlier machine) +13.0 ps at sign-off on the old slice views, -30.7 ps on views with the slice's on-chip variation and input transition (4 endpoints into slices); the rebuild T14 is being routed | F18 and F18 with new views in runs/runs.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | +3.4 ps at sign-off | F18 |
-| clk_core period (after ECO), slice | 940 ps | +11.7 ps setup, +8.9 ps hold at sign-off, SIGNOFF PASS | E3 in runs/runs.rst |
-| clk_core period (after ECO), top | 940 ps | first ECO round: -48.2 ps setup at sign-off (17 endpoints), hold +4.7 ps, 89 cells changed; the second round stopped in its repair (RSZ-0074) | G1 and G2 in runs/runs.rst |
+| clk_core period (after ECO), slice | 940 ps | open: E4, two rounds on S13, being built (E3 on S11, earlier machine: +11.7 ps setup, +8.9 ps hold, SIGNOFF PASS) | E3 in runs/runs.rst |
+| clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |
@@ -57,17 +57,17 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | same commit |
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S11 |
-| Top DRC, LVS | no class of error beyond a stock block's | both pass | F18 |
-| Slice static IR drop | 2% of the 3% | 0.42% | S11 |
-| Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 167.7 ps, insertion 420.0 to 600.1 ps at SS, routed (both missed) | F18 with S11, `scripts/flat_timing.py` |
-| Flat timing of the hierarchy | slack at least 0 | setup -25.7 ps at SS (top into slice), hold -8.3 ps at FF (job link), routed | F18 with S11, `scripts/flat_timing.py` |
-| Slice port-register skew | 5% of the period | 23.5 ps at SS (49 allowed) | S11 |
-| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16) | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area | `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity) | `scripts/idle_power.py` on S11 and F18 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S11); top 9 chains, each of the eight through its slice (F18 with S11) | `make scan-shift`, runs/eighth_pass.rst |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S13 |
+| Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
+| Slice static IR drop | 2% of the 3% | 0.42% | S13 |
+| Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 167.7 ps, insertion 420.0 to 600.1 ps at SS, routed (both missed, earlier machine); inside the slice S13 now gives 207.8 to 248.0 ps from its pin (S11: 231.8 to 321.6) | F18 with S11, `scripts/flat_timing.py`; S13's slow view |
+| Flat timing of the hierarchy | slack at least 0 | setup -34.56 ps at SS (crossings into the slices), hold +3.37 ps at FF, routed, against the top's sign-off constraints (earlier machine) | F18 with S11, `scripts/flat_timing.py`, runs/ninth_pass.rst |
+| Slice port-register skew | 5% of the period | 18.7 ps at SS (49 allowed) | S13 |
+| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16); earlier machine | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |
+| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity; earlier machine) | `scripts/idle_power.py` on S11 and F18 |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S13); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
 
 ## Tools
 
@@ -83,6 +83,7 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make ci` | the test command: model and unit tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` at each level and the slice flow through global placement with its checks and `signoff run --early` at both levels |
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
+| `make handoff` | the hand-off views of both revisions and levels into build/handoff/980 and build/handoff/940 (doc/integration.rst) |
 | `make signoff` | both levels to GDS, the slice's views between them and the top's repair after routing, then `signoff run` at each level and the project's own checks, then the ECO revision; every check runs, and the target fails if one did |
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
@@ -105,10 +106,12 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   about an hour at the top on 12 threads, because with the untouched nets' wires kept the
   router stopped on pins without access point (DRT-1231) of nets that the round did not
   change (runs/fourth_pass.rst).
-- The global router gives no track over a slice on any layer, whatever the slice's abstract
-  blocks, so the top's port nets use the 3.84 um channels, mostly on M3. The third repair
-  round splits the slowest of them with repeaters; the worst port net left reads 301 ps of
-  slew against 320 (F18, runs/eighth_pass.rst).
+- The global router closes every layer of a block's obstruction and most of the layer above
+  it, so the slice's M6 obstruction closed M7 over every slice and F18's port nets ran down
+  the 3.84 um channels on M3 (worst port slew 301 ps of 320). The top now reads the slice's
+  abstract with its obstruction up to M5, closes M6 over the slices itself, and puts two of
+  the three north pin groups over slices 5 and 6; whether that gives margin on port slew,
+  clock slew and port skew is measured on T14 (runs/ninth_pass.rst, runs/tenth_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
   26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).
@@ -135,7 +138,8 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 
-`make ci` from an empty build took 45 minutes at commit 7c54031 on this machine, with 14 of
-its 15 cores taken by two routing runs, against an aim of 20. The top's mutant run (15
-minutes) and the slice's synthesis and placement before the top's synthesis are the longest
-parts. The unit tests now run beside them too; that has not been timed.
+`make ci` took 45 minutes at commit 7c54031 on this machine's predecessor, with 14 of its 15
+cores taken by two routing runs. Since then the unit tests, both levels' sign-off checks and the
+slice flow run side by side (`make ci`, -j4), and CI's own run at the landing of commit 955e1f4
+took 1,039 s (17.3 minutes) from an empty checkout, against an aim of 20 minutes. It has not
+been timed on an idle machine here.

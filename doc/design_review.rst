@@ -244,12 +244,16 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        while the lane's gates drive 750 registers each through trees of
        their own. The slice now copies each clock gate for every 24 nearby
        registers before its tree is built (S12: latest sink 284 ps, spread
-       25.6 ps at the tree stage, against 333 and 43.9 ps), and the slice
-       pins' tree takes the tree builder's double-width rule. Still open:
-       the top's leaf tuning bounded by the hierarchy's latest sink and the
-       slice pins balanced after routing, in the top's rebuild.
-     - scripts/flat_timing.py clock measurement by group; runs S12 and the
-       top's rebuild
+       25.6 ps at the tree stage, against 333 and 43.9 ps; routed, S13's slow
+       view gives 207.8 to 248.0 ps from the pin, against S11's 231.8 to
+       321.6 ps), and the slice pins' tree takes the tree builder's
+       double-width rule. Still open: the top's own registers spread over
+       about 180 ps at the tree stage (T14x), which tighter clusters and gate
+       copies in the top did not narrow (ctsA, ctsC); the top's leaf tuning
+       bounded by the hierarchy's latest sink and the slice pins balanced
+       after routing, in the top's rebuild.
+     - scripts/flat_timing.py clock measurement by group; runs S12, S13,
+       T14x, ctsA, ctsC (runs/tenth_pass.rst) and the top's rebuild
    * - R4-2
      - u_fill/slice_fill_data[91] into slice 7 fails setup by 25.7 ps in the
        flat run and passes at +13.0 ps in the top's run through the slice's
@@ -287,9 +291,11 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        block's highest obstruction, so the slice's M6 obstruction closed M7.
        The top reads the abstract with its obstruction up to M5 and closes
        M6 over the slices itself, and the side groups of north pins stand
-       over the middle north slices.
-     - probe in runs/ninth_pass.rst; top global routes m7test and m7test2;
-       the top's rebuild
+       over the middle north slices. On S13's global-route views (T14x) 201
+       of the 324 north nets take M7 in the global route, with no overflow.
+       Port slew, clock slew and port skew are measured on the rebuilt top.
+     - probe in runs/ninth_pass.rst; top global routes m7test and T14x
+       (runs/tenth_pass.rst); the top's rebuild T14
    * - R4-5
      - The top's second 940 ps round stopped twice on RSZ-0074, on a kept
        global route that reaches 1 of 8 pins; make repair-top runs the same

@@ -134,3 +134,36 @@ copies in the top as well (170 copies of 64 gates), read::
 
 Neither narrowed the bulk of the registers, and both moved it later, so the
 top keeps its stock clustering, without gate copies.
+
+A third try (ctsT, from T14's placement) added a delay stage ahead of the
+slices' root whenever the top's registers come more than 10 ps after the
+slices' target (T14: 522.2 against 500.3 ps). It moved the slice pins from
+343.6 to 362.9 ps and left the top's registers at 459.2 to 643.5 ps (T14:
+464.1 to 648.3 ps). The step balances the midpoint of the top's earliest and
+latest register, which the tails set, while the bulk of the top's registers
+(median 560.7 ps) then sat about 30 ps before the slices' registers, so the
+step was not kept.
+
+T14: the top on S13's routed views
+==================================
+
+T14 is the top from synthesis (``make top-finish``, 8 threads, flow variant
+base) on the views that ``make views-slice`` wrote from the routed S13 with
+the flow's extraction (variation adds up to 23.6 ps at SS, 14.9 ps at FF).
+The slice clock step read::
+
+    Slice clock: 8 slice pins at 271.6 to 273.2 ps, internal 207.8 to 248.0 ps, top registers at 522.2 ps, target 500.3 ps
+    Slice clock: 0 delay stages, top registers now at 522.2 ps
+
+Global routing (overflow 0 on every layer)::
+
+    M7   3119401   51486   1.65%   0 / 0 / 0
+    repair_design: 116 slew violations, 114 buffers
+    repair_timing: 491 endpoints, WNS -93.96 ps before (u_list/ins_a_before[2]), +0.02 ps after
+      (160 buffers, 353 resized, 198 of them to a faster Vt)
+    hold: 93 buffers, WNS +5.03 ps
+    Took 4799 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+
+The hold part took most of the 80 minutes, each of its iterations ending in
+a detailed placement. 184 of the 324 north nets have M7 in their global
+route, with 25.2 mm of M7 against 4.4 mm of M3.

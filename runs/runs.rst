@@ -412,6 +412,24 @@ records are in trial_placement.rst.
      - 0; M7 usage 52,597; 201 of 324 north nets on M7
      - not routed
      -
+   * - T14
+     - arbutus_rsu
+     - from synthesis on S13's routed views, routed (variant base), sign-off's timing, slew and clock checks before the repair rounds
+     - -93.96 before the global route's repair, +0.02 after (estimate), -53.3 at sign-off (113 endpoints)
+     - -1.238 at sign-off
+     - -11.7 at FF (11 endpoints)
+     - 0; 184 of 324 north nets on M7
+     - 0 (router); 79 slew pins over (worst 514 ps), port skew 70.3 ps, clock slew 159 ps
+     -
+   * - E4 (round 1)
+     - rsu_slice
+     - first ECO round at 940 ps on S13 (variant eco940_1), routed, sign-off's extraction
+     - -32.88 before, +5.28 estimated, -9.59 on sign-off's extraction
+     - -0.103 before
+     - +10.41, then +9.02
+     -
+     - 0 (router)
+     - 110 of 59,102 instances changed (0.19%), largest move 0.11 um
    * - ctsA, ctsC
      - arbutus_rsu
      - T14x's placement, clock tree with tighter clusters (ctsA) and with clock-gate copies too (ctsC)
@@ -430,4 +448,5 @@ detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12
 F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
 analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. The
 records of G2's second try, F18 with the new views, S12 and m7test are in
-ninth_pass.rst, and those of S13, T14x, ctsA and ctsC in tenth_pass.rst.
+ninth_pass.rst, and those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
+tenth_pass.rst.

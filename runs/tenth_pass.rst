@@ -167,3 +167,46 @@ Global routing (overflow 0 on every layer)::
 The hold part took most of the 80 minutes, each of its iterations ending in
 a detailed placement. 184 of the 324 north nets have M7 in their global
 route, with 25.2 mm of M7 against 4.4 mm of M3.
+
+E4: the slice's 940 ps rounds on S13
+====================================
+
+``make NUM_CORES=6 eco-slice`` on S13, with the constraints of eco/940 and
+sign-off's extraction of S13::
+
+    round 1 (eco940_1), 5 ps aim:
+      start: 6_final.odb, setup -32.88 ps (TNS -102.82), hold 10.41 ps
+      after repair (changed nets estimated): setup 5.28 ps (TNS 0.00), hold 10.41 ps
+      changes: 16 added, 0 removed, 94 resized, 0 moved, 110 of 59102 instances (0.19%), largest move 0.11 um
+      detailed routing: 19,984, 2,801, 2,044 ... 5, 0 violations
+    round 2 (eco940), 20 ps aim, on sign-off's extraction of round 1:
+      start: 6_final.odb, setup -9.59 ps (TNS -9.59), hold 9.02 ps
+      after repair (changed nets estimated): setup 20.16 ps (TNS 0.00), hold 9.02 ps
+      changes: 9 added, 0 removed, 67 resized, 0 moved, 76 of 59118 instances (0.13%), largest move 0.11 um
+
+Round 1's estimate of +5.28 ps came out at -9.59 ps on sign-off's
+extraction once every net was routed again, as E2 did on S11 (27 ps), which
+is why the second round aims 20 ps above zero.
+
+Detailed routing ended with no violation after 65 minutes on 8 threads
+(22,124 violations after the first iteration). Sign-off's timing, slew and
+clock checks on the routed T14 before any repair round (``signoff run
+signoff/arbutus_rsu.toml -D variant=base --only
+parasitics,slack,electrical,clocks --out build/signoff/t14_base``)::
+
+    fail setup/func/SS: -0.053286 ns (at least 0), u_tokens/hit_b_ctx[1]$_SDFF_PN0_/QN to u_list/ins_b_before[7]$_SDFF_PN0_/D; 113 of 13979 endpoints miss, by 1.238 ns in all
+    fail hold/func/FF: -0.011656 ns (at least 0), u_fill/slice_fill_data[117]$_SDFF_PN0_/QN to u_fill/slice_fill_pre[4]$_SDFF_PN0_/SI; 11 of 13979 endpoints miss, by 0.03304 ns in all
+    fail slew/func/SS: 79 pins over; worst place17660/A 0.5138 ns (at most 0.32), rebuffer24727/A 0.5031 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.070257 ns (at most 0.049), u_dispatch/pend_even[6]$_SDFF_PN0_/CLK at 0.4044, mean 0.4747; 40 of 682 port registers over
+    fail slew/func/TT: 159.04 ps (at most 60), u_dispatch/g_bus[3].data[7]$_SDFFE_PN0P_/CLK; 6 of 4930 pins over
+
+T13, the same stage of the earlier top, read -62.4 ps on 111 endpoints. The
+worst setup path launches from a register behind u_tokens/u_icg_select, whose
+clock the gate balance delayed by five stages (503.3 ps), into one behind
+u_list/u_icg_compare (462.7 ps), so 40 ps of the miss is the top's own clock
+skew between two gate groups. The slew misses are the fill bus into slices 2
+and 6, cfg_rdata and scan_out, on nets that the global route's estimate
+passed; the clock slew miss is a register that the tree left far from its
+leaf. These are the classes that ``make repair-top`` mends in its three
+rounds (leaf tuning and strays, repair on sign-off's extraction, port
+repeaters), which started on T14 at once.

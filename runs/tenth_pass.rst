@@ -210,3 +210,31 @@ passed; the clock slew miss is a register that the tree left far from its
 leaf. These are the classes that ``make repair-top`` mends in its three
 rounds (leaf tuning and strays, repair on sign-off's extraction, port
 repeaters), which started on T14 at once.
+
+The repair rounds on T14
+------------------------
+
+The first round (variant repair_1, with leaf tuning) read sign-off's
+extraction of T14::
+
+    start: 6_final.odb, setup -53.29 ps (TNS -1249.31), hold -11.66 ps
+    Clock tune: 742 port registers, mean arrival 474.7 ps, window 44.1 ps, stage 21.8 ps (23.1 ps late)
+    Clock tune: 8 slice pins at 209.5 to 221.1 ps, slice registers 207.8 to 248.0 ps after the pin, latest 469.1 ps
+    Clock tune: g_slice\[3\].u_slice pin at 209.5 ps delayed by 1 stages
+    Clock tune: g_slice\[7\].u_slice pin at 209.6 ps delayed by 1 stages
+    Clock tune: 7 strays moved, 7 of 509 leaves delayed with 7 buffers of about 23.1 ps, 2 buffers at slice pins
+    after repair (changed nets estimated): setup -18.46 ps (TNS -112.81), hold 5.05 ps
+    [INFO DPL-0035]  hold25404
+    [ERROR DPL-0036] Detailed placement failed.
+
+The slice pins now lie 11.6 ps apart on the routed tree with the
+double-width rule (F18: 45.7 ps). The hierarchy's latest register as the
+tuning counts it (469.1 ps, the latest slice pin plus the view's latest
+register) lies before the top's own mean (474.7 ps), so the bound let only
+7 leaves be delayed: it counts the slices' latest register and not the
+top's, which is stricter than the skew target asks. The round stopped in its
+legalization: one new hold buffer had no free site within the 5 um that the
+round allows a cell to move. That limit binds the cells that the round
+starts with; flow/scripts/eco_round.tcl now locks those on such a failure
+and places the new cells alone again within 50 um (ECO_NEW_CELL_UM), and
+make repair-top was started again from T14.

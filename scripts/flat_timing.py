@@ -371,7 +371,7 @@ def main():
                         help="time a mode with this SDC instead of the constraints of the top's sign-off run; "
                         "its port budgets then count from the mean arrival of every register in the hierarchy")
     parser.add_argument("--modes", default="func,shift", help="modes to time, of func and shift")
-    parser.add_argument("--checks", default="timing,clock", help="timing, clock or both")
+    parser.add_argument("--checks", default="timing,clock", help="timing, clock, or both as timing,clock (the default)")
     parser.add_argument("--target", action="append", default=[], metavar="NAME=PS",
                         help=f"replace a clock target: {', '.join(TARGETS)}")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "flat", help="folder for logs and reports")

@@ -135,7 +135,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement [expr {int($max_move_um)}]
+# A new cell may find no free site within the limit (T14's first repair
+# round: hold25404, DPL-0036). The limit binds the cells that the round
+# started with, so those are locked too and the new cells alone are placed
+# again within ECO_NEW_CELL_UM.
+if {[catch {detailed_placement -max_displacement [expr {int($max_move_um)}]} failure]} {
+  set new_cell_um [expr {[info exists ::env(ECO_NEW_CELL_UM)] ? $::env(ECO_NEW_CELL_UM) : 50}]
+  foreach inst [$block getInsts] {
+    if {[info exists start([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  say $report "legalization within $max_move_um um failed ($failure); new cells placed again within $new_cell_um um, every other cell locked"
+  detailed_placement -max_displacement $new_cell_um
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -238,3 +238,35 @@ round allows a cell to move. That limit binds the cells that the round
 starts with; flow/scripts/eco_round.tcl now locks those on such a failure
 and places the new cells alone again within 50 um (ECO_NEW_CELL_UM), and
 make repair-top was started again from T14.
+
+Flat timing and the clock through the hierarchy on T14 with S13
+--------------------------------------------------------------
+
+``python3 scripts/flat_timing.py --top-signoff build/signoff/t14_base
+--slice-signoff build/signoff/rsu_slice --out build/s13/flat_t14 --jobs 2``,
+on T14 before its repair rounds::
+
+    FAIL func slow: setup WNS -53.29 ps, TNS -1241.08 ps (top -53.29, crossing -7.86, slice 7.12)
+    FAIL func slow: hold WNS -6.16 ps, TNS -6.16 ps (top 6.35, crossing -6.16, slice 35.03)
+    FAIL func fast: hold WNS -11.66 ps, TNS -43.06 ps (top -11.66, crossing -7.33, slice 9.63)
+    pass clock slow: insertion 368.4 to 560.4 ps over 70170 clk_core pins, port driver 45.4 ps (target 595)
+    FAIL clock slow: skew 161.3 ps over every clk_core pin, 30.6 ps of common pessimism removed (target 100)
+    FAIL clock slow: nominal skew 95.6 ps between registers on a path, worst hold path into 142045 registers (target 60 without the derate)
+    pass clock slow: derate adds 15.4 ps to the nominal skew of 145.9 ps (target 40)
+    pass clock slow: nominal skew among the slice clock pins 11.9 ps (target 25)
+    FAIL clock slow: slice2 nominal 181.2 ps to its pin (target 230), 248.8 ps inside (target 285), skew inside 48.4 ps (target 35); derated pin 235.7, sinks 403.6 to 496.9 ps
+    note clock slow: the top's own flops: 4882, 368.4 to 560.4 ps
+    note clock slow: the top's 63 clock gates: 409.2 ps under u_fill/u_icg_spine/u_cell to 542.1 ps under u_dispatch/g_bus[3].u_icg/u_cell
+    note clock slow: inside the slices, from each slice's pin: ungated 212.3 to 247.7 (nominal 227.4 to 235.9), gated 196.8 to 261.2 (nominal 216.3 to 248.8), SRAM 225.3 to 258.9 (nominal 240.9 to 246.5) ps; earliest gate u_lane/g_gate[7].u_gate/u_cell_clone_103, latest u_lane/g_gate[7].u_gate/u_cell_clone_31
+
+Against F18 with S11 (runs/ninth_pass.rst) the insertion now meets its
+target (latest sink 560.4 ps against 600.1), the slice pins are 11.9 ps
+apart against 43.6, and the latest sink inside a slice comes 248.8 ps after
+its pin against about 322. Skew over every pin is still 161.3 ps against
+167.7: the top's own registers span 368.4 to 560.4 ps, with its 63 gate
+groups from 409.2 to 542.1 ps, and that span alone is larger than the whole
+budget. Inside a slice the copies of one gate (u_lane/g_gate[7], 256 copies)
+spread over about 32 ps at nominal, so the slice's skew inside is 48 ps at
+SS against 35. Flat timing's crossing paths read -7.86 ps at SS, where F18
+read -34.56 ps; the top's own paths read exactly its sign-off run
+(-53.29 ps), before the repair rounds.

@@ -21,20 +21,30 @@ commit:
 
 - The slice's 980 ps revision is rebuilt from an empty build/ with copies of
   its clock gates (S13, flow inputs of commit 8dc9f59) and gives **SIGNOFF
-  PASS** (27 checks): setup +7.1 ps, hold +10.3 ps, clock skew 30.3 ps inside
-  the slice (runs/tenth_pass.rst). Its scan chain passes the shift
-  simulation.
+  PASS** (27 checks): setup +7.1 ps, hold +10.3 ps, clock skew 30.3 ps by
+  sign-off's clocks check (runs/tenth_pass.rst); the project's own measure
+  over every clock pin reads 48 ps inside a slice at SS against 35. Its scan
+  chain passes the shift simulation.
 - The top's 980 ps revision is **not signed off**. F18 gave SIGNOFF PASS on
   the earlier machine, but on slice views that left out the slice's on-chip
   variation and timed its inputs at 0 ps of transition; with views that carry
   both, F18 read -30.7 ps of setup on 4 paths into the slices, and flat timing
-  -34.6 ps (runs/ninth_pass.rst). The top is being rebuilt on S13's views with
-  M7 open over the slices (T14); T14x, the same top on S13's global-route
-  views, put 201 of the 324 north link nets on M7 with no overflow.
+  -34.6 ps (runs/ninth_pass.rst). The rebuild T14, on S13's views with M7 open
+  over the slices (184 of the 324 north link nets on M7), is routed with no
+  violation and reads -53.3 ps of setup and -11.7 ps of hold before its
+  repair rounds (T13, the same stage of F18: -62.4 ps); flat timing reads
+  -7.86 ps on the crossings into and out of the slices. `make repair-top` is
+  running on it (runs/tenth_pass.rst).
 - The 940 ps revision is **open** at both levels: the slice's ECO rounds on
   S13 (E4) and the top's rounds start from the rebuilt databases.
-- Of the project's own checks, the clock through the hierarchy (clock_tree)
-  and flat timing stand in `signoff/pending` with F18's figures.
+- `make signoff` from a clean checkout has not been run. Its chain (the slice
+  to GDS in about 100 minutes on 8 threads, the top's flow in about 3 hours,
+  three repair rounds with a full detailed route of about an hour each, then
+  both levels' ECO rounds) is longer than one working session on this
+  machine, and every run ends with the session.
+- Of the project's own checks, the clock through the hierarchy (clock_tree:
+  skew 161.3 ps against 100, the top's own registers spanning 192 ps) and
+  flat timing stand in `signoff/pending` with T14's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
@@ -61,8 +71,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S13 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 167.7 ps, insertion 420.0 to 600.1 ps at SS, routed (both missed, earlier machine); inside the slice S13 now gives 207.8 to 248.0 ps from its pin (S11: 231.8 to 321.6) | F18 with S11, `scripts/flat_timing.py`; S13's slow view |
-| Flat timing of the hierarchy | slack at least 0 | setup -34.56 ps at SS (crossings into the slices), hold +3.37 ps at FF, routed, against the top's sign-off constraints (earlier machine) | F18 with S11, `scripts/flat_timing.py`, runs/ninth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 161.3 ps (missed), insertion 368.4 to 560.4 ps (met) at SS, slice pins 11.9 ps apart; the top's own registers span 368.4 to 560.4 ps; routed T14 before its repair rounds, with S13 (F18 with S11: 167.7 ps, up to 600.1 ps) | `scripts/flat_timing.py`, runs/tenth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -53.29 ps at SS (inside the top; crossings -7.86 ps), hold -6.16 ps at SS and -11.66 ps at FF; routed T14 before its repair rounds, with S13 (F18 with S11: crossings -34.56 ps) | `scripts/flat_timing.py`, runs/tenth_pass.rst |
 | Slice port-register skew | 5% of the period | 18.7 ps at SS (49 allowed) | S13 |
 | SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16); earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |

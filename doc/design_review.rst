@@ -267,8 +267,11 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        setup case: the views left out the slice's on-chip variation and
        timed its inputs at 0 ps of transition. The views now carry both, and
        the top's run reads -23.2 ps on that path against -25.7 ps flat.
-     - scripts/flat_timing.py on F18 with S11; the top's sign-off timing
-       with S11's new views (runs/ninth_pass.rst)
+       The rebuilt top T14 on S13's views reads -7.86 ps flat on its
+       crossings before its repair rounds.
+     - scripts/flat_timing.py on F18 with S11 and on T14 with S13; the top's
+       sign-off timing with S11's new views (runs/ninth_pass.rst,
+       runs/tenth_pass.rst)
    * - R4-3
      - The four-state core test leaves fill_ready unknown after a core reset
        alone from power-on, because CONTROL.fill_enable is in the register

@@ -235,9 +235,19 @@ register) lies before the top's own mean (474.7 ps), so the bound let only
 top's, which is stricter than the skew target asks. The round stopped in its
 legalization: one new hold buffer had no free site within the 5 um that the
 round allows a cell to move. That limit binds the cells that the round
-starts with; flow/scripts/eco_round.tcl now locks those on such a failure
-and places the new cells alone again within 50 um (ECO_NEW_CELL_UM), and
-make repair-top was started again from T14.
+starts with. A first change locked those cells on such a failure and placed
+the new cells alone again within 50 um; the second try stopped the same way::
+
+    legalization within 5.0 um failed (DPL-0036); new cells placed again within 50 um, every other cell locked
+    [INFO DPL-0035]  hold25404
+    [ERROR DPL-0036] Detailed placement failed.
+
+so the hold buffer had no free site among locked cells at any distance that
+the legalizer searched. flow/scripts/eco_round.tcl now unlocks, on such a
+failure, every cell off the clock network (flops, gates and clock buffers
+stay locked) and legalizes again within the same 5 um, so that the
+legalizer can make room; each cell that it moves counts as a change. make
+repair-top was started a third time from T14.
 
 Flat timing and the clock through the hierarchy on T14 with S13
 --------------------------------------------------------------

@@ -135,20 +135,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A new cell may find no free site within the limit (T14's first repair
-# round: hold25404, DPL-0036). The limit binds the cells that the round
-# started with, so those are locked too and the new cells alone are placed
-# again within ECO_NEW_CELL_UM.
+# A new cell may find no free site within the limit among the locked cells
+# (T14's first repair round: hold25404, DPL-0036, also when the new cells
+# alone were allowed 50 um). The cells off the clock network are then
+# unlocked, so that the legalizer can make room by moving them, within the
+# same limit; each cell that it moves counts as a change.
 if {[catch {detailed_placement -max_displacement [expr {int($max_move_um)}]} failure]} {
-  set new_cell_um [expr {[info exists ::env(ECO_NEW_CELL_UM)] ? $::env(ECO_NEW_CELL_UM) : 50}]
-  foreach inst [$block getInsts] {
-    if {[info exists start([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  foreach inst $locked {
+    if {![dict exists $clock_cells [$inst getName]]} {
+      $inst setPlacementStatus PLACED
     }
   }
-  say $report "legalization within $max_move_um um failed ($failure); new cells placed again within $new_cell_um um, every other cell locked"
-  detailed_placement -max_displacement $new_cell_um
+  say $report "legalization of the new cells alone failed ($failure); every cell off the clock network may move within $max_move_um um"
+  detailed_placement -max_displacement [expr {int($max_move_um)}]
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -242,41 +242,23 @@ the new cells alone again within 50 um; the second try stopped the same way::
     [INFO DPL-0035]  hold25404
     [ERROR DPL-0036] Detailed placement failed.
 
-so the hold buffer had no free site among locked cells at any distance that
-the legalizer searched. flow/scripts/eco_round.tcl now unlocks, on such a
-failure, every cell off the clock network (flops, gates and clock buffers
-stay locked) and legalizes again within the same 5 um, so that the
-legalizer can make room; each cell that it moves counts as a change. make
-repair-top was started a third time from T14.
+and a third change, which let every cell off the clock network move within
+5 um instead, stopped too. Its listing placed the cell::
 
-Flat timing and the clock through the hierarchy on T14 with S13
---------------------------------------------------------------
+    Legalization: new cell hold25404 (BUFx2_ASAP7_75t_R) at 379.197 323.102
 
-``python3 scripts/flat_timing.py --top-signoff build/signoff/t14_base
---slice-signoff build/signoff/rsu_slice --out build/s13/flat_t14 --jobs 2``,
-on T14 before its repair rounds::
+at the die's north edge above slice 6, on a north port net that now crosses
+the slice on M7. The slices' keep-out leaves no row there; the nearest rows
+are in the middle channel, about 57 um away. flow/scripts/eco_round.tcl
+now locks the cells that the round started with on such a failure and
+places the new cells alone again within 150 um (ECO_NEW_CELL_UM); the 5 um
+move limit keeps binding the cells that the round started with. The fourth
+start of make repair-top passed its legalization::
 
-    FAIL func slow: setup WNS -53.29 ps, TNS -1241.08 ps (top -53.29, crossing -7.86, slice 7.12)
-    FAIL func slow: hold WNS -6.16 ps, TNS -6.16 ps (top 6.35, crossing -6.16, slice 35.03)
-    FAIL func fast: hold WNS -11.66 ps, TNS -43.06 ps (top -11.66, crossing -7.33, slice 9.63)
-    pass clock slow: insertion 368.4 to 560.4 ps over 70170 clk_core pins, port driver 45.4 ps (target 595)
-    FAIL clock slow: skew 161.3 ps over every clk_core pin, 30.6 ps of common pessimism removed (target 100)
-    FAIL clock slow: nominal skew 95.6 ps between registers on a path, worst hold path into 142045 registers (target 60 without the derate)
-    pass clock slow: derate adds 15.4 ps to the nominal skew of 145.9 ps (target 40)
-    pass clock slow: nominal skew among the slice clock pins 11.9 ps (target 25)
-    FAIL clock slow: slice2 nominal 181.2 ps to its pin (target 230), 248.8 ps inside (target 285), skew inside 48.4 ps (target 35); derated pin 235.7, sinks 403.6 to 496.9 ps
-    note clock slow: the top's own flops: 4882, 368.4 to 560.4 ps
-    note clock slow: the top's 63 clock gates: 409.2 ps under u_fill/u_icg_spine/u_cell to 542.1 ps under u_dispatch/g_bus[3].u_icg/u_cell
-    note clock slow: inside the slices, from each slice's pin: ungated 212.3 to 247.7 (nominal 227.4 to 235.9), gated 196.8 to 261.2 (nominal 216.3 to 248.8), SRAM 225.3 to 258.9 (nominal 240.9 to 246.5) ps; earliest gate u_lane/g_gate[7].u_gate/u_cell_clone_103, latest u_lane/g_gate[7].u_gate/u_cell_clone_31
+    legalization within 5.0 um failed (DPL-0036); new cells placed again within 150 um, every other cell locked
+    changes: 878 added, 0 removed, 70 resized, 0 moved, 948 of 46890 instances (2.02%), largest move 0.27 um
+    routing: 1685 nets changed, every net routed again from its guides
 
-Against F18 with S11 (runs/ninth_pass.rst) the insertion now meets its
-target (latest sink 560.4 ps against 600.1), the slice pins are 11.9 ps
-apart against 43.6, and the latest sink inside a slice comes 248.8 ps after
-its pin against about 322. Skew over every pin is still 161.3 ps against
-167.7: the top's own registers span 368.4 to 560.4 ps, with its 63 gate
-groups from 409.2 to 542.1 ps, and that span alone is larger than the whole
-budget. Inside a slice the copies of one gate (u_lane/g_gate[7], 256 copies)
-spread over about 32 ps at nominal, so the slice's skew inside is 48 ps at
-SS against 35. Flat timing's crossing paths read -7.86 ps at SS, where F18
-read -34.56 ps; the top's own paths read exactly its sign-off run
-(-53.29 ps), before the repair rounds.
+and was in detailed routing at the end of the session. Its repair left
+-18.46 ps of setup estimated (TNS -112.81 ps), so its second and third
+rounds would have to take the top the rest of the way.

@@ -135,19 +135,25 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A new cell may find no free site within the limit among the locked cells
-# (T14's first repair round: hold25404, DPL-0036, also when the new cells
-# alone were allowed 50 um). The cells off the clock network are then
-# unlocked, so that the legalizer can make room by moving them, within the
-# same limit; each cell that it moves counts as a change.
+# A new cell may find no free site within the limit. On T14's first repair
+# round the hold repair put hold25404 on a north port net at the die's edge
+# above slice 6 (379.2, 323.1 um), where the slices' keep-out leaves no row
+# for 55 um and more, since the port nets now cross the slices on M7. The
+# limit binds the cells that the round started with, so those are locked
+# and the new cells alone are placed again within ECO_NEW_CELL_UM.
 if {[catch {detailed_placement -max_displacement [expr {int($max_move_um)}]} failure]} {
-  foreach inst $locked {
-    if {![dict exists $clock_cells [$inst getName]]} {
-      $inst setPlacementStatus PLACED
+  set new_cell_um [expr {[info exists ::env(ECO_NEW_CELL_UM)] ? $::env(ECO_NEW_CELL_UM) : 150}]
+  foreach inst [$block getInsts] {
+    if {[info exists start([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  say $report "legalization of the new cells alone failed ($failure); every cell off the clock network may move within $max_move_um um"
-  detailed_placement -max_displacement [expr {int($max_move_um)}]
+  say $report "legalization within $max_move_um um failed ($failure); new cells placed again within $new_cell_um um, every other cell locked"
+  if {[catch {detailed_placement -max_displacement $new_cell_um} failure]} {
+    catch {check_placement -verbose}
+    utl::error FLW 939 "legalization of the new cells within $new_cell_um um failed: $failure"
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

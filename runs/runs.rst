@@ -430,6 +430,15 @@ records are in trial_placement.rst.
      -
      - 0 (router)
      - 110 of 59,102 instances changed (0.19%), largest move 0.11 um
+   * - E4 (round 2)
+     - rsu_slice
+     - second ECO round at 940 ps on E4's first (variant eco940), routed, full sign-off at 940 ps: all checks pass but record (power and timed endpoints moved from E3's figures)
+     - -9.59 before, +20.16 estimated, +18.3 at sign-off
+     - 0
+     - +9.7 (sign-off, FF)
+     -
+     - 0
+     - 76 of 59,118 instances changed (0.13%), largest move 0.11 um
    * - ctsA, ctsC
      - arbutus_rsu
      - T14x's placement, clock tree with tighter clusters (ctsA) and with clock-gate copies too (ctsC)

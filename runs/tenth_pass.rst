@@ -262,3 +262,29 @@ start of make repair-top passed its legalization::
 and was in detailed routing at the end of the session. Its repair left
 -18.46 ps of setup estimated (TNS -112.81 ps), so its second and third
 rounds would have to take the top the rest of the way.
+
+Round 2 routed with no violation (1 h 56 min on 6 threads) and wrote its
+database (6_1_fill.odb and .sdc), and then its script stopped on::
+
+    Error: eco_round.tcl, 237 invalid command name "rom"
+
+OpenROAD reads a script as it runs it, and flow/scripts/eco_round.tcl had
+been edited for the top's repair round while this round ran, so the end of
+the old script was read from the new file. The round's database was
+complete; the rest of what make eco-slice does after a round (the SDC copy,
+do-6_final.sdc, do-6_report and do-gds) was run by hand on it, then make
+eco-views-slice and the 940 ps sign-off.
+
+The 940 ps sign-off of E4 (``signoff run signoff/rsu_slice_eco940.toml``)
+passed 28 checks, frozen among them, and failed only ``record``, whose
+figures in runs/signoff.csv were E3's::
+
+    fail power_mw: 37.664, recorded as 33.706 (within 0.674)
+    fail timed_endpoints: 42343, recorded as 41499 (within 830)
+    figures: ... period_ns=0.94 setup_slack_ns=0.018277 hold_slack_ns=0.009706 ...
+
+as with S13 at 980 ps, the gate copies set both. The two rounds changed 110
+and 76 instances (0.19% and 0.13%), with a largest move of 0.11 um; clock
+skew 30.4 ps and port-register skew 18.5 ps by sign-off's clocks check,
+static IR drop 0.44%. ``signoff run signoff/rsu_slice_eco940.toml --record``
+was started to renew the record.

@@ -432,7 +432,7 @@ records are in trial_placement.rst.
      - 110 of 59,102 instances changed (0.19%), largest move 0.11 um
    * - E4 (round 2)
      - rsu_slice
-     - second ECO round at 940 ps on E4's first (variant eco940), routed, full sign-off at 940 ps: all checks pass but record (power and timed endpoints moved from E3's figures)
+     - second ECO round at 940 ps on E4's first (variant eco940), routed, full sign-off at 940 ps: all checks pass but record (power and timed endpoints moved from E3's figures), then with --record SIGNOFF PASS (28 checks)
      - -9.59 before, +20.16 estimated, +18.3 at sign-off
      - 0
      - +9.7 (sign-off, FF)

@@ -286,5 +286,6 @@ figures in runs/signoff.csv were E3's::
 as with S13 at 980 ps, the gate copies set both. The two rounds changed 110
 and 76 instances (0.19% and 0.13%), with a largest move of 0.11 um; clock
 skew 30.4 ps and port-register skew 18.5 ps by sign-off's clocks check,
-static IR drop 0.44%. ``signoff run signoff/rsu_slice_eco940.toml --record``
-was started to renew the record.
+static IR drop 0.44%. ``signoff run signoff/rsu_slice_eco940.toml --record`` then gave::
+
+    SIGNOFF PASS rsu_slice_eco940: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record

@@ -36,9 +36,9 @@ commit:
   -7.86 ps on the crossings into and out of the slices. `make repair-top` is
   running on it (runs/tenth_pass.rst).
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13 (E4)
-  pass every sign-off check at 940 ps (setup +18.3 ps, hold +9.7 ps) but
-  `record`, whose figures were E3's; a run with --record was started to renew
-  them. The top's rounds wait for the repaired T14.
+  give **SIGNOFF PASS** at 940 ps (28 checks, setup +18.3 ps, hold +9.7 ps),
+  once `--record` renewed the figures of E3 that `record` compared. The
+  top's rounds wait for the repaired T14.
 - `make signoff` from a clean checkout has not been run. Its chain (the slice
   to GDS in about 100 minutes on 8 threads, the top's flow in about 3 hours,
   three repair rounds with a full detailed route of about an hour each, then
@@ -60,7 +60,7 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
 | clk_core setup, top | 980 ps, slack at least 0 | not signed off: F18 (earlier machine) +13.0 ps at sign-off on the old slice views, -30.7 ps on views with the slice's on-chip variation and input transition (4 endpoints into slices); the rebuild T14 is being routed | F18 and F18 with new views in runs/runs.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | +3.4 ps at sign-off | F18 |
-| clk_core period (after ECO), slice | 940 ps | +18.3 ps setup, +9.7 ps hold at sign-off; every check passes but record, whose figures were E3's (power and endpoints moved with the gate copies); two rounds on S13 changed 110 and 76 instances (0.19%, 0.13%), largest move 0.11 um | E4 in runs/runs.rst, runs/tenth_pass.rst |
+| clk_core period (after ECO), slice | 940 ps | +18.3 ps setup, +9.7 ps hold at sign-off, SIGNOFF PASS (28 checks, with --record after record had failed on E3's figures: power and endpoints moved with the gate copies); two rounds on S13 changed 110 and 76 instances (0.19%, 0.13%), largest move 0.11 um | E4 in runs/runs.rst, runs/tenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |

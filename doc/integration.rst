@@ -274,8 +274,8 @@ Revisions
    * - Slice database
      - S13, SIGNOFF PASS, setup +7.1 ps, hold +10.3 ps (before it S11,
        setup +10.2 ps, hold +8.6 ps)
-     - E4, two ECO rounds on S13, being built (before it E3, two rounds on
-       S11, SIGNOFF PASS, setup +11.7 ps, hold +8.9 ps)
+     - E4, two ECO rounds on S13 (110 and 76 cells changed), SIGNOFF PASS,
+       setup +18.3 ps, hold +9.7 ps (before it E3, two rounds on S11)
    * - Top database
      - T14, being built on S13's views (before it F18, SIGNOFF PASS on views
        that proved optimistic; see Open items)

@@ -900,7 +900,11 @@ instances, moves a cell by more than 5 um, or changes any cell on a clock net.
 Every net is then routed again from its global-route guides, because with the
 untouched wires kept the detailed router stopped on pins that found no access
 point among them. The result is written as the fill stage of the round's own
-flow variant, from which the flow's final report and GDS follow.
+flow variant, from which the flow's final report and GDS follow. The
+detailed route is flow/scripts/eco_route.tcl, which the round runs after
+writing its placed database and its start constraints (5_4_eco_placed.odb,
+5_4_eco_start.sdc). With ECO_RESUME=1 it runs alone from those two files, so
+that a round stopped in detailed routing need not repeat its repair.
 
 Routing every net again moves the timing of paths that the round did not
 touch. On the slice the first round at 940 ps estimated +5.4 ps and came out at
@@ -928,6 +932,8 @@ every path that its registers launch 30 ps above zero and the hold slack of
 their D and scan inputs above -20 ps. A leaf whose earliest port register
 arrives more than 4.5% of the period before the mean arrival is delayed in the
 same way, as long as its latest port register stays within 4.5% after it.
+No leaf is delayed past the latest register of the hierarchy, in a slice or
+in the top, so that tuning never widens the clock skew.
 Arrivals are read as sign-off reads them, midway between early and late at
 the slow corner. The first and the third round tune, and the second repairs
 the hold and setup left by the first, since a netlist change drops the

@@ -201,9 +201,11 @@ puts [format "Clock tune: %d port registers, mean arrival %.1f ps, window %.1f p
 
 # Read the slices' clock pins and the earliest and latest registers behind
 # them, from the slice's slow timing view. A leaf of the top is delayed no
-# later than the hierarchy's latest register, since the skew limit holds
-# over every register of both levels (F18: two tuning buffers made the
-# latest one, 600.1 ps against 595).
+# later than the hierarchy's latest register, in a slice or in the top, since
+# the skew limit holds over every register of both levels (F18: two tuning
+# buffers made the latest one, 600.1 ps against 595). The slices alone gave
+# too tight a bound on T14, whose own registers reach 560 ps, and held back
+# the list's compare leaves at -53.3 ps.
 set view [open $::env(SLICE_SLOW_LIB)]
 set view_text [read $view]
 close $view
@@ -228,10 +230,11 @@ if {[dict size $slice_pins] != 8} {
   utl::error FLW 950 "found [dict size $slice_pins] slice clock pins, expected 8"
 }
 set pin_latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
-set hierarchy_latest [expr {$pin_latest + $tune_internal(max)}]
-puts [format "Clock tune: %d slice pins at %.1f to %.1f ps, slice registers %.1f to %.1f ps after the pin, latest %.1f ps" \
+set top_latest [tcl::mathfunc::max {*}[lmap {register arrival} [array get ::tune_arrival] {set arrival}]]
+set hierarchy_latest [expr {max($pin_latest + $tune_internal(max), $top_latest)}]
+puts [format "Clock tune: %d slice pins at %.1f to %.1f ps, slice registers %.1f to %.1f ps after the pin, top registers up to %.1f ps, latest %.1f ps" \
   [dict size $slice_pins] [tcl::mathfunc::min {*}[dict values $slice_pins]] $pin_latest $tune_internal(min) \
-  $tune_internal(max) $hierarchy_latest]
+  $tune_internal(max) $top_latest $hierarchy_latest]
 
 # Decide the stages of each leaf on the start's timing
 set delays {}

@@ -31,6 +31,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_start.sdc
 
 # Leave flops and clock gates at their sizes. The platform's scan flops and
 # clock gates are barred already.
@@ -240,16 +241,4 @@ if {[llength $unguided] > 0} {
 }
 say $report "routing: [dict size $touched] nets changed, every net routed again from its guides"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
-if {![design_is_routed]} {
-  write_db $::env(RESULTS_DIR)/5_4_eco_open.odb
-  utl::error FLW 937 "the round left nets without wires (database in 5_4_eco_open.odb)"
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-say $report "end: routed, timing in the final report"
-close $report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+source [file join [file dirname [info script]] eco_route.tcl]

@@ -94,6 +94,19 @@ foreach net [$block getNets] {
 set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
 global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 say $report "global route: wires of $destroyed nets removed, every net routed globally again"
+
+# Time every net that the repair changes on its global route, and every other
+# net on sign-off's extraction. Without an estimate the resizer timed each net
+# that it changed with no wire at all (EST-0027): on T14's first repair round
+# the hold repair put five buffers on the reset synchronizer's output in that
+# view, and the round's -18.5 ps of setup came out at -198.5 ps on that path.
+# The few clock and port nets that the tuning and the repeaters changed above
+# keep their start extraction.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+say $report "parasitics: changed nets from the global route, the others from sign-off's extraction, [timing_summary]"
 global_route -start_incremental
 
 # Keep the clock network as it is. A dont_touch cell would stop buffering on
@@ -112,9 +125,8 @@ foreach net [$block getNets] {
 }
 say $report "kept: [dict size $clock_cells] cells on clock nets"
 
-# Repair on the routed wires, with the changed nets estimated from the guides.
-# The repair times a new or changed net without wire, so it aims a little
-# above zero
+# Repair on the routed wires, with the changed nets estimated from the global
+# route, aiming a little above zero
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

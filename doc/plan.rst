@@ -892,8 +892,10 @@ eight and are done before the top's rounds.
 
 A round is flow/scripts/eco_round.tcl on the routed database. It reads the
 parasitics that sign-off extracted from that database, one file for each
-corner, and the revision's constraints. It repairs setup without gate cloning
-or pin swaps and then hold, with flops and clock gates barred from resizing
+corner, and the revision's constraints. Every net is routed globally again,
+and the nets that the repair changes are timed on that global route while
+every other net keeps sign-off's extraction. It repairs setup without gate
+cloning or pin swaps and then hold, with flops and clock gates barred from resizing
 and the clock nets untouched. New and resized cells are legalized with every
 other cell locked. The script stops if a round changes more than 3% of the
 instances, moves a cell by more than 5 um, or changes any cell on a clock net.

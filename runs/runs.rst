@@ -448,6 +448,24 @@ records are in trial_placement.rst.
      -
      - not routed
      -
+   * - T14-r1a
+     - arbutus_rsu
+     - T14's first repair round (variant repair_1, leaf tuning), repaired with changed nets timed without wire, routed from its placed database, sign-off's timing, slew and clock checks
+     - -53.29 before, -18.46 estimated, -198.5 at sign-off (2,133 endpoints, reset synchronizer through five new hold buffers)
+     - -152.6 at sign-off
+     - -19.9 at FF (93 endpoints)
+     - 0
+     - 0 (router); 126 slew pins over (worst 497 ps), port skew 62.1 ps
+     - 948 of 46,890 instances changed (2.02%), largest move 0.27 um
+   * - T14-r1
+     - arbutus_rsu
+     - T14's first repair round again, changed nets timed on the global route, tuning bound at the latest register of either level (variant repair_1), routed, sign-off's timing, slew and clock checks
+     - -53.29 before, -19.35 estimated, -47.05 at sign-off (39 endpoints)
+     - -0.495 at sign-off
+     - -21.4 at FF (174 endpoints, scan inputs behind delayed leaves)
+     - 0
+     - 0 (router); 32 slew pins over (worst 443 ps, cfg_rdata[28]), port skew 70.8 ps, clock slew 109.6 ps (one pin)
+     - 399 of 46,890 instances changed (0.85%), largest move 0.92 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -457,5 +475,5 @@ detailed route and the ECO rounds in fifth_pass.rst. The records of E2, R10, T12
 F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, and the
 analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. The
 records of G2's second try, F18 with the new views, S12 and m7test are in
-ninth_pass.rst, and those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
-tenth_pass.rst.
+ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
+tenth_pass.rst, and those of T14's repair rounds in eleventh_pass.rst.

@@ -1,0 +1,105 @@
+=====================================================
+Eleventh pass: the top's repair rounds on T14 again
+=====================================================
+
+The databases of the tenth pass were still in build/, so this pass went on
+from T14 and S13. T14's first repair round had stopped in detailed routing
+when the last session ended. Runs are named as in runs.rst.
+
+T14-r1a: T14's first repair round, routed from its placed database
+====================================================================
+
+The round had written its placed database (5_4_eco_placed.odb) before
+detailed routing. The detailed route is now a script of its own
+(flow/scripts/eco_route.tcl), which a round sources after writing that
+database and its start constraints (5_4_eco_start.sdc), and which runs alone
+with ECO_RESUME=1. The start constraints of this round were written again
+from T14 and its extraction, as the round had read them, and the route ran
+from the placed database. It ended with no violation after 72 minutes on 8
+threads, and the flow's final report and GDS followed.
+
+Sign-off's timing, slew and clock checks on it (``signoff run
+signoff/arbutus_rsu.toml -D variant=repair_1 --only
+parasitics,slack,electrical,clocks --out build/signoff/r1_check``)::
+
+    fail setup/func/SS: -0.19848 ns (at least 0), u_reset/u_core_sync/rst_sync_n$_DFF_PN0_/QN to u_tokens/g_slice[7].g_entry[0].stored[6]$_SDFFE_PN0P_/D; 2133 of 13979 endpoints miss, by 152.6 ns in all
+    fail hold/func/FF: -0.019891 ns (at least 0), u_tokens/hit_a_key[35]$_SDFF_PN0_/QN to u_intake/ctx_tag[26]$_SDFFE_PN0P_/SI; 93 of 13979 endpoints miss, by 0.4519 ns in all
+    fail slew/func/SS: 126 pins over; worst place16963/A 0.4969 ns (at most 0.32), place16637/A 0.4602 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.062097 ns (at most 0.049), u_intake/error_wrap$_SDFF_PN0_/CLK at 0.4138, mean 0.4759; 24 of 682 port registers over
+    fail slew/func/TT: 96.555 ps (at most 60), u_tokens/tok_credit[3]$_SDFF_PN0_/CLK; 1 of 4930 pins over
+
+The round had estimated -18.46 ps. Its worst path runs from the core reset
+synchronizer through five new hold buffers, three on the synchronizer's
+output and two on the reset tree's root net, which add 228 ps; on T14 the
+same path had +3.3 ps. A timing run on the round's placed database with
+T14's extraction, as the round read it, gave -159.0 ps on that path. The
+round's log shows why its own view differed::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The round read sign-off's extraction of its start, but every net that the
+repair changed lost that extraction and was timed with no wire at all, since
+no estimate had been made. The hold repair placed buffers on the reset tree
+in that view, and repair_design saw no slew on the new nets. The slice's
+940 ps rounds (E4) ran in the same view, with the same warning in their log,
+and their first round moved from +5.28 ps estimated to -9.59 ps at sign-off.
+
+flow/scripts/eco_round.tcl now estimates every net from the fresh global
+route (estimate_parasitics -global_routing) and then reads sign-off's
+extraction again, so that the nets which the repair leaves alone keep their
+extracted wires and the nets that it changes are timed on their global
+route. The clock and port nets that the leaf tuning and the port repeaters
+change before the global route keep their start extraction, which is stale
+for those few nets. The second round of this try (from T14-r1a) was stopped
+in detailed routing, since it had been repaired in the same view (it
+estimated +13.64 ps from a start of -198.48 ps).
+
+T14-r1: the first round again
+=============================
+
+``make repair-top`` ran again from T14 with both changes (commit e8b4a22), the
+tuning bound now at the latest register of either level::
+
+    Clock tune: 8 slice pins at 209.5 to 221.1 ps, slice registers 207.8 to 248.0 ps after the pin, top registers up to 527.3 ps, latest 527.3 ps
+    Clock tune: clknet_3_4__leaf_u_list\/compare_gclk by 1 of 3 stages, setup -53.3 ps into its registers, 123.2 ps out, hold 18.0 ps, earliest port register none
+    Clock tune: clknet_3_6__leaf_u_list\/compare_gclk by 0 of 3 stages, setup -49.5 ps into its registers, 27.9 ps out, hold 12.4 ps, earliest port register none
+    clock tune: 7 strays moved, 25 of 509 leaves delayed with 25 buffers of about 23.1 ps, 2 buffers at slice pins
+    parasitics: changed nets from the global route, the others from sign-off's extraction, setup -49.47 ps (TNS -694.56), hold -22.45 ps
+    after repair (changed nets estimated): setup -19.35 ps (TNS -88.53), hold 5.04 ps
+    changes: 285 added, 0 removed, 114 resized, 0 moved, 399 of 46890 instances (0.85%), largest move 0.92 um
+
+The new cells found sites within 5 um this time. The hold repair, which
+now routes each change globally and legalizes it, took about 25 minutes
+(146 endpoints). Detailed routing ended with no violation. Sign-off's checks
+(``--only parasitics,slack,electrical,clocks --out build/signoff/r1b_check``)::
+
+    fail setup/func/SS: -0.047054 ns (at least 0), u_tokens/hit_b_ctx[0]$_SDFF_PN0_/QN to u_list/ins_b_before[6]$_SDFF_PN0_/D; 39 of 13979 endpoints miss, by 0.4951 ns in all
+    fail hold/func/FF: -0.021398 ns (at least 0), u_tokens/hit_b_valid$_SDFF_PN0_/QN to u_tokens/miss_ctx[14]$_SDFFE_PN0P_/SI; 174 of 13979 endpoints miss, by 0.9073 ns in all
+    fail slew/func/SS: 32 pins over; worst cfg_rdata[28] 0.4433 ns (at most 0.32), scan_out[1] 0.4004 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.070779 ns (at most 0.049), u_intake/error_wrap$_SDFF_PN0_/CLK at 0.4111, mean 0.4819; 31 of 682 port registers over
+    fail slew/func/TT: 109.59 ps (at most 60), u_tokens/tok_credit[3]$_SDFF_PN0_/CLK; 1 of 4930 pins over
+
+The estimate now errs by 28 ps instead of 180. The worst path is the one
+that limited T14: the list's context select, from u_tokens/hit_b_ctx[0]
+launched at 504.6 ps behind u_tokens/u_icg_select (five delay stages of the
+gate balance), through a buffer tree of the select to the comparators of
+every entry, into u_list/ins_b_before[6] captured at 487.1 ps behind
+u_list/u_icg_compare. One gate on it, u_list/_25679_ (OA211x2), takes 246.8
+ps with its input wire, at the end of a 55-load net. The capture leaf was not
+delayed, since the registers behind it launch paths with 27.9 ps of slack.
+The hold misses are the scan inputs behind the delayed leaves, as in F16,
+which the second round repairs.
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` started at 13:42 in a fresh clone of commit 5acd5a0, with
+its own build/ folder, beside the repair rounds (8 threads each). Its
+slice reached the GDS in under two hours, and its final DEF and netlist and
+the slow timing view written from them are byte for byte those of S13. The
+top's synthesized netlist and its placed and clock-tree databases are byte
+for byte those of T14, and its global route with repair inserted the same
+buffers (114 for slew, 160 for setup, 93 for hold, 852,480 um of wire). The
+clone was moved to commit e8b4a22 before its repair rounds began, since only
+flow/scripts/eco_round.tcl had changed. The run cannot end within the
+session, so it stands as a partial record of the chain.

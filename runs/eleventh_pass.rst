@@ -103,3 +103,52 @@ buffers (114 for slew, 160 for setup, 93 for hold, 852,480 um of wire). The
 clone was moved to commit e8b4a22 before its repair rounds began, since only
 flow/scripts/eco_round.tcl had changed. The run cannot end within the
 session, so it stands as a partial record of the chain.
+
+T14-r2: the second round
+========================
+
+The second round (variant repair_2, no tuning) started from T14-r1 with
+sign-off's extraction of it::
+
+    start: 6_final.odb, setup -47.05 ps (TNS -484.36), hold -21.40 ps
+    after repair (changed nets estimated): setup -2.18 ps (TNS -5.01), hold 5.00 ps
+    changes: 386 added, 0 removed, 28 resized, 0 moved, 414 of 47175 instances (0.88%), largest move 0.86 um
+
+It routed with no violation (about 65 minutes on 8 threads). Sign-off's
+checks (``--out build/signoff/r2_check``)::
+
+    fail setup/func/SS: -0.083896 ns (at least 0), u_tokens/hit_b_ctx[0]$_SDFF_PN0_/QN to u_list/ins_b_before[6]$_SDFF_PN0_/D; 12 of 13979 endpoints miss, by 0.5502 ns in all
+    fail hold/func/FF: -0.00832 ns (at least 0), u_tokens/hit_a_key[35]$_SDFF_PN0_/QN to u_intake/ctx_tag[26]$_SDFFE_PN0P_/SI; 19 of 13979 endpoints miss, by 0.0706 ns in all
+    fail slew/func/SS: 11 pins over; worst cfg_rdata[28] 0.4414 ns (at most 0.32), scan_out[6] 0.4095 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.06391 ns (at most 0.049), u_intake/error_wrap$_SDFF_PN0_/CLK at 0.4123, mean 0.4762; 82 of 682 port registers over
+    fail port_skew/func/TT/clk_core: 0.049293 ns (at most 0.049), u_intake/ctx_tag[39]$_SDFFE_PN0P_/CLK at 0.4177, mean 0.3684; 7 of 682 port registers over
+    fail slew/func/TT: 152.93 ps (at most 60), u_tokens/tok_credit[3]$_SDFF_PN0_/CLK; 1 of 4930 pins over
+
+Hold, slew and the endpoint count improved, but the worst path moved from
+-47.05 to -83.90 ps against an estimate of -2.18 ps. It is the same context
+select. The round put one more buffer (u_list/wire25276, BUFx16f) in front
+of its 52 loads, and a timing run on sign-off's extraction with input pins
+shows where the time goes::
+
+    52   53.0058   19.0798   35.5597  927.2163 v u_list/wire25276/Y (BUFx16f_ASAP7_75t_R)
+                  298.5547   99.4216 1026.6379 v u_list/_25679_/B (OA211x2_ASAP7_75t_SL)
+
+99.4 ps of wire and 298.6 ps of transition at the far load, where the
+round's estimate, with this net on its global route, had the path at -2.18
+ps. The context select of a new hit fans out through this tree to the
+list's comparators, so its last nets span much of the list, and their
+routed delay is far above the global route's estimate. Each round
+reroutes the list, and the worst path went from -53.29 ps (T14) to -47.05
+ps and then -83.90 ps, so more rounds of the same kind do not converge on it.
+The remedy lies before routing: the select must reach the list's
+comparators through a tree that is built and placed for it at the clock-tree
+or placement stage, so that no one routed net spans the list, or the
+launching gate group (u_tokens/u_icg_select, five delay stages, 501.7 ps)
+must not be delayed past the capturing one (u_list/u_icg_compare, 487 ps)
+by the gate balance. Either change rebuilds the top from that stage.
+
+The third round (variant final, tuning and port repeaters) started on T14-r2
+and was running when these records were written::
+
+    clock tune: 0 strays moved, 5 of 509 leaves delayed with 5 buffers of about 23.8 ps, 6 buffers at slice pins
+    port repeaters: 17 port nets split by BUFx4f_ASAP7_75t_L

@@ -466,6 +466,15 @@ records are in trial_placement.rst.
      - 0
      - 0 (router); 32 slew pins over (worst 443 ps, cfg_rdata[28]), port skew 70.8 ps, clock slew 109.6 ps (one pin)
      - 399 of 46,890 instances changed (0.85%), largest move 0.92 um
+   * - T14-r2
+     - arbutus_rsu
+     - T14's second repair round on T14-r1 (variant repair_2), routed, sign-off's timing, slew and clock checks
+     - -47.05 before, -2.18 estimated, -83.90 at sign-off (12 endpoints, the list's context select)
+     - -0.550 at sign-off
+     - -8.3 at FF (19 endpoints)
+     - 0
+     - 0 (router); 11 slew pins over (worst 441 ps, cfg_rdata[28]), port skew 63.9 ps, clock slew 152.9 ps (one pin)
+     - 414 of 47,175 instances changed (0.88%), largest move 0.86 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

@@ -27,23 +27,31 @@ commit:
   chain passes the shift simulation.
 - The top's 980 ps revision is **not signed off**. F18 gave SIGNOFF PASS on
   the earlier machine, but on slice views that left out the slice's on-chip
-  variation and timed its inputs at 0 ps of transition; with views that carry
-  both, F18 read -30.7 ps of setup on 4 paths into the slices, and flat timing
-  -34.6 ps (runs/ninth_pass.rst). The rebuild T14, on S13's views with M7 open
-  over the slices (184 of the 324 north link nets on M7), is routed with no
-  violation and reads -53.3 ps of setup and -11.7 ps of hold before its
-  repair rounds (T13, the same stage of F18: -62.4 ps); flat timing reads
-  -7.86 ps on the crossings into and out of the slices. `make repair-top` is
-  running on it (runs/tenth_pass.rst).
+  variation and timed its inputs at 0 ps of transition (runs/ninth_pass.rst).
+  The rebuild T14, on S13's views with M7 open over the slices (184 of the
+  324 north link nets on M7), is routed with no violation and read -53.3 ps
+  of setup before its repair rounds. Two of the three repair rounds are
+  routed: after -47.05 ps (T14-r1), the second reads -83.90 ps on 12
+  endpoints (T14-r2), all behind the list's context select, whose last
+  buffered net across the list routes far slower than the rounds' estimate
+  from the global route; hold -8.3 ps at FF, 11 slew pins over, port skew
+  63.9 ps (runs/eleventh_pass.rst, rows in `signoff/pending`). The rounds do
+  not converge on that path, and the remedy lies before routing. An ECO
+  round now times the nets that it changes on the global route rather than
+  with no wire, which had put T14's first try at -198.5 ps against its
+  -18.46 ps estimate.
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13 (E4)
   give **SIGNOFF PASS** at 940 ps (28 checks, setup +18.3 ps, hold +9.7 ps),
   once `--record` renewed the figures of E3 that `record` compared. The
   top's rounds wait for the repaired T14.
-- `make signoff` from a clean checkout has not been run. Its chain (the slice
-  to GDS in about 100 minutes on 8 threads, the top's flow in about 3 hours,
-  three repair rounds with a full detailed route of about an hour each, then
-  both levels' ECO rounds) is longer than one working session on this
-  machine, and every run ends with the session.
+- `make signoff` from a clean checkout has not been completed. Its chain (the
+  slice to GDS in about 100 minutes on 8 threads, the top's flow in about 3
+  hours, three repair rounds with a full detailed route of about an hour
+  each, then both levels' ECO rounds) is longer than one working session on
+  this machine, and every run ends with the session. A run started from a
+  clean clone rebuilt S13 byte for byte (final DEF, netlist and slow timing
+  view) and T14 through its clock tree, then its global route with the same
+  repairs (runs/eleventh_pass.rst).
 - Of the project's own checks, the clock through the hierarchy (clock_tree:
   skew 161.3 ps against 100, the top's own registers spanning 192 ps) and
   flat timing stand in `signoff/pending` with T14's figures.
@@ -58,8 +66,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +7.1 ps, sign-off, routed, SIGNOFF PASS (S11 on the earlier machine: +10.2 ps) | S13 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: F18 (earlier machine) +13.0 ps at sign-off on the old slice views, -30.7 ps on views with the slice's on-chip variation and input transition (4 endpoints into slices); the rebuild T14 is being routed | F18 and F18 with new views in runs/runs.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | +3.4 ps at sign-off | F18 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -83.90 ps at sign-off on 12 endpoints after the second of three repair rounds (T14: -53.29 ps before them); F18 (earlier machine) +13.0 ps on the old slice views | T14-r2 in runs/runs.rst, runs/eleventh_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -8.3 ps at sign-off (19 scan inputs) | T14-r2 |
 | clk_core period (after ECO), slice | 940 ps | +18.3 ps setup, +9.7 ps hold at sign-off, SIGNOFF PASS (28 checks, with --record after record had failed on E3's figures: power and endpoints moved with the gate copies); two rounds on S13 changed 110 and 76 instances (0.19%, 0.13%), largest move 0.11 um | E4 in runs/runs.rst, runs/tenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
@@ -115,15 +123,18 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
 - A repair round after detailed routing routes every net again from its guides, which takes
-  about an hour at the top on 12 threads, because with the untouched nets' wires kept the
+  about an hour at the top on 8 threads, because with the untouched nets' wires kept the
   router stopped on pins without access point (DRT-1231) of nets that the round did not
   change (runs/fourth_pass.rst).
 - The global router closes every layer of a block's obstruction and most of the layer above
   it, so the slice's M6 obstruction closed M7 over every slice and F18's port nets ran down
   the 3.84 um channels on M3 (worst port slew 301 ps of 320). The top now reads the slice's
   abstract with its obstruction up to M5, closes M6 over the slices itself, and puts two of
-  the three north pin groups over slices 5 and 6; whether that gives margin on port slew,
-  clock slew and port skew is measured on T14 (runs/ninth_pass.rst, runs/tenth_pass.rst).
+  the three north pin groups over slices 5 and 6. Of the 11 pins over the slew limit on T14-r2, two
+  are result-link ports on the north edge (res_data[27] at 374 ps, res_data[39] at 342 ps),
+  and the worst are cfg_rdata[28] and three scan_out ports on the south edge; port skew
+  (63.9 ps against 49) and clock slew (one pin) miss too (runs/ninth_pass.rst,
+  runs/eleventh_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
   26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).

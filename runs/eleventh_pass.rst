@@ -98,8 +98,9 @@ its own build/ folder, beside the repair rounds (8 threads each). Its
 slice reached the GDS in under two hours, and its final DEF and netlist and
 the slow timing view written from them are byte for byte those of S13. The
 top's synthesized netlist and its placed and clock-tree databases are byte
-for byte those of T14, and its global route with repair inserted the same
-buffers (114 for slew, 160 for setup, 93 for hold, 852,480 um of wire). The
+for byte those of T14, its global route with repair inserted the same
+buffers (114 for slew, 160 for setup, 93 for hold, 852,480 um of wire), and
+its routed DEF and netlist are again byte for byte T14's. The
 clone was moved to commit e8b4a22 before its repair rounds began, since only
 flow/scripts/eco_round.tcl had changed. The run cannot end within the
 session, so it stands as a partial record of the chain.

@@ -50,8 +50,8 @@ commit:
   each, then both levels' ECO rounds) is longer than one working session on
   this machine, and every run ends with the session. A run started from a
   clean clone rebuilt S13 byte for byte (final DEF, netlist and slow timing
-  view) and T14 through its clock tree, then its global route with the same
-  repairs (runs/eleventh_pass.rst).
+  view) and T14 through detailed routing (routed DEF and netlist), and went
+  on into the repair rounds (runs/eleventh_pass.rst).
 - Of the project's own checks, the clock through the hierarchy (clock_tree:
   skew 161.3 ps against 100, the top's own registers spanning 192 ps) and
   flat timing stand in `signoff/pending` with T14's figures.

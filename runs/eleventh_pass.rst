@@ -141,12 +141,17 @@ list's comparators, so its last nets span much of the list, and their
 routed delay is far above the global route's estimate. Each round
 reroutes the list, and the worst path went from -53.29 ps (T14) to -47.05
 ps and then -83.90 ps, so more rounds of the same kind do not converge on it.
-The remedy lies before routing: the select must reach the list's
-comparators through a tree that is built and placed for it at the clock-tree
-or placement stage, so that no one routed net spans the list, or the
-launching gate group (u_tokens/u_icg_select, five delay stages, 501.7 ps)
-must not be delayed past the capturing one (u_list/u_icg_compare, 487 ps)
-by the gate balance. Either change rebuilds the top from that stage.
+In rtl/rsu_top_list.sv each new hit's two context bits are decoded into
+four selects, and each select gates one list's 8 keys of 44 bits and its
+slot vectors into a 4:1 multiplexer ahead of the comparators, so each select
+bit drives several hundred gates spread over the list. The remedy lies
+before routing: the select registered already decoded, in copies that each
+serve a part of the multiplexer, so that no single net spans the list (an
+RTL change to the top, timed one stage earlier where the hit is chosen), or
+a gate balance that does not delay the launching gate group
+(u_tokens/u_icg_select, five delay stages, 501.7 ps) past the capturing one
+(u_list/u_icg_compare, 487 ps). Either change rebuilds the top from that
+stage. Neither was tried in this pass.
 
 The third round (variant final, tuning and port repeaters) started on T14-r2
 and was running when these records were written::

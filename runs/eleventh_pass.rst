@@ -158,3 +158,24 @@ and was running when these records were written::
 
     clock tune: 0 strays moved, 5 of 509 leaves delayed with 5 buffers of about 23.8 ps, 6 buffers at slice pins
     port repeaters: 17 port nets split by BUFx4f_ASAP7_75t_L
+
+Flat timing and the clock on T14-r2
+===================================
+
+``python3 scripts/flat_timing.py --top-signoff build/signoff/r2_check
+--slice-signoff build/signoff/rsu_slice --out build/s13/flat_r2``::
+
+    FAIL func slow: setup WNS -83.90 ps, TNS -550.17 ps (top -83.90, crossing 6.15, slice 7.12)
+    FAIL func slow: hold WNS -0.80 ps, TNS -0.80 ps (top 16.33, crossing -0.80, slice 35.03)
+    pass clock slow: insertion 368.0 to 567.3 ps over 70170 clk_core pins, port driver 46.1 ps (target 595)
+    FAIL clock slow: skew 168.8 ps over every clk_core pin, 30.5 ps of common pessimism removed (target 100)
+    FAIL clock slow: nominal skew among the slice clock pins 27.4 ps (target 25)
+    FAIL func fast: hold WNS -8.32 ps, TNS -77.81 ps (top -8.32, crossing -5.68, slice 9.70)
+
+The crossings into and out of the slices now meet setup (+6.15 ps; T14:
+-7.86 ps). The slice pins moved apart: the first round's tuning delayed the
+pins of slices 3 and 7, which were 11.6 ps early, by one stage of about 22
+ps, and on the routed tree they now arrive 27.4 ps after the earliest. The
+rule rounds half a stage up, which gains nothing on such a pin; it should
+delay a pin only by whole stages that shrink its distance to the latest.
+Not changed in this pass.

@@ -53,8 +53,8 @@ commit:
   view) and T14 through detailed routing (routed DEF and netlist), and went
   on into the repair rounds (runs/eleventh_pass.rst).
 - Of the project's own checks, the clock through the hierarchy (clock_tree:
-  skew 161.3 ps against 100, the top's own registers spanning 192 ps) and
-  flat timing stand in `signoff/pending` with T14's figures.
+  skew 168.8 ps against 100, the top's own registers spanning 199 ps) and
+  flat timing stand in `signoff/pending` with T14-r2's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
@@ -81,8 +81,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S13 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 161.3 ps (missed), insertion 368.4 to 560.4 ps (met) at SS, slice pins 11.9 ps apart; the top's own registers span 368.4 to 560.4 ps; routed T14 before its repair rounds, with S13 (F18 with S11: 167.7 ps, up to 600.1 ps) | `scripts/flat_timing.py`, runs/tenth_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -53.29 ps at SS (inside the top; crossings -7.86 ps), hold -6.16 ps at SS and -11.66 ps at FF; routed T14 before its repair rounds, with S13 (F18 with S11: crossings -34.56 ps) | `scripts/flat_timing.py`, runs/tenth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 168.8 ps (missed), insertion 368.0 to 567.3 ps (met) at SS, slice pins 27.4 ps apart (25 planned; 11.9 ps on T14 before the repair rounds); the top's own registers span 368.0 to 567.3 ps; T14-r2 with S13 (F18 with S11: 167.7 ps, up to 600.1 ps) | `scripts/flat_timing.py`, runs/eleventh_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -83.90 ps at SS (inside the top; crossings +6.15 ps), hold -0.80 ps at SS and -8.32 ps at FF; T14-r2 with S13 (T14 before the rounds: crossings -7.86 ps) | `scripts/flat_timing.py`, runs/eleventh_pass.rst |
 | Slice port-register skew | 5% of the period | 18.7 ps at SS (49 allowed) | S13 |
 | SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16); earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |

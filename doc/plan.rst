@@ -424,9 +424,9 @@ insertion at SS (runs/ninth_pass.rst): the top's repair rounds had delayed
 350 of its registers for setup, two of them to the latest sink, the top's
 own registers spread over 120 ps at nominal, the slice pins over 45.7 ps and
 the inside of a slice over 51 ps. The copies above take the slice's part.
-The top's leaf tuning is to stay below the hierarchy's latest sink and
-within the skew that the budget leaves, and the slice pins are to be
-balanced after routing, both in the top's next rebuild.
+The top's leaf tuning stays below the hierarchy's latest sink, in a slice
+or in the top, and the slice pins are balanced after routing by whole delay
+stages that leave each pin no later than the latest (flow/scripts/clock_tune.tcl).
 
 clk_cfg enters at the south centre and drives only the register block and the
 clk_cfg halves of the crossings, which sit next to its pin. The two clocks are

@@ -334,13 +334,15 @@ foreach net [$tune_block getNets] {
   }
 }
 
-# Delay each slice's clock pin that arrives more than half a stage before the
-# latest one, with its own buffers at the column buffer that drives it. The
-# pins' tree is drawn symmetric, but its routes are not (F18: 45.7 ps
-# between the slice pins at SS).
+# Delay each slice's clock pin that arrives a whole stage or more before the
+# latest one, with its own buffers at the column buffer that drives it, by
+# whole stages that leave it no later than the latest. The pins' tree is
+# drawn symmetric, but its routes are not (F18: 45.7 ps between the slice
+# pins at SS). Rounding half a stage up instead put the pins of T14's slices
+# 3 and 7, 11.6 ps early, 27.4 ps after the earliest once routed.
 set pins_delayed 0
 dict for {iterm arrival} $slice_pins {
-  set stages [expr {int(round(($pin_latest - $arrival) / $step_middle))}]
+  set stages [expr {int(floor(($pin_latest - $arrival) / $step_middle))}]
   if {$stages == 0} {
     continue
   }

@@ -176,6 +176,7 @@ The crossings into and out of the slices now meet setup (+6.15 ps; T14:
 -7.86 ps). The slice pins moved apart: the first round's tuning delayed the
 pins of slices 3 and 7, which were 11.6 ps early, by one stage of about 22
 ps, and on the routed tree they now arrive 27.4 ps after the earliest. The
-rule rounds half a stage up, which gains nothing on such a pin; it should
-delay a pin only by whole stages that shrink its distance to the latest.
-Not changed in this pass.
+rule rounded half a stage up, which gains nothing on such a pin.
+flow/scripts/clock_tune.tcl now delays a pin only by whole stages that leave
+it no later than the latest (commit fa18d68), after the third round here had
+already tuned with the old rule.

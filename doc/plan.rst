@@ -948,4 +948,8 @@ of slew. The third round splits each port net whose far end sees more than
 280 ps with a BUFx4f repeater at the middle of its longest straight wire,
 which lies in the channel (flow/scripts/port_repeaters.tcl). The repair's own
 buffering cannot do this, because it places buffers on the straight line to
-the pin, over a slice.
+the pin, over a slice. Since T14 the port nets cross the slices on M7, so
+their long runs lie over the slices, where the top has no rows. The script
+places a repeater only at the middle of a run that lies outside the slices
+and on a row and is at least 20 um long, and on T14-r2 it found none; the
+slew at the far end of those nets is left to the repair.

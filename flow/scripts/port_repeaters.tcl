@@ -6,8 +6,13 @@
 # the far end of 15 of them saw up to 471 ps of slew against 320 (F17). The
 # repair's own buffering places its buffers on the straight line to the pin,
 # which crosses a slice, and gives up. Split each port net whose far end
-# misses PORT_REPEATER_SLEW at the middle of its longest straight wire, which
-# lies in the channel.
+# misses PORT_REPEATER_SLEW at the middle of its longest straight wire that
+# lies outside the slices, on a row. Since the north nets cross the slices on M7, their
+# longest run can lie over a slice, where the top has no rows and closes M6:
+# on T14's third round two repeaters there left the global route with overflow
+# on M6 (GRT-0116). A net whose runs outside the slices are all short keeps
+# its wire whole, since a repeater at the die's edge or in the spine would not
+# split it.
 
 set repeater_block [ord::get_db_block]
 set repeater_master [[ord::get_db] findMaster $::env(PORT_REPEATER)]
@@ -16,7 +21,36 @@ if {$repeater_master eq "NULL"} {
 }
 set repeater_slew $::env(PORT_REPEATER_SLEW)
 
-# The longest straight run of a routed wire, as {length x y} of its middle
+# The slices' boxes and the rows
+set repeater_blocked {}
+foreach inst [$repeater_block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend repeater_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set repeater_rows {}
+foreach row [$repeater_block getRows] {
+  set box [$row getBBox]
+  lappend repeater_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc repeater_inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repeater_outside {x y} {
+  expr {![repeater_inside $x $y $::repeater_blocked] && [repeater_inside $x $y $::repeater_rows]}
+}
+
+# The longest straight run of a routed wire whose middle lies outside the
+# slices and on a row, as {length x y} of its middle
 proc repeater_longest_run {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -35,8 +69,10 @@ proc repeater_longest_run {wire} {
         lassign $last x0 y0
         lassign $point x1 y1
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$length > [lindex $best 0]} {
-          set best [list $length [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        set middle_x [expr {($x0 + $x1) / 2}]
+        set middle_y [expr {($y0 + $y1) / 2}]
+        if {$length > [lindex $best 0] && [repeater_outside $middle_x $middle_y]} {
+          set best [list $length $middle_x $middle_y]
         }
       }
       set last $point
@@ -87,9 +123,15 @@ foreach bterm [$repeater_block getBTerms] {
     continue
   }
   lassign [repeater_longest_run [$net getWire]] length x y
+  set length_um [expr {$length / double([$repeater_block getDbUnitsPerMicron])}]
+  if {$length_um < 20} {
+    puts [format "Port repeater: %s, %.1f ps at the far end, longest run outside the slices %.1f um, left to the repair" \
+      [$bterm getName] $slew $length_um]
+    continue
+  }
   lappend repeater_nets [list $bterm $net $x $y]
-  puts [format "Port repeater: %s, %.1f ps at the far end, longest run %.1f um" \
-    [$bterm getName] $slew [expr {$length / double([$repeater_block getDbUnitsPerMicron])}]]
+  puts [format "Port repeater: %s, %.1f ps at the far end, longest run outside the slices %.1f um" \
+    [$bterm getName] $slew $length_um]
 }
 
 # Put each repeater between the port and the cells, so that the port keeps

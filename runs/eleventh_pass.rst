@@ -153,11 +153,27 @@ a gate balance that does not delay the launching gate group
 (u_list/u_icg_compare, 487 ps). Either change rebuilds the top from that
 stage. Neither was tried in this pass.
 
-The third round (variant final, tuning and port repeaters) started on T14-r2
-and was running when these records were written::
+T14-r3: the third round stops in its global route
+=================================================
+
+The third round (variant final, tuning and port repeaters) started on T14-r2::
 
     clock tune: 0 strays moved, 5 of 509 leaves delayed with 5 buffers of about 23.8 ps, 6 buffers at slice pins
     port repeaters: 17 port nets split by BUFx4f_ASAP7_75t_L
+    M6             763916        137712           18.03%             1 /  0 /  2
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The overflow is at two repeaters over slice 6 (port_repeater_624 and 637, on
+result-link nets), where the top closes M6. The script put each repeater at
+the middle of its net's longest straight wire, which lay in a channel when
+the port nets ran down the channels; since T14 they cross the slices on M7,
+and every one of the 17 longest runs (134 to 142 um) lies over a slice.
+flow/scripts/port_repeaters.tcl now takes only runs that lie outside the
+slices, on a row, and at least 20 um long (commit c28745e). On T14-r2's
+database it then splits none of the 17 nets, and their slew is left to the
+repair. make repair-top stopped there, so there is no variant final and no
+full sign-off of the top in this pass; the sign-off run that followed it in
+the same command failed on the missing database.
 
 Flat timing and the clock on T14-r2
 ===================================

@@ -475,6 +475,15 @@ records are in trial_placement.rst.
      - 0
      - 0 (router); 11 slew pins over (worst 441 ps, cfg_rdata[28]), port skew 63.9 ps, clock slew 152.9 ps (one pin)
      - 414 of 47,175 instances changed (0.88%), largest move 0.86 um
+   * - T14-r3
+     - arbutus_rsu
+     - T14's third repair round on T14-r2 (variant final, tuning and 17 port repeaters), stopped in its global route
+     - -83.90 before
+     -
+     - -8.3 before
+     - 2 on M6 (GRT-0116), at two port repeaters over slice 6
+     - not routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

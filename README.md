@@ -31,7 +31,8 @@ commit:
   The rebuild T14, on S13's views with M7 open over the slices (184 of the
   324 north link nets on M7), is routed with no violation and read -53.3 ps
   of setup before its repair rounds. Two of the three repair rounds are
-  routed: after -47.05 ps (T14-r1), the second reads -83.90 ps on 12
+  routed (the third stopped in its global route on two port repeaters over a
+  slice, since fixed): after -47.05 ps (T14-r1), the second reads -83.90 ps on 12
   endpoints (T14-r2), all behind the list's context select, whose last
   buffered net across the list routes far slower than the rounds' estimate
   from the global route; hold -8.3 ps at FF, 11 slew pins over, port skew

@@ -95,6 +95,8 @@ module arbutus_rsu
   logic hit_b_valid;
   logic [1:0] hit_b_ctx;
   logic [KEY_W-1:0] hit_b_key;
+  logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_a_select;
+  logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_b_select;
   logic tokens_empty;
   logic insert_a_valid;
   logic [1:0] insert_a_ctx;
@@ -244,6 +246,8 @@ module arbutus_rsu
     .hit_b_valid(hit_b_valid),
     .hit_b_ctx(hit_b_ctx),
     .hit_b_key(hit_b_key),
+    .hit_a_select(hit_a_select),
+    .hit_b_select(hit_b_select),
     .insert_a_valid(insert_a_valid),
     .insert_a_slice(insert_a_slice),
     .insert_b_valid(insert_b_valid),
@@ -262,6 +266,8 @@ module arbutus_rsu
     .hit_b_valid(hit_b_valid),
     .hit_b_ctx(hit_b_ctx),
     .hit_b_key(hit_b_key),
+    .hit_a_select(hit_a_select),
+    .hit_b_select(hit_b_select),
     .clear_list(clear_list),
     .insert_a_valid(insert_a_valid),
     .insert_a_ctx(insert_a_ctx),

@@ -16,6 +16,8 @@ module rsu_top_list
   input  logic hit_b_valid,
   input  logic [1:0] hit_b_ctx,
   input  logic [KEY_W-1:0] hit_b_key,
+  input  logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_a_select,
+  input  logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_b_select,
 
   input  logic [CONTEXTS-1:0] clear_list,
 
@@ -59,9 +61,8 @@ module rsu_top_list
   // slot. The insertion stage then starts from registered compare vectors.
 
   for (genvar h = 0; h < 2; h++) begin : g_compare
-    logic [1:0] ctx;
     logic [KEY_W-1:0] key;
-    logic [CONTEXTS-1:0] select;
+    logic [LIST_DEPTH-1:0][CONTEXTS-1:0] select;
     logic [LIST_DEPTH-1:0][KEY_W-1:0] base_key;
     logic [LIST_DEPTH-1:0] base_take_a;
     logic [LIST_DEPTH-1:0] base_take_b;
@@ -74,14 +75,11 @@ module rsu_top_list
     logic below_b;
     logic [LIST_DEPTH-1:0] precede;
 
-    assign ctx = h == 0 ? hit_a_ctx : hit_b_ctx;
     assign key = h == 0 ? hit_a_key : hit_b_key;
-
-    for (genvar l = 0; l < CONTEXTS; l++) begin : g_select
-      assign select[l] = ctx == 2'(l);
-    end
+    assign select = h == 0 ? hit_a_select : hit_b_select;
 
     // Read the target list and its pending slot selection
+    // Each slot takes its own copy of the context select.
     always_comb begin
       base_key = '0;
       base_take_a = '0;
@@ -90,14 +88,16 @@ module rsu_top_list
       base_take_1 = '0;
       base_take_2 = '0;
       base_valid = '0;
-      for (int l = 0; l < CONTEXTS; l++) begin
-        base_key |= {LIST_DEPTH*KEY_W{select[l]}} & list_key[l];
-        base_take_a |= {LIST_DEPTH{select[l]}} & take_a[l];
-        base_take_b |= {LIST_DEPTH{select[l]}} & take_b[l];
-        base_take_0 |= {LIST_DEPTH{select[l]}} & take_0[l];
-        base_take_1 |= {LIST_DEPTH{select[l]}} & take_1[l];
-        base_take_2 |= {LIST_DEPTH{select[l]}} & take_2[l];
-        base_valid |= {LIST_DEPTH{select[l]}} & valid_next[l];
+      for (int s = 0; s < LIST_DEPTH; s++) begin
+        for (int l = 0; l < CONTEXTS; l++) begin
+          base_key[s] |= {KEY_W{select[s][l]}} & list_key[l][s];
+          base_take_a[s] |= select[s][l] && take_a[l][s];
+          base_take_b[s] |= select[s][l] && take_b[l][s];
+          base_take_0[s] |= select[s][l] && take_0[l][s];
+          base_take_1[s] |= select[s][l] && take_1[l][s];
+          base_take_2[s] |= select[s][l] && take_2[l][s];
+          base_valid[s] |= select[s][l] && valid_next[l][s];
+        end
       end
     end
 

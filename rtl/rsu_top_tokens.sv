@@ -23,6 +23,8 @@ module rsu_top_tokens
   output logic hit_b_valid,
   output logic [1:0] hit_b_ctx,
   output logic [KEY_W-1:0] hit_b_key,
+  output logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_a_select,
+  output logic [LIST_DEPTH-1:0][CONTEXTS-1:0] hit_b_select,
 
   input  logic insert_a_valid,
   input  logic [2:0] insert_a_slice,
@@ -56,6 +58,8 @@ module rsu_top_tokens
   logic [ENTRY_W+2:0] pick_b_head;
   logic pick_a;
   logic pick_b;
+  logic [CONTEXTS-1:0] pick_a_select;
+  logic [CONTEXTS-1:0] pick_b_select;
   logic [2:0] slice_a;
   logic [2:0] slice_b;
   logic select_gclk;
@@ -228,6 +232,12 @@ module rsu_top_tokens
     end
   end
 
+  // Decode the picked contexts
+  for (genvar l = 0; l < CONTEXTS; l++) begin : g_decode
+    assign pick_a_select[l] = pick_a_head[KEY_W+1:KEY_W] == 2'(l);
+    assign pick_b_select[l] = pick_b_head[KEY_W+1:KEY_W] == 2'(l);
+  end
+
   // Register the selected hits one cycle before the compare stage
   // The data is used only with its valid, so it has no hold path and simply
   // follows the selection whenever the gate is open.
@@ -247,6 +257,24 @@ module rsu_top_tokens
     end else begin
       {hit_a_ctx, hit_a_key} <= pick_a_head;
       {hit_b_ctx, hit_b_key} <= pick_b_head;
+    end
+  end
+
+  // Register one decoded context select for each list slot
+  // The compare stage muxes 8 x 44 bits of list keys by context. A copy of the
+  // select for each slot sits beside that slot's mux, where one register would
+  // need a buffer tree across the whole list. The keep attribute stops
+  // synthesis from merging the equal registers.
+  (* keep *)
+  always_ff @(posedge select_gclk) begin
+    if (!rst_n) begin
+      hit_a_select <= '0;
+      hit_b_select <= '0;
+    end else begin
+      for (int s = 0; s < LIST_DEPTH; s++) begin
+        hit_a_select[s] <= pick_a_select;
+        hit_b_select[s] <= pick_b_select;
+      end
     end
   end
 

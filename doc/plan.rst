@@ -92,7 +92,11 @@ The top is pipelined as follows, in the order of the data flow:
   will leave it, and the results are registered. The insert stage then picks
   the new content of each slot. Each list therefore still takes one insertion
   cycle for a pair of hits, even when both go to one list. The four lists hold
-  4 x 8 x 44 = 1,408 bits.
+  4 x 8 x 44 = 1,408 bits. The hit selector registers each hit's context
+  both as a number and decoded, with one copy of the decoded select for each
+  of the eight slots, so that each slot's 4:1 multiplexer of list keys is
+  driven from a register beside it. From one register the select needed a
+  buffer tree across the whole list, 425 ps at the slow corner (T14).
 * The count of outstanding tests of a ray rises by the leaf's test count one
   cycle after the job transfers and falls only at retirement. When a closing
   ray's count reaches zero and the output buffer is free, the list is copied

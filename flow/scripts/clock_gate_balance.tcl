@@ -3,9 +3,12 @@
 # The tree builder balances the subtree below each clock gate, but not the
 # gates against each other: across the spine the gates' registers spread
 # over about 100 ps. Delay the clock input of each early gate with buffers
-# until its registers are within half a stage of the latest gate's. The
-# ungated registers count as one more gate, entered where their tree leaves
-# the clock port's net.
+# until its registers are within half a stage of the latest gate's. Each
+# subtree of ungated registers counts as one more gate, entered at the first
+# buffer below which no gate lies. The ungated tree can share its first
+# buffers with gates: on T15 it left the port's net through a buffer that
+# also fed gates, was not balanced, and its port registers came 113 ps before
+# the ports' reference at the tree stage (u_intake/dispatch_ctx, -115.7 ps).
 
 proc gate_registers {net} {
   set sinks {}
@@ -87,17 +90,30 @@ foreach inst [$block getInsts] {
     lappend gates [list [$inst findITerm CLK] [group_mean $registers] $registers]
   }
 }
-foreach iterm [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# Find the ungated subtrees: descend through buffers that also feed gates
+proc ungated_groups {net} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set ::gate_found 0
+    set found [clocked [gate_registers $output]]
+    if {$::gate_found} {
+      lappend groups {*}[ungated_groups $output]
+    } elseif {[llength $found] > 0} {
+      lappend groups [list $iterm $found]
+    }
   }
-  set ::gate_found 0
-  set found [clocked [gate_registers [[$inst findITerm Y] getNet]]]
-  if {[llength $found] > 0 && !$::gate_found} {
-    lappend gates [list $iterm [group_mean $found] $found]
-    puts "Gate balance: [llength $found] ungated registers below [$inst getName]"
-  }
+  return $groups
+}
+
+foreach group [ungated_groups [[$block findBTerm $::env(CLOCK_PORT)] getNet]] {
+  lassign $group iterm found
+  lappend gates [list $iterm [group_mean $found] $found]
+  puts "Gate balance: [llength $found] ungated registers below [[$iterm getInst] getName]"
 }
 set means [lmap gate $gates {lindex $gate 1}]
 set latest [tcl::mathfunc::max {*}$means]

@@ -97,9 +97,9 @@ export SETUP_SLACK_MARGIN = 0
 # repair-top), since the spine's long nets route 40 to 100% slower than the
 # global route's estimate (T10). Aiming the global route's repair 60 ps above
 # zero gained 5.5 ps there and cost 42 minutes of slew repair and 916 hold
-# misses from Vt swaps (T12). Its hold repair only needs to reach the routed
-# repair's reach, and from 13.9 ps on it had added buffers for 70 passes
-# without gain (T10).
-export GRT_HOLD_SLACK_MARGIN = 5
+# misses from Vt swaps (T12). Its hold repair added buffers for 70 passes
+# without gain from 13.9 ps on (T10), and for 230 passes at -16.8 ps on T15b,
+# so that stage repairs setup only (flow/scripts/grt_pre.tcl).
+export GRT_REPAIR_HOLD = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -371,8 +371,11 @@ to the centre of the spine, where it splits into two trees.
   balances the subtree below each gate but not the gates against each other,
   which across the spine leaves them about 80 ps apart, so
   flow/scripts/clock_gate_balance.tcl delays the clock input of each early
-  gate, and of the ungated registers' tree, until its registers are within
-  half a stage of the latest gate's. flow/scripts/slice_clock_tree.tcl then puts
+  gate, and of each subtree of ungated registers, until its registers are
+  within half a stage of the latest gate's. An ungated subtree is entered at
+  the first buffer below which no gate lies, since the tree builder can feed
+  gates and ungated registers from one buffer (T15, where the ungated port
+  registers were left 113 ps early). flow/scripts/slice_clock_tree.tcl then puts
   a chain of delay buffers at its root until the top's registers sit, on
   average, where the slices' registers do: the latency of the slice pins plus
   the middle of the slice's earliest and latest internal latency, as its slow

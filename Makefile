@@ -133,6 +133,7 @@ unit-tests:
 	python3 tests/top/run_smoke.py
 
 # Layout pictures for runs/img: both levels as placed, and both levels routed
+PICTURE_TOP_VARIANT ?= final
 # from the flow's own final report, reduced with ImageMagick
 pictures:
 	mkdir -p build/pictures
@@ -144,7 +145,7 @@ pictures:
 	  klayout -zz -r scripts/layout_picture.py
 	convert $(WORK)/reports/asap7/rsu_slice/base/final_routing.webp.png -resize 420x -colors 48 \
 	  runs/img/rsu_slice_routed.png
-	convert $(WORK)/reports/asap7/arbutus_rsu/final/final_routing.webp.png -resize 640x -colors 48 \
+	convert $(WORK)/reports/asap7/arbutus_rsu/$(PICTURE_TOP_VARIANT)/final_routing.webp.png -resize 640x -colors 48 \
 	  runs/img/arbutus_rsu_routed.png
 
 # Stages run by name, for a restart from the stage that changed

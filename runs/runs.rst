@@ -484,6 +484,33 @@ records are in trial_placement.rst.
      - 2 on M6 (GRT-0116), at two port repeaters over slice 6
      - not routed
      -
+   * - T15
+     - arbutus_rsu
+     - from synthesis with the list's decoded context select in copies (commit a8b0ced) to global routing, stopped in detailed routing
+     - -115.7 at the tree stage (job link port registers 113 ps early; list compare +99.8, T14x +0.65), -161.9 before the global route's repair, -44.45 after (24 endpoints, estimate)
+     -
+     - +5.0 after 371 hold buffers (estimate)
+     -
+     - not routed
+     -
+   * - T15b
+     - arbutus_rsu
+     - T15 from its tree stage with the ungated registers in the gate balance (commit 4e776da), global route with a setup repair only (be248a4), routed (variant base), sign-off's timing, slew and clock checks
+     - -79.5 before the global route's repair, +0.42 after (estimate), -55.1 at sign-off (50 endpoints)
+     - -0.585 at sign-off
+     - -57.7 at FF (69 endpoints)
+     - 0
+     - 0 (router); 117 slew pins over (worst 478 ps), port skew 115.7 ps (4 of 683 over), clock slew 121 ps (9 pins)
+     -
+   * - t15c
+     - arbutus_rsu
+     - T15b's placement, clock tree with CTS_BUF_DISTANCE = 60
+     - ungated registers 467.4 to 609.4 ps (T15b: 488.6 to 626.0 ps), SS, placement estimate
+     -
+     -
+     -
+     - not routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -494,4 +521,5 @@ F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, an
 analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. The
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
-tenth_pass.rst, and those of T14's repair rounds in eleventh_pass.rst.
+tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, and those
+of T15, T15b and t15c in twelfth_pass.rst.

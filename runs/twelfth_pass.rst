@@ -131,3 +131,56 @@ that the tree builder buffers long branches itself (variant t15c), gave
 467.4 to 609.4 ps for the ungated tree, no narrower. This spread is most of
 the top's part of the clock skew through the hierarchy, and it is not
 fixed in this pass.
+
+T15b routed
+-----------
+
+The global route with the setup repair alone took 5 minutes 45 seconds, and
+detailed routing ended with no violation after 75 minutes on 8 threads.
+Sign-off's timing, slew and clock checks on it (``signoff run
+signoff/arbutus_rsu.toml -D variant=base --only
+parasitics,slack,electrical,clocks --out build/signoff/t15b_check``)::
+
+    fail setup/func/SS: -0.055075 ns (at least 0), job_valid to u_intake/error_swept$_SDFF_PN0_/D; 50 of 14108 endpoints miss, by 0.5847 ns in all
+    fail hold/func/FF: -0.057658 ns (at least 0), u_tokens/g_slice[6].g_entry[2].stored[39]$_SDFFE_PN0P_/QN to u_dispatch/g_bus[7].data[11]$_SDFFE_PN0P_/SI; 69 of 14108 endpoints miss, by 0.6055 ns in all
+    fail slew/func/SS: 117 pins over; worst place16669/A 0.4779 ns (at most 0.32), cfg_rdata[30] 0.4676 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.11569 ns (at most 0.049), u_tokens/tok_credit[7]$_SDFF_PN0_/CLK at 0.5741, mean 0.4584; 4 of 683 port registers over
+    fail slew/func/TT: 121.27 ps (at most 60), u_intake/ray_data[221]$_SDFFE_PN0P_/CLK; 9 of 4994 pins over
+
+Against T14, the routed database before its repair rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - T14
+     - T15b
+   * - Setup, SS
+     - -53.3 ps, 113 endpoints, -1.238 ns
+     - -55.1 ps, 50 endpoints, -0.585 ns
+   * - Worst path into the list's compare registers
+     - -53.3 ps (context select)
+     - -12.7 ps (from hit_a_key[20], through the comparator)
+   * - Hold, FF
+     - -11.7 ps, 11 endpoints
+     - -57.7 ps, 69 endpoints (no hold repair at the global route)
+   * - Port registers outside 49 ps of the mean, SS
+     - 40 of 682, worst 70.3 ps (early)
+     - 4 of 683, worst 115.7 ps (late)
+   * - Slew pins over 320 ps, SS
+     - 79, worst 514 ps
+     - 117, worst 478 ps
+   * - Clock pins over 60 ps of slew, TT
+     - 6, worst 159 ps
+     - 9, worst 121 ps
+
+The setup misses are now at the ports and the token selection rather than at
+the list: job link inputs into u_intake (21 of the worst 60), the output
+buffer's key registers (13) and the hit selection's key registers (12). The
+worst of them is captured by u_intake/error_swept, an ungated register at
+421.5 ps, 67 ps before the port's reference register. The port skew miss is
+the other end of the same tree: u_tokens/tok_credit[7], 116 ps after the
+mean, behind the two repair buffers of the ungated tree's right branch.
+Hold misses are on scan inputs between gate groups, the same endpoint that
+stalled the global route's hold repair, and are left to the repair after
+routing.

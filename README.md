@@ -11,9 +11,9 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level F18 after its third repair round after routing, on the earlier machine (runs/runs.rst):
-eight slices in two rows around the spine, the job and result links from the north edge down three
-channels, and the clock and register port from the south edge up the middle channel.*
+*The top level T15b as routed, before its repair rounds (runs/twelfth_pass.rst): eight slices in
+two rows around the spine, the job and result links from the north edge over the two middle north
+slices on M7, and the clock and register port from the south edge up the middle channel.*
 
 **State.** The machine that held the earlier databases (S11, F18, E3, G1, G2)
 was replaced, and every result is being rebuilt from the repository. At this
@@ -28,26 +28,25 @@ commit:
 - The top's 980 ps revision is **not signed off**. F18 gave SIGNOFF PASS on
   the earlier machine, but on slice views that left out the slice's on-chip
   variation and timed its inputs at 0 ps of transition (runs/ninth_pass.rst).
-  The rebuild T14, on S13's views with M7 open over the slices (184 of the
-  324 north link nets on M7), is routed with no violation and read -53.3 ps
-  of setup before its repair rounds. Two of the three repair rounds are
-  routed (the third stopped in its global route on two port repeaters over a
-  slice, since fixed): after -47.05 ps (T14-r1), the second reads -83.90 ps on 12
-  endpoints (T14-r2), all behind the list's context select, whose last
-  buffered net across the list routes far slower than the rounds' estimate
-  from the global route; hold -8.3 ps at FF, 11 slew pins over, port skew
-  63.9 ps (runs/eleventh_pass.rst, rows in `signoff/pending`). The rounds do
-  not converge on that path, and the remedy lies before routing. An ECO
-  round now times the nets that it changes on the global route rather than
-  with no wire, which had put T14's first try at -198.5 ps against its
-  -18.46 ps estimate.
+  On S13's views, T14's repair rounds did not converge on the list's context
+  select (-83.90 ps after the second, runs/eleventh_pass.rst). The RTL now
+  registers that select decoded, one copy for each list slot, and the clock
+  gate balance now includes the ungated registers, which had left the job
+  link's port registers 113 ps early. The rebuild T15b is routed with no
+  violation and reads -55.1 ps of setup on 50 endpoints before its repair
+  rounds, none of them behind the context select (T14: -53.3 ps on 113),
+  hold -57.7 ps at FF (the global route no longer repairs hold), 117 slew
+  pins over, and port skew 115.7 ps with 4 of 683 port registers outside
+  the window (T14: 40), all set by the 137 ps spread of the ungated
+  registers' own tree (runs/twelfth_pass.rst, rows in `signoff/pending`).
+  Its repair rounds (`make repair-top`) were started in this pass.
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13 (E4)
   give **SIGNOFF PASS** at 940 ps (28 checks, setup +18.3 ps, hold +9.7 ps),
   once `--record` renewed the figures of E3 that `record` compared. The
-  top's rounds wait for the repaired T14.
+  top's rounds wait for a repaired top at 980 ps.
 - `make signoff` from a clean checkout has not been completed. Its chain (the
-  slice to GDS in about 100 minutes on 8 threads, the top's flow in about 3
-  hours, three repair rounds with a full detailed route of about an hour
+  slice to GDS in about 100 minutes on 8 threads, the top's flow in about
+  2 hours (T15b), three repair rounds with a full detailed route of about an hour
   each, then both levels' ECO rounds) is longer than one working session on
   this machine, and every run ends with the session. A run started from a
   clean clone rebuilt S13 byte for byte (final DEF, netlist and slow timing
@@ -58,8 +57,9 @@ commit:
   flat timing stand in `signoff/pending` with T14-r2's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
-and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). One change has been
-made since, with its reason: the registered result word (commit 8549dc7).
+and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Two changes have been
+made since, each with its reason: the registered result word (commit 8549dc7), and the list's
+context select registered decoded, one copy for each list slot (commit a8b0ced).
 
 ## Targets and measured results
 
@@ -67,8 +67,8 @@ made since, with its reason: the registered result word (commit 8549dc7).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +7.1 ps, sign-off, routed, SIGNOFF PASS (S11 on the earlier machine: +10.2 ps) | S13 in runs/runs.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -83.90 ps at sign-off on 12 endpoints after the second of three repair rounds (T14: -53.29 ps before them); F18 (earlier machine) +13.0 ps on the old slice views | T14-r2 in runs/runs.rst, runs/eleventh_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | -8.3 ps at sign-off (19 scan inputs) | T14-r2 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -55.1 ps at sign-off on 50 endpoints before the repair rounds (T15b); T14 after two rounds -83.90 ps; F18 (earlier machine) +13.0 ps on the old slice views | T15b in runs/runs.rst, runs/twelfth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -57.7 ps at sign-off (69 endpoints) before the repair rounds; T14-r2 -8.3 ps | T15b |
 | clk_core period (after ECO), slice | 940 ps | +18.3 ps setup, +9.7 ps hold at sign-off, SIGNOFF PASS (28 checks, with --record after record had failed on E3's figures: power and endpoints moved with the gate copies); two rounds on S13 changed 110 and 76 instances (0.19%, 0.13%), largest move 0.11 um | E4 in runs/runs.rst, runs/tenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |

@@ -184,3 +184,31 @@ mean, behind the two repair buffers of the ungated tree's right branch.
 Hold misses are on scan inputs between gate groups, the same endpoint that
 stalled the global route's hold repair, and are left to the repair after
 routing.
+
+Flat timing and the clock through the hierarchy on T15b
+-------------------------------------------------------
+
+``python3 scripts/flat_timing.py --top-signoff build/signoff/t15b_check
+--slice-signoff build/signoff/rsu_slice --out build/flat/t15b --jobs 2``,
+T15b with S13, slow corner::
+
+    result setup_wns_top -55.08
+    result setup_wns_crossing -20.17
+    result clock_insertion_max 609.73
+    result clock_insertion_min 388.53
+    result clock_skew 221.19
+    result clock_latest_group top:ungated:-
+    result clock_top_ungated_max 609.73
+    result clock_top_ungated_min 394.52
+    result clock_top_gated_max 574.87
+    result clock_top_gated_min 398.97
+
+The slice pins lie 191.7 to 206.7 ps from the port (15.0 ps apart against
+25), and the slices' registers 388.5 to 498.0 ps. At the fast corner, hold
+reads -57.66 ps in the top and -25.09 ps on the crossings. Against T14-r2
+(skew 168.8 ps, insertion up to 567.3 ps), the balance that now includes
+the ungated registers moved that tree's mean to the gates', and with it its
+late end, behind the two repair buffers, to 609.7 ps, past the 595 ps
+limit. The skew through the hierarchy is set by the ungated registers' own
+tree in both runs; it needs a tree with equal depth to every ungated
+register, which this pass did not build.

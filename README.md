@@ -53,8 +53,9 @@ commit:
   view) and T14 through detailed routing (routed DEF and netlist), and went
   on into the repair rounds (runs/eleventh_pass.rst).
 - Of the project's own checks, the clock through the hierarchy (clock_tree:
-  skew 168.8 ps against 100, the top's own registers spanning 199 ps) and
-  flat timing stand in `signoff/pending` with T14-r2's figures.
+  skew 221.2 ps against 100, insertion up to 609.7 ps against 595, both set
+  by the spread of the top's ungated registers) and flat timing stand in
+  `signoff/pending` with T15b's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Two changes have been
@@ -82,8 +83,8 @@ context select registered decoded, one copy for each list slot (commit a8b0ced).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.42% | S13 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 168.8 ps (missed), insertion 368.0 to 567.3 ps (met) at SS, slice pins 27.4 ps apart (25 planned; 11.9 ps on T14 before the repair rounds); the top's own registers span 368.0 to 567.3 ps; T14-r2 with S13 (F18 with S11: 167.7 ps, up to 600.1 ps) | `scripts/flat_timing.py`, runs/eleventh_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -83.90 ps at SS (inside the top; crossings +6.15 ps), hold -0.80 ps at SS and -8.32 ps at FF; T14-r2 with S13 (T14 before the rounds: crossings -7.86 ps) | `scripts/flat_timing.py`, runs/eleventh_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 221.2 ps and insertion 388.5 to 609.7 ps at SS, both missed, before the top's repair rounds; the top's ungated registers span 394.5 to 609.7 ps, its gate groups 399.0 to 574.9 ps, the slice pins 191.7 to 206.7 ps (15.0 ps apart, 25 planned); T15b with S13 (T14-r2: 168.8 ps, insertion up to 567.3 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -55.08 ps at SS (inside the top; crossings -20.17 ps), hold -15.73 ps at SS and -57.66 ps at FF, before the top's repair rounds; T15b with S13 (T14-r2: -83.90 ps, crossings +6.15 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
 | Slice port-register skew | 5% of the period | 18.7 ps at SS (49 allowed) | S13 |
 | SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16); earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |

@@ -511,6 +511,15 @@ records are in trial_placement.rst.
      -
      - not routed
      -
+   * - t15d
+     - arbutus_rsu
+     - T15b's placement, clock tree with -balance_levels and without -repair_clock_nets (4 threads)
+     - ungated registers 468.6 to 790.0 ps, SS, placement estimate
+     -
+     -
+     -
+     - not routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -522,4 +531,4 @@ analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. T
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, and those
-of T15, T15b and t15c in twelfth_pass.rst.
+of T15, T15b, t15c and t15d in twelfth_pass.rst.

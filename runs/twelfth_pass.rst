@@ -128,7 +128,12 @@ sit behind two buffers that the tree builder's net repair
 that tree (wire18504, wire18505), and its earliest (u_dispatch/rec_pre,
 credit) on a branch without them. A trial with CTS_BUF_DISTANCE = 60, so
 that the tree builder buffers long branches itself (variant t15c), gave
-467.4 to 609.4 ps for the ungated tree, no narrower. This spread is most of
+467.4 to 609.4 ps for the ungated tree, no narrower, and a trial without
+the net repair and with -balance_levels (variant t15d) left the far branch
+unbuffered, with its registers at up to 790.0 ps. The tree builder gives the
+ungated registers, spread along the whole spine, one long branch to the
+token and credit registers of slices 3 and 7, and the net repair only
+shortens it. This spread is most of
 the top's part of the clock skew through the hierarchy, and it is not
 fixed in this pass.
 

@@ -484,6 +484,15 @@ records are in trial_placement.rst.
      - 2 on M6 (GRT-0116), at two port repeaters over slice 6
      - not routed
      -
+   * - E5
+     - rsu_slice
+     - E4's two ECO rounds at 940 ps again from S13 with the committed scripts (variants e5eco_1, e5eco; 6 threads), full sign-off at 940 ps: SIGNOFF PASS (29 checks)
+     - +5.07 and +16.50 estimated, +3.20 and +17.4 at sign-off
+     - 0
+     - +9.3 (sign-off, FF)
+     -
+     - 0
+     - 123 and 104 of 59,102 instances changed (0.21%, 0.18%), largest move 0.54 um
    * - T15
      - arbutus_rsu
      - from synthesis with the list's decoded context select in copies (commit a8b0ced) to global routing, stopped in detailed routing
@@ -531,4 +540,4 @@ analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. T
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, and those
-of T15, T15b, t15c and t15d in twelfth_pass.rst.
+of E5, T15, T15b, t15c and t15d in twelfth_pass.rst.

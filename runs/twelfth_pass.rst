@@ -217,3 +217,42 @@ late end, behind the two repair buffers, to 609.7 ps, past the 595 ps
 limit. The skew through the hierarchy is set by the ungated registers' own
 tree in both runs; it needs a tree with equal depth to every ungated
 register, which this pass did not build.
+
+E5: the slice's 940 ps rounds with the committed scripts
+========================================================
+
+E4's rounds had timed the nets that they changed with no wire (EST-0027),
+which the eleventh pass fixed in flow/scripts/eco_round.tcl. The two rounds
+were run again from S13 with the committed scripts, on 6 threads as E4
+(``make eco-slice ECO_VARIANT=e5eco NUM_CORES=6``), then the full sign-off
+at 940 ps (``signoff run signoff/rsu_slice_eco940.toml -D round=e5eco``)::
+
+    SIGNOFF PASS rsu_slice_eco940: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Estimate after repair
+     - Sign-off extraction
+     - Changes
+   * - E4, first
+     - +5.28 ps
+     - -9.59 ps
+     - 110 (0.19%)
+   * - E5, first
+     - +5.07 ps
+     - +3.20 ps
+     - 123 (0.21%), largest move 0.16 um
+   * - E4, second
+     - +20.16 ps
+     - +18.3 ps, hold +9.7 ps
+     - 76 (0.13%)
+   * - E5, second
+     - +16.50 ps
+     - +17.4 ps, hold +9.3 ps
+     - 104 (0.18%), largest move 0.54 um
+
+With the changed nets on their global route, the first round's estimate now
+lies within 2 ps of sign-off, where it lay 15 ps above it. The record check
+passes against E4's recorded figures.

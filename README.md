@@ -40,10 +40,10 @@ commit:
   the window (T14: 40), all set by the 137 ps spread of the ungated
   registers' own tree (runs/twelfth_pass.rst, rows in `signoff/pending`).
   Its repair rounds (`make repair-top`) were started in this pass.
-- The 940 ps revision is **open**. The slice's two ECO rounds on S13 (E4)
-  give **SIGNOFF PASS** at 940 ps (28 checks, setup +18.3 ps, hold +9.7 ps),
-  once `--record` renewed the figures of E3 that `record` compared. The
-  top's rounds wait for a repaired top at 980 ps.
+- The 940 ps revision is **open**. The slice's two ECO rounds on S13, run
+  again with the committed scripts (E5), give **SIGNOFF PASS** at 940 ps
+  (29 checks, setup +17.4 ps, hold +9.3 ps; E4 before: +18.3 ps, +9.7 ps).
+  The top's rounds wait for a repaired top at 980 ps.
 - `make signoff` from a clean checkout has not been completed. Its chain (the
   slice to GDS in about 100 minutes on 8 threads, the top's flow in about
   2 hours (T15b), three repair rounds with a full detailed route of about an hour
@@ -70,7 +70,7 @@ context select registered decoded, one copy for each list slot (commit a8b0ced).
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
 | clk_core setup, top | 980 ps, slack at least 0 | not signed off: -55.1 ps at sign-off on 50 endpoints before the repair rounds (T15b); T14 after two rounds -83.90 ps; F18 (earlier machine) +13.0 ps on the old slice views | T15b in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | -57.7 ps at sign-off (69 endpoints) before the repair rounds; T14-r2 -8.3 ps | T15b |
-| clk_core period (after ECO), slice | 940 ps | +18.3 ps setup, +9.7 ps hold at sign-off, SIGNOFF PASS (28 checks, with --record after record had failed on E3's figures: power and endpoints moved with the gate copies); two rounds on S13 changed 110 and 76 instances (0.19%, 0.13%), largest move 0.11 um | E4 in runs/runs.rst, runs/tenth_pass.rst |
+| clk_core period (after ECO), slice | 940 ps | +17.4 ps setup, +9.3 ps hold at sign-off, SIGNOFF PASS (29 checks); two rounds on S13 changed 123 and 104 instances (0.21%, 0.18%), largest move 0.54 um; run again with the committed scripts (E4 before them: +18.3 ps, +9.7 ps) | E5 in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |

@@ -924,6 +924,12 @@ take the same two steps (make eco-top). A revision's sign-off
 configuration names its last round by the variable round, and ``-D
 round=NAME`` reads an earlier one.
 
+The top's repair after global routing is a setup repair only. Its hold repair
+stalled on T15b, adding one buffer and legalizing the whole design in each of
+230 passes at -16.8 ps on one scan input, so hold is repaired at the tree
+stage on the placement estimate and after detailed routing on extracted
+wires.
+
 The same script closes the frozen revision at the top after detailed routing
 (make repair-top). The spine's long nets route 40 to 100% slower than the
 global route's estimate, which only extracted wires show, so the routed top is

@@ -137,6 +137,11 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   and the worst are cfg_rdata[28] and three scan_out ports on the south edge; port skew
   (63.9 ps against 49) and clock slew (one pin) miss too (runs/ninth_pass.rst,
   runs/eleventh_pass.rst).
+- The tree builder gives the top's ungated registers, spread along the whole spine, a tree
+  whose far branch to the token and credit registers of slices 3 and 7 is 137 ps later than
+  its near end (T15b, tree stage). That spread sets the clock skew through the hierarchy
+  and, since the gate balance moved that tree to the gates' mean, the insertion past 595 ps;
+  two trials of the tree builder's own settings did not narrow it (runs/twelfth_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
   26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).

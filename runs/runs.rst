@@ -511,6 +511,15 @@ records are in trial_placement.rst.
      - 0
      - 0 (router); 117 slew pins over (worst 478 ps), port skew 115.7 ps (4 of 683 over), clock slew 121 ps (9 pins)
      -
+   * - T15b-r1
+     - arbutus_rsu
+     - T15b's first repair round (variant repair_1, leaf tuning), in detailed routing at the end of the pass
+     - -55.00 before, +20.83 estimated
+     -
+     - -56.30 before, +5.03 estimated
+     -
+     - not finished
+     - 326 of 44,403 instances changed (0.73%), largest move 0.27 um
    * - t15c
      - arbutus_rsu
      - T15b's placement, clock tree with CTS_BUF_DISTANCE = 60
@@ -540,4 +549,4 @@ analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. T
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, and those
-of E5, T15, T15b, t15c and t15d in twelfth_pass.rst.
+of E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst.

@@ -256,3 +256,22 @@ at 940 ps (``signoff run signoff/rsu_slice_eco940.toml -D round=e5eco``)::
 With the changed nets on their global route, the first round's estimate now
 lies within 2 ps of sign-off, where it lay 15 ps above it. The record check
 passes against E4's recorded figures.
+
+T15b-r1: the first repair round
+===============================
+
+``make repair-top`` started from T15b with sign-off's extraction of it. The
+round's report (flow/reports of variant repair_1)::
+
+    start: 6_final.odb, setup -55.00 ps (TNS -583.41), hold -56.30 ps
+    clock tune: 12 strays moved, 11 of 509 leaves delayed with 11 buffers of about 24.3 ps, 0 buffers at slice pins
+    after repair (changed nets estimated): setup 20.83 ps (TNS 0.00), hold 5.03 ps
+    changes: 307 added, 0 removed, 19 resized, 0 moved, 326 of 44403 instances (0.73%), largest move 0.27 um
+
+The leaf of u_intake/error_swept, the worst capture, wanted three stages
+and got none, since the hold slack of its registers' inputs (-0.4 ps) left
+no room above the tuning's -20 ps floor; the repair then met setup on that
+path by sizing. The hold repair, which had stalled at the global route,
+ended at +5.03 ps after 24 buffers on sign-off's extraction. The round was
+in detailed routing when this record was written, and its sign-off figures
+are not in this pass.

@@ -173,5 +173,6 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
 `make ci` took 45 minutes at commit 7c54031 on this machine's predecessor, with 14 of its 15
 cores taken by two routing runs. Since then the unit tests, both levels' sign-off checks and the
 slice flow run side by side (`make ci`, -j4), and CI's own run at the landing of commit 955e1f4
-took 1,039 s (17.3 minutes) from an empty checkout, against an aim of 20 minutes. It has not
-been timed on an idle machine here.
+took 1,039 s (17.3 minutes) from an empty checkout, against an aim of 20 minutes. `make ci`
+from an empty clone at commit 6067b3a took 23.7 minutes with a repair round routing on 8 threads
+beside it. It has not been timed on an idle machine here.

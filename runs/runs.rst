@@ -513,12 +513,12 @@ records are in trial_placement.rst.
      -
    * - T15b-r1
      - arbutus_rsu
-     - T15b's first repair round (variant repair_1, leaf tuning), in detailed routing at the end of the pass
-     - -55.00 before, +20.83 estimated
-     -
-     - -56.30 before, +5.03 estimated
-     -
-     - not finished
+     - T15b's first repair round (variant repair_1, leaf tuning), routed, sign-off's timing, slew and clock checks
+     - -55.00 before, +20.83 estimated, -120.9 at sign-off (13 endpoints, fill bus into slice 3)
+     - -0.327 at sign-off
+     - -21.8 at FF (72 endpoints)
+     - 0
+     - 0 (router); 15 slew pins over (worst 602 ps), port skew 137.2 ps, clock slew 113.6 ps (3 pins), output budget -5.4 ps (scan_out[7])
      - 326 of 44,403 instances changed (0.73%), largest move 0.27 um
    * - t15c
      - arbutus_rsu

@@ -272,6 +272,19 @@ The leaf of u_intake/error_swept, the worst capture, wanted three stages
 and got none, since the hold slack of its registers' inputs (-0.4 ps) left
 no room above the tuning's -20 ps floor; the repair then met setup on that
 path by sizing. The hold repair, which had stalled at the global route,
-ended at +5.03 ps after 24 buffers on sign-off's extraction. The round was
-in detailed routing when this record was written, and its sign-off figures
-are not in this pass.
+ended at +5.03 ps after 24 buffers on sign-off's extraction. The round
+routed with no violation, and sign-off's timing, slew and clock checks on it
+(``--out build/signoff/t15b_r1_check``) read::
+
+    fail output_setup/func/SS: -0.005372 ns (at least 0), u_tokens/tok_credit[7]$_SDFF_PN0_/QN to scan_out[7]; 1 of 109 endpoints miss
+    fail setup/func/SS: -0.12091 ns (at least 0), u_fill/slice_fill_data[134]$_SDFF_PN0_/QN to g_slice[3].u_slice/fill_data[134]; 13 of 14108 endpoints miss, by 0.3267 ns in all
+    fail hold/func/FF: -0.021817 ns (at least 0), u_output/key[337]$_SDFFE_PN0P_/QN to u_tokens/g_slice[2].read_ptr[1]$_SDFF_PN0_/SI; 72 of 14108 endpoints miss, by 0.4691 ns in all
+    fail slew/func/SS: 15 pins over; worst input434/A 0.6023 ns (at most 0.32), place16409/A 0.5573 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.1372 ns (at most 0.049), u_tokens/tok_credit[7]$_SDFF_PN0_/CLK at 0.5967, mean 0.4594; 4 of 683 port registers over
+    fail slew/func/TT: 113.64 ps (at most 60), u_tokens/tok_credit[3]$_SDFF_PN0_/CLK; 3 of 4994 pins over
+
+Hold and slew improved (hold -57.7 to -21.8 ps, slew pins 117 to 15), but
+setup came out 141.7 ps below the round's estimate, on the fill bus into
+slice 3, and the late end of the ungated tree (tok_credit[7], 137.2 ps after
+the mean) now also misses an output budget. The cause of the setup gap was
+not analysed in this pass.

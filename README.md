@@ -39,9 +39,10 @@ commit:
   pins over, and port skew 115.7 ps with 4 of 683 port registers outside
   the window (T14: 40), all set by the 137 ps spread of the ungated
   registers' own tree (runs/twelfth_pass.rst, rows in `signoff/pending`).
-  Its first repair round (T15b-r1) estimated +20.83 ps of setup and
-  +5.03 ps of hold on 326 changes (0.73%) and was in detailed routing at
-  this commit; it has no sign-off figures yet.
+  Its first repair round (T15b-r1, 326 changes, 0.73%) estimated
+  +20.83 ps and read -120.9 ps at sign-off on the fill bus into slice 3,
+  with hold -21.8 ps and 15 slew pins over; the cause of that gap is not
+  yet analysed.
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13, run
   again with the committed scripts (E5), give **SIGNOFF PASS** at 940 ps
   (29 checks, setup +17.4 ps, hold +9.3 ps; E4 before: +18.3 ps, +9.7 ps).

@@ -186,7 +186,8 @@ of a pair lie in one row of one slice.
 
 A fill beat writes one pair. fill_addr carries the pair index p (0 to 2047),
 fill_data[127:0] is record 2p and fill_data[255:128] is record 2p+1. fill_ready
-is 1 except during a core reset and while CONTROL.fill_enable is 0. Fill writes
+is 1 except during a core reset and while CONTROL.fill_enable is 0. L1 may
+change or withdraw a beat that has not transferred. Fill writes
 take the SRAM banks ahead of lane reads, so a fill stream slows the tests but is
 never held back by them.
 
@@ -230,8 +231,9 @@ handled as follows:
 
 * A job whose tag matches an open ray adds its leaf to that ray. Its ray
   fields are ignored.
-* A job with any other tag opens a new ray in the lowest-numbered free
-  context, and its ray fields become the ray of that context.
+* A job with any other tag opens a new ray in the lowest-numbered context
+  that is free in the cycle before job_ready rises for it, and its ray fields
+  become the ray of that context.
 * When the last-leaf job of a ray is accepted, the ray closes and no longer
   matches its tag. A later job with the same tag starts a new ray.
 
@@ -241,7 +243,10 @@ every transfer, so at most one job transfers every two cycles. job_ready stays
 0, and holds back every job behind it, while the job at the port needs a new
 context and all four are in use, or while its tag equals that of a closing ray
 or of a list that has not fully left. job_ready is also 0 while
-CONTROL.job_enable is 0.
+CONTROL.job_enable is 0, and until every record of the previous leaf has been
+sent to its slice, which can wait for room in a slice's record queue. A job
+offered one cycle after a 16-record leaf transfers is therefore taken one cycle
+later than by an idle unit.
 
 The traversal unit must keep two rules, or the job link can deadlock:
 
@@ -317,9 +322,11 @@ Throughput
 Each slice's lane starts one sphere test every 12 / MULS cycles and one swept
 test every 36 / MULS cycles, where MULS is read from CONFIG. The eight lanes
 together therefore peak at 8000 x MULS / 12 sphere tests per thousand clk_core
-cycles. With leaves of 16 sphere records sent back to back, up to four rays in
-flight, about a quarter of the tests hitting, no fill and res_ready held at 1,
-the unit sustains at least 90% of that peak. A lane changes between sphere and
+cycles. With rays of eight sphere leaves of 16 records, each ray's leaves sent
+back to back and the next ray right after, up to four rays in flight, about a
+quarter of the tests hitting, no fill and res_ready held at 1, the unit
+sustains at least 90% of that peak. Rays interleaved leaf by leaf, or shorter
+than eight leaves, run below this rate. A lane changes between sphere and
 swept tests only when it is empty, so leaves that alternate between the two
 kinds run below the peak.
 
@@ -532,9 +539,9 @@ clears its bits in clk_core before cfg_ack rises.
      - At that edge, or up to the third edge if the core reset asserted
        less than about 2 clk_cfg cycles before it
 
-A write to CONTROL takes effect in clk_cfg when cfg_ack rises and reaches
-clk_core through synchronizers a few clk_core cycles later. Transfers on the
-core links in between may see either value.
+A write to CONTROL takes effect at the clk_cfg edge at which cfg_ack rises.
+Every transfer on the core links from the 5th clk_core edge after that edge
+sees the new value, and an earlier transfer may see either value.
 
 Registers
 ---------
@@ -593,7 +600,8 @@ listed read 0 and ignore writes.
      - HITS
      - RO
      - 0
-     - Hits put into a list, including those later dropped by overflow
+     - Hits, each counted when it reaches its list, whether or not the list
+       keeps it
    * - 0x20
      - LISTS
      - RO
@@ -744,7 +752,8 @@ rises as given in the table of section *Register port*.
      - Returns CONTROL to 0x7 and abandons a register access in progress
        (cfg_ack stays 0). An ERROR clear in progress may or may not take
        effect. Core traffic goes on, and the new CONTROL value reaches
-       clk_core like a write. Counters, ERROR and records are kept.
+       clk_core like a write, counted from the first clk_cfg edge after
+       rst_cfg_n falls. Counters, ERROR and records are kept.
    * - Both
      - Both of the above.
 

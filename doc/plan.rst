@@ -281,9 +281,10 @@ are flushed as specified in *Arbutus-RSU interface*, section *Lane
 arithmetic*, and a NaN result is always 0x7fc00000, which never reaches a port.
 
 At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 147 for
-a swept pair. The lane switches between the programs only when it is empty, so
-a swept test that follows a sphere waits up to about 84 cycles, and a sphere
-that follows a swept test 131 to 147 cycles. The lane has one token register,
+a swept pair. The lane switches between the programs only when it is empty,
+and it keeps each test until the issue period in which its token leaves has
+ended, so a swept test after a sphere waits up to 84 cycles and a sphere after
+a swept test up to 162 cycles. The lane has one token register,
 and tokens leave in issue order.
 
 The lane accepts a test on test_valid and test_ready and gives at most one

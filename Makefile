@@ -126,7 +126,7 @@ ci-slice:
 
 # Model and unit tests
 unit-tests:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_swept_accuracy.py
 	python3 tests/fp/run_fp_tests.py
 	python3 tests/lane/run_lane.py
 	python3 tests/slice/run_slice_tests.py

@@ -5,8 +5,9 @@ Arbutus-RSU design review
 The plan was reviewed against the requirements before design work began, and
 a second review later worked four more cases through it (R2 rows). A change
 of the floorplan after the first full pass was reviewed the same way (R3
-rows), and a reading of the signed-off 980 ps databases and their scripts
-found seven more (R4 rows). Each row is
+rows), a reading of the signed-off 980 ps databases and their scripts
+found seven more (R4 rows), and a reading of the swept test and of the 940 ps
+revision's checks found two more (R5 rows). Each row is
 a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
 or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
 
@@ -323,3 +324,18 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        1,039 s (17.3 minutes) from an empty checkout, with the unit tests,
        both levels' sign-off checks and the flow side by side (make ci -j4).
      - CI's own timing, stated in the README
+   * - R5-1
+     - A ray from (-13, -13, -4) towards (5, 0, 0) through a strand from
+       (0, 0, 0) to (10, 0, 0) of radius 0.005 gave no hit. The body's
+       quadratic dropped terms that vanish only for an exactly unit direction,
+       and its discriminant cancelled in FP32 (k1sq and kk both about 21022
+       against a true 0.09). Thin strands seen from afar missed 1 to 13% of
+       the rays aimed at their axis.
+     - high
+     - The swept test now works across the ray with the common perpendicular
+       of the ray and the axis, and takes the body's roots from the sphere of
+       the swept family that the ray meets, within the same 36 multiplies, 3
+       square roots and 3 divides.
+     - tests/test_swept_accuracy.py against a geometric reference in double
+       precision, the lane's directed tests at MULS = 2, 3 and 4, and the
+       bench's swept run with distance bounds

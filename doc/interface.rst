@@ -344,8 +344,10 @@ sign bit. copysign takes the sign bit of b, so a zero of either sign gives its
 sign. A sum of three terms is ((x + y) + z), and "a - b" is one subtraction.
 Vector operations act on x, y and z separately.
 
-The arithmetic assumes a unit direction. For any other direction the unit
-performs exactly the same operations, and the result is what they give.
+The traversal unit sends a unit direction rounded to FP32, so d.d differs from
+1 by a few units in the last place. Both tests treat d as exactly unit, which
+leaves an error of the same order in a distance. The unit performs the same
+operations for any other direction, and the result is what they give.
 
 Sphere test
 -----------
@@ -378,72 +380,97 @@ Swept test
 ----------
 
 End 0 is centre c0 with radius r0 (even record), end 1 is centre c1 with
-radius r1 (odd record). 36 multiplies, 3 square roots and 3 divides:
+radius r1 (odd record). The test works in the plane across the ray: l0 is the
+perpendicular from the ray to c0, ap the part of the axis across the ray, and
+n the common perpendicular of the ray and the axis, so that no term cancels
+for a thin swept sphere seen from afar. 36 multiplies, 3 square roots and 3
+divides:
 
 ::
 
     f0   = c0 - o                vector subtract
-    p    = f0 * d                vector multiply
-    b0   = (px + py) + pz
+    p0   = f0 * d                vector multiply
+    b0   = (p0x + p0y) + p0z
     e    = b0 * d                vector multiply
     l0   = f0 - e                vector subtract
-    s    = l0 * l0               vector multiply
-    ll0  = (sx + sy) + sz
-    rsq0 = r0 * r0
-    disc0 = rsq0 - ll0
 
-    ba   = c1 - c0               vector subtract
-    g    = l0 + ba               vector add
-    w    = ba * d                vector multiply
+    a    = c1 - c0               vector subtract
+    w    = a * d                 vector multiply
     m2   = (wx + wy) + wz
-    h3   = m2 * d                vector multiply
-    l1   = g - h3                vector subtract
-    v    = l1 * l1               vector multiply
-    ll1  = (vx + vy) + vz
-    rsq1 = r1 * r1
-    disc1 = rsq1 - ll1
-    m2sq = m2 * m2
-    cc1  = m2sq - disc1
+    h    = m2 * d                vector multiply
+    ap   = a - h                 vector subtract
+    pp   = ap * ap               vector multiply
+    p    = (ppx + ppy) + ppz
+    qq   = l0 * ap               vector multiply
+    q    = (qqx + qqy) + qqz
+    al   = q / p                 +0 if the quotient is infinite or NaN
+    na   = al * ap               vector multiply
+    n    = l0 - na               vector subtract
+    nn   = n * n                 vector multiply
+    hh   = (nnx + nny) + nnz
 
-    a    = ba * ba               vector multiply
-    m0   = (ax + ay) + az
-    z    = ba * l0               vector multiply
-    mp   = (zx + zy) + zz
-    rd   = r0 - r1
-    rdsq = rd * rd
-    d2   = m0 - rdsq
-    k2   = d2 - m2sq
-    rda  = rd * r0
-    u    = rda + mp
-    k1   = m2 * u
-    dd   = d2 * disc0
-    uu   = u * u
-    k0   = (-dd) - uu
-    k1sq = k1 * k1
-    kk   = k0 * k2
-    hq   = k1sq - kk
+    r0sq = r0 * r0
+    r1sq = r1 * r1
+    r01  = r0 * r1
+    aq   = al * q
+    ll0  = hh + aq
+    disc0h = r0sq - hh
+    disc0 = disc0h - aq
+    qp   = q + p
+    x1   = al * qp
+    y1   = x1 + qp
+    ll1  = hh + y1
+    disc1 = r1sq - ll1
+
+    rdsq = (r0sq + r1sq) - (r01 + r01)
+    r0rd = r0sq - r01
+    k2   = p - rdsq
+    bb   = r0rd + q
+    t1   = p * disc0h
+    t2   = rdsq * ll0
+    z    = r0rd * q
+    dl   = (t1 + t2) + (z + z)
+    m2sq = m2 * m2
+    d2   = m2sq + k2
+    g    = dl / d2
 
     s0   = sqrt(disc0)
     s1   = sqrt(disc1)
-    sh   = sqrt(hq)
-    q1   = m2 + copysign(s1, m2)
-    t1   = cc1 / q1
-    qb   = (-k1) - copysign(sh, k1)
-    ta   = qb / k2
-    tb   = k0 / qb
-    ya   = (ta * m2) - u
-    yb   = (tb * m2) - u
+    sg   = sqrt(g)
+    ms   = m2 * sg
+    w_in = bb + ms
+    w_out = bb - ms
+    mu   = m2 / k2
+    y_in = (-(mu * w_in)) - sg
+    y_out = sg - (mu * w_out)
+    near1 = m2 - s1
+    far1 = m2 + s1
 
     candidates, in this order     valid when
     -s0                           disc0 >= 0
     +s0                           disc0 >= 0
-    q1                            disc1 >= 0
-    t1                            disc1 >= 0
-    ta                            hq >= 0 and ya > 0 and ya < d2
-    tb                            hq >= 0 and yb > 0 and yb < d2
+    near1                         disc1 >= 0
+    far1                          disc1 >= 0
+    y_in                          w_in strictly between 0 and -k2
+    y_out                         w_out strictly between 0 and -k2
 
 The swept candidates are distances from the point o + b0 d, not from the
-origin.
+origin. Of the spheres swept between the two ends, y_in is the entry into the
+one that the ray enters first and y_out the exit from the one that it leaves
+last. Each such sphere lies at -w / k2 along the axis (0 at c0, 1 at c1), and
+g is the square of the half chord that the ray cuts in it.
+
+The result is the entry into the hull, or its final exit for a ray that
+starts inside, to within the rounding of the operations, with two exceptions.
+For a ray that is close to parallel with a line of the body's cone (k2 close
+to 0 while r0 and r1 differ), the body's root that stays finite loses
+accuracy, because w cancels there and mu grows. With r0 = 1, r1 = 0.3 and a
+length of 10, rays within a relative angle of about 4e-5 of that direction
+give distances up to 30 times r1 in error. A ray that crosses a swept sphere at
+a shallow angle to its axis carries the rounding of c0 - o, about 2^-24 times
+the distance from the origin, divided by that angle (measured up to 2.1 times
+this figure). The figures are from ``python3 tests/swept_probe.py --rays 20000
+--band-rays 4000 --seed 2024``.
 
 Result rule
 -----------
@@ -485,18 +512,20 @@ The ray starts inside it at o = (5, 0, 0), with d = (1, 0, 0) and tmax = 100.
 
    * - Quantity
      - Value
-   * - b0, disc0
-     - -5, 1
-   * - m2, disc1, cc1
-     - 10, 1, 99
-   * - k2, k1, k0, hq
-     - 0, 0, -100, 0
-   * - Cap 0 candidates (-s0, +s0)
-     - -1, +1
-   * - Cap 1 candidates (q1, t1)
-     - 11, 9
-   * - Body candidates (ta, tb)
-     - NaN (qb = -0, -0 / 0), +inf (-100 / -0), both invalid
+   * - b0, m2
+     - -5, 10
+   * - p, q, al, hh
+     - 0, 0, +0 (0 / 0 is NaN), 0
+   * - disc0, disc1
+     - 1, 1
+   * - k2, d2, dl, g
+     - 0, 100, 0, 0
+   * - w_in, w_out, mu
+     - 0, 0, +inf
+   * - Body candidates (y_in, y_out)
+     - NaN, NaN, both invalid (w is not strictly between 0 and -0)
+   * - Cap candidates (-s0, +s0, near1, far1)
+     - -1, +1, 9, 11
    * - lo, hi
      - -1, 11
    * - t_in, t_out

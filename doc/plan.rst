@@ -241,8 +241,9 @@ beat already reads the new record, which gives the ordering rule of
 Lane
 ====
 
-The lane is one shared datapath with MULS FP32 multipliers, MULS + 1 adders,
-one square-root unit and one divider. Both programs, sphere and swept, are
+The lane is one shared datapath with MULS FP32 multipliers, as many adders as
+the busier program needs in its period (3 at MULS = 2, 5 at MULS = 3 and 6 at
+MULS = 4), one square-root unit and one divider. Both programs, sphere and swept, are
 written as operation lists in rsu_lane_pkg. Constant functions in that package
 compute a static modulo schedule for each program from the unit latencies,
 assign every value to a register and size the storage, so the schedule follows
@@ -280,11 +281,11 @@ candidates are selected in 3 register stages. Subnormal operands and results
 are flushed as specified in *Arbutus-RSU interface*, section *Lane
 arithmetic*, and a NaN result is always 0x7fc00000, which never reaches a port.
 
-At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 147 for
-a swept pair. The lane switches between the programs only when it is empty,
-and it keeps each test until the issue period in which its token leaves has
-ended, so a swept test after a sphere waits up to 84 cycles and a sphere after
-a swept test up to 162 cycles. The lane has one token register,
+At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 200 for
+a swept pair (166 at MULS = 4). The lane switches between the programs only
+when it is empty, and it keeps each test until the issue period in which its
+token leaves has ended, so a swept test after a sphere waits up to 84 cycles and
+a sphere after a swept test up to 216 cycles. The lane has one token register,
 and tokens leave in issue order.
 
 The lane accepts a test on test_valid and test_ready and gives at most one

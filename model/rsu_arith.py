@@ -183,76 +183,93 @@ def _swept(rays, records0, records1):
         b0 = dot3(f0, d)
         e = [mul(b0, d[i]) for i in range(3)]
         l0 = [sub(f0[i], e[i]) for i in range(3)]
-        ll0 = dot3(l0, l0)
-        rsq0 = mul(r0, r0)
-        disc0 = sub(rsq0, ll0)
 
-        # end 1 in the shifted frame
-        ba = [sub(c1[i], c0[i]) for i in range(3)]
-        g = [add(l0[i], ba[i]) for i in range(3)]
-        m2 = dot3(ba, d)
-        h3 = [mul(m2, d[i]) for i in range(3)]
-        l1 = [sub(g[i], h3[i]) for i in range(3)]
-        ll1 = dot3(l1, l1)
-        rsq1 = mul(r1, r1)
-        disc1 = sub(rsq1, ll1)
+        # axis across the ray
+        a = [sub(c1[i], c0[i]) for i in range(3)]
+        m2 = dot3(a, d)
+        h = [mul(m2, d[i]) for i in range(3)]
+        ap = [sub(a[i], h[i]) for i in range(3)]
+        p = dot3(ap, ap)
+        q = dot3(l0, ap)
+
+        # perpendicular from the ray to the axis; a quotient that is not finite
+        # (p = 0, axis along the ray) is taken as +0
+        al = div(q, p)
+        al = np.where(np.isfinite(al), al, ZERO).astype(np.float32)
+        na = [mul(al, ap[i]) for i in range(3)]
+        n = [sub(l0[i], na[i]) for i in range(3)]
+        hh = dot3(n, n)
+
+        # end caps
+        r0sq = mul(r0, r0)
+        r1sq = mul(r1, r1)
+        r01 = mul(r0, r1)
+        aq = mul(al, q)
+        ll0 = add(hh, aq)
+        disc0h = sub(r0sq, hh)
+        disc0 = sub(disc0h, aq)
+        qp = add(q, p)
+        x1 = mul(al, qp)
+        y1 = add(x1, qp)
+        ll1 = add(hh, y1)
+        disc1 = sub(r1sq, ll1)
+
+        # body
+        r01d = add(r01, r01)
+        rs = add(r0sq, r1sq)
+        rdsq = sub(rs, r01d)
+        r0rd = sub(r0sq, r01)
+        k2 = sub(p, rdsq)
+        bb = add(r0rd, q)
+        t1 = mul(p, disc0h)
+        t2 = mul(rdsq, ll0)
+        z = mul(r0rd, q)
+        z2 = add(z, z)
+        dlp = add(t1, t2)
+        dl = add(dlp, z2)
         m2sq = mul(m2, m2)
-        cap1_product = sub(m2sq, disc1)
-
-        # body coefficients
-        m0 = dot3(ba, ba)
-        mp = dot3(ba, l0)
-        rd = sub(r0, r1)
-        rdsq = mul(rd, rd)
-        d2 = sub(m0, rdsq)
-        k2 = sub(d2, m2sq)
-        rda = mul(rd, r0)
-        u = add(rda, mp)
-        k1 = mul(m2, u)
-        dd = mul(d2, disc0)
-        uu = mul(u, u)
-        k0 = sub(-dd, uu)
-        k1sq = mul(k1, k1)
-        kk = mul(k0, k2)
-        hq = sub(k1sq, kk)
+        d2 = add(m2sq, k2)
+        g = div(dl, d2)
 
         # roots
         s0 = sqrt(disc0)
         s1 = sqrt(disc1)
-        sh = sqrt(hq)
+        sg = sqrt(g)
+        ms = mul(m2, sg)
+        w_in = add(bb, ms)
+        w_out = sub(bb, ms)
+        mu = div(m2, k2)
+        mwi = mul(mu, w_in)
+        mwo = mul(mu, w_out)
+        y_in = sub(-mwi, sg)
+        y_out = sub(sg, mwo)
+        near1 = sub(m2, s1)
+        far1 = add(m2, s1)
 
-        q1 = add(m2, copysign(s1, m2))
-        t1 = div(cap1_product, q1)
-
-        qb = sub(-k1, copysign(sh, k1))
-        ta = div(qb, k2)
-        tb = div(k0, qb)
-        ya = sub(mul(ta, m2), u)
-        yb = sub(mul(tb, m2), u)
-
-        # candidates in listed order
-        cap0_ok = disc0 >= 0
-        cap1_ok = disc1 >= 0
-        body_ok = hq >= 0
-        ta_ok = body_ok & (ya > 0) & (ya < d2)
-        tb_ok = body_ok & (yb > 0) & (yb < d2)
+        # candidates in listed order; a body root holds when its w lies
+        # strictly between 0 and -k2
+        nk2 = -k2
+        in_ok = ((w_in < 0) & (nk2 < w_in)) | ((w_in > 0) & (w_in < nk2))
+        out_ok = ((w_out < 0) & (nk2 < w_out)) | ((w_out > 0) & (w_out < nk2))
+        cap0_ok = ~np.isnan(s0)
+        cap1_ok = ~np.isnan(s1)
         low, high, have = _select([
             (-s0, cap0_ok), (s0, cap0_ok),
-            (q1, cap1_ok), (t1, cap1_ok),
-            (ta, ta_ok), (tb, tb_ok),
+            (near1, cap1_ok), (far1, cap1_ok),
+            (y_in, in_ok), (y_out, out_ok),
         ])
 
         t_in = add(b0, low)
         t_out = add(b0, high)
         hit, dist_bits, dist = _decide(t_in, t_out, have, tmax)
 
-    v.update(f0=f0, b0=b0, e=e, l0=l0, ll0=ll0, rsq0=rsq0, disc0=disc0,
-             ba=ba, g=g, m2=m2, h3=h3, l1=l1, ll1=ll1, rsq1=rsq1, disc1=disc1,
-             m2sq=m2sq, c1=cap1_product, m0=m0, mp=mp, rd=rd, rdsq=rdsq,
-             d2=d2, k2=k2, rda=rda, u=u, k1=k1, dd=dd, uu=uu, k0=k0,
-             k1sq=k1sq, kk=kk, hq=hq, s0=s0, s1=s1, sh=sh, q1=q1, t1=t1,
-             qb=qb, ta=ta, tb=tb, ya=ya, yb=yb, lo=low, hi=high,
-             t_in=t_in, t_out=t_out, dist=dist)
+    v.update(f0=f0, b0=b0, e=e, l0=l0, a=a, m2=m2, h=h, ap=ap, p=p, q=q, al=al,
+             na=na, n=n, hh=hh, r0sq=r0sq, r1sq=r1sq, r01=r01, aq=aq, ll0=ll0,
+             disc0h=disc0h, disc0=disc0, qp=qp, x1=x1, y1=y1, ll1=ll1, disc1=disc1,
+             rdsq=rdsq, r0rd=r0rd, k2=k2, bb=bb, t1=t1, t2=t2, z=z, dl=dl,
+             m2sq=m2sq, d2=d2, g=g, s0=s0, s1=s1, sg=sg, ms=ms, w_in=w_in,
+             w_out=w_out, mu=mu, y_in=y_in, y_out=y_out, near1=near1, far1=far1,
+             lo=low, hi=high, t_in=t_in, t_out=t_out, dist=dist)
     return hit, dist_bits, v
 
 

@@ -106,6 +106,10 @@ module rsu_lane
     $error("select outputs scheduled apart");
   end
 
+  if (ADDERS > unit_base(U_MUL) || MULS > unit_base(U_SQRT) - unit_base(U_MUL)) begin : g_unit_check
+    $error("more arithmetic units than storing slots");
+  end
+
   if (DEPTH > MAX_STAGES || registers_used(ALLOC_SPHERE, 0) > MAX_REGS || registers_used(ALLOC_SWEPT, 0) > MAX_REGS ||
       registers_used(ALLOC_SPHERE, 1) > MAX_CHAINS || registers_used(ALLOC_SWEPT, 1) > MAX_CHAINS) begin : g_depth_check
     $error("lane storage exceeds the table sizes");
@@ -462,6 +466,8 @@ module rsu_lane
     .result    (source[U_SQRT * MAX_INST])
   );
 
+  logic [31:0] quotient;
+
   rsu_fp_div #(
     .INTERVAL (interval(MULS))
   ) u_div (
@@ -471,8 +477,18 @@ module rsu_lane
     .a         (operand_q[PORT_DIV]),
     .b         (operand_q[PORT_DIV + 1]),
     .out_valid (),
-    .result    (source[U_DIV * MAX_INST])
+    .result    (quotient)
   );
+
+  // Replace an infinite or NaN quotient by +0 in the cycle that a finite-form
+  // operation's result is taken
+  localparam logic [31:0] FINITE_SPHERE = finite_mask(P_SPHERE, MULS, SCHED_SPHERE);
+  localparam logic [31:0] FINITE_SWEPT = finite_mask(P_SWEPT, MULS, SCHED_SWEPT);
+
+  logic finite_now;
+
+  assign finite_now = program_q ? |(FINITE_SWEPT & phase_hot_q) : |(FINITE_SPHERE & phase_hot_q);
+  assign source[U_DIV * MAX_INST] = (finite_now && quotient[30:23] == 8'hff) ? 32'd0 : quotient;
 
   rsu_lane_select u_select (
     .clk   (clk_core),
@@ -480,11 +496,11 @@ module rsu_lane
     .root0 (operand_q[PORT_SELECT]),
     .near1 (operand_q[PORT_SELECT + 1]),
     .far1  (operand_q[PORT_SELECT + 2]),
-    .ta    (operand_q[PORT_SELECT + 3]),
-    .tb    (operand_q[PORT_SELECT + 4]),
-    .ya    (operand_q[PORT_SELECT + 5]),
-    .yb    (operand_q[PORT_SELECT + 6]),
-    .d2    (operand_q[PORT_SELECT + 7]),
+    .y_in  (operand_q[PORT_SELECT + 3]),
+    .y_out (operand_q[PORT_SELECT + 4]),
+    .w_in  (operand_q[PORT_SELECT + 5]),
+    .w_out (operand_q[PORT_SELECT + 6]),
+    .k2    (operand_q[PORT_SELECT + 7]),
     .low   (source[U_LOW * MAX_INST]),
     .high  (source[U_HIGH * MAX_INST])
   );

@@ -25,6 +25,8 @@ package rsu_lane_pkg;
   localparam int F_COPY = 2;
   localparam int F_NEG_SUB = 3;
   localparam int F_NEG_COPY = 4;
+  // divider form: a quotient that is infinite or NaN is replaced by +0
+  localparam int F_FINITE = 5;
 
   // sizes of the tables
   localparam int MAX_OPS = 96;
@@ -107,80 +109,88 @@ package rsu_lane_pkg;
   localparam int W_L0X = 11;
   localparam int W_L0Y = 12;
   localparam int W_L0Z = 13;
-  localparam int W_SX = 14;
-  localparam int W_SY = 15;
-  localparam int W_SZ = 16;
-  localparam int W_LL0P = 17;
-  localparam int W_LL0 = 18;
-  localparam int W_RSQ0 = 19;
-  localparam int W_DISC0 = 20;
-  localparam int W_BAX = 21;
-  localparam int W_BAY = 22;
-  localparam int W_BAZ = 23;
-  localparam int W_GX = 24;
-  localparam int W_GY = 25;
-  localparam int W_GZ = 26;
-  localparam int W_WX = 27;
-  localparam int W_WY = 28;
-  localparam int W_WZ = 29;
-  localparam int W_M2P = 30;
-  localparam int W_M2 = 31;
-  localparam int W_HX = 32;
-  localparam int W_HY = 33;
-  localparam int W_HZ = 34;
-  localparam int W_L1X = 35;
-  localparam int W_L1Y = 36;
-  localparam int W_L1Z = 37;
-  localparam int W_VX = 38;
-  localparam int W_VY = 39;
-  localparam int W_VZ = 40;
-  localparam int W_LL1P = 41;
-  localparam int W_LL1 = 42;
-  localparam int W_RSQ1 = 43;
-  localparam int W_DISC1 = 44;
-  localparam int W_M2SQ = 45;
-  localparam int W_C1 = 46;
-  localparam int W_AX = 47;
-  localparam int W_AY = 48;
-  localparam int W_AZ = 49;
-  localparam int W_M0P = 50;
-  localparam int W_M0 = 51;
-  localparam int W_ZX = 52;
-  localparam int W_ZY = 53;
-  localparam int W_ZZ = 54;
-  localparam int W_MPP = 55;
-  localparam int W_MP = 56;
-  localparam int W_RD = 57;
-  localparam int W_RDSQ = 58;
-  localparam int W_D2 = 59;
-  localparam int W_K2 = 60;
-  localparam int W_RDA = 61;
-  localparam int W_U = 62;
-  localparam int W_K1 = 63;
-  localparam int W_DD = 64;
-  localparam int W_UU = 65;
-  localparam int W_K0 = 66;
-  localparam int W_K1SQ = 67;
-  localparam int W_KK = 68;
-  localparam int W_HQ = 69;
-  localparam int W_S0 = 70;
-  localparam int W_S1 = 71;
-  localparam int W_SH = 72;
-  localparam int W_Q1 = 73;
-  localparam int W_T1 = 74;
-  localparam int W_QB = 75;
-  localparam int W_TA = 76;
-  localparam int W_TB = 77;
-  localparam int W_TAM = 78;
-  localparam int W_YA = 79;
-  localparam int W_TBM = 80;
-  localparam int W_YB = 81;
-  localparam int W_LO = 82;
-  localparam int W_HI = 83;
-  localparam int W_TIN = 84;
-  localparam int W_TOUT = 85;
-  localparam int W_TOKEN = 86;
-  localparam int W_OPS = 87;
+  localparam int W_AX = 14;
+  localparam int W_AY = 15;
+  localparam int W_AZ = 16;
+  localparam int W_WX = 17;
+  localparam int W_WY = 18;
+  localparam int W_WZ = 19;
+  localparam int W_M2P = 20;
+  localparam int W_M2 = 21;
+  localparam int W_HX = 22;
+  localparam int W_HY = 23;
+  localparam int W_HZ = 24;
+  localparam int W_APX = 25;
+  localparam int W_APY = 26;
+  localparam int W_APZ = 27;
+  localparam int W_PPX = 28;
+  localparam int W_PPY = 29;
+  localparam int W_PPZ = 30;
+  localparam int W_PPP = 31;
+  localparam int W_P = 32;
+  localparam int W_QQX = 33;
+  localparam int W_QQY = 34;
+  localparam int W_QQZ = 35;
+  localparam int W_QP0 = 36;
+  localparam int W_Q = 37;
+  localparam int W_AL = 38;
+  localparam int W_NAX = 39;
+  localparam int W_NAY = 40;
+  localparam int W_NAZ = 41;
+  localparam int W_NX = 42;
+  localparam int W_NY = 43;
+  localparam int W_NZ = 44;
+  localparam int W_NNX = 45;
+  localparam int W_NNY = 46;
+  localparam int W_NNZ = 47;
+  localparam int W_HHP = 48;
+  localparam int W_HH = 49;
+  localparam int W_R0SQ = 50;
+  localparam int W_R1SQ = 51;
+  localparam int W_R01 = 52;
+  localparam int W_AQ = 53;
+  localparam int W_LL0 = 54;
+  localparam int W_D0H = 55;
+  localparam int W_DISC0 = 56;
+  localparam int W_QPS = 57;
+  localparam int W_X1 = 58;
+  localparam int W_Y1 = 59;
+  localparam int W_LL1 = 60;
+  localparam int W_DISC1 = 61;
+  localparam int W_R01D = 62;
+  localparam int W_RS = 63;
+  localparam int W_RDSQ = 64;
+  localparam int W_R0RD = 65;
+  localparam int W_K2 = 66;
+  localparam int W_BB = 67;
+  localparam int W_T1 = 68;
+  localparam int W_T2 = 69;
+  localparam int W_Z = 70;
+  localparam int W_Z2 = 71;
+  localparam int W_DLP = 72;
+  localparam int W_DL = 73;
+  localparam int W_M2SQ = 74;
+  localparam int W_D2 = 75;
+  localparam int W_G = 76;
+  localparam int W_S0 = 77;
+  localparam int W_S1 = 78;
+  localparam int W_SG = 79;
+  localparam int W_MS = 80;
+  localparam int W_WIN = 81;
+  localparam int W_WOUT = 82;
+  localparam int W_MU = 83;
+  localparam int W_MWI = 84;
+  localparam int W_MWO = 85;
+  localparam int W_YIN = 86;
+  localparam int W_YOUT = 87;
+  localparam int W_NEAR1 = 88;
+  localparam int W_FAR1 = 89;
+  localparam int W_LO = 90;
+  localparam int W_HI = 91;
+  localparam int W_TIN = 92;
+  localparam int W_TOUT = 93;
+  localparam int W_TOKEN = 94;
+  localparam int W_OPS = 95;
 
   // Operation word: [2:0] kind, [5:3] form, [6+7j +: 7] source j
   function automatic logic [63:0] op(input int kind, input int form, input int s0, input int s1,
@@ -264,76 +274,84 @@ package rsu_lane_pkg;
       W_L0X: return op2(U_ADD, F_SUB, W_FX, W_EX);
       W_L0Y: return op2(U_ADD, F_SUB, W_FY, W_EY);
       W_L0Z: return op2(U_ADD, F_SUB, W_FZ, W_EZ);
-      W_SX: return op2(U_MUL, F_ADD, W_L0X, W_L0X);
-      W_SY: return op2(U_MUL, F_ADD, W_L0Y, W_L0Y);
-      W_SZ: return op2(U_MUL, F_ADD, W_L0Z, W_L0Z);
-      W_LL0P: return op2(U_ADD, F_ADD, W_SX, W_SY);
-      W_LL0: return op2(U_ADD, F_ADD, W_LL0P, W_SZ);
-      W_RSQ0: return op2(U_MUL, F_ADD, I_R0, I_R0);
-      W_DISC0: return op2(U_ADD, F_SUB, W_RSQ0, W_LL0);
-      W_BAX: return op2(U_ADD, F_SUB, I_C1X, I_C0X);
-      W_BAY: return op2(U_ADD, F_SUB, I_C1Y, I_C0Y);
-      W_BAZ: return op2(U_ADD, F_SUB, I_C1Z, I_C0Z);
-      W_GX: return op2(U_ADD, F_ADD, W_L0X, W_BAX);
-      W_GY: return op2(U_ADD, F_ADD, W_L0Y, W_BAY);
-      W_GZ: return op2(U_ADD, F_ADD, W_L0Z, W_BAZ);
-      W_WX: return op2(U_MUL, F_ADD, W_BAX, I_DX);
-      W_WY: return op2(U_MUL, F_ADD, W_BAY, I_DY);
-      W_WZ: return op2(U_MUL, F_ADD, W_BAZ, I_DZ);
+      W_AX: return op2(U_ADD, F_SUB, I_C1X, I_C0X);
+      W_AY: return op2(U_ADD, F_SUB, I_C1Y, I_C0Y);
+      W_AZ: return op2(U_ADD, F_SUB, I_C1Z, I_C0Z);
+      W_WX: return op2(U_MUL, F_ADD, W_AX, I_DX);
+      W_WY: return op2(U_MUL, F_ADD, W_AY, I_DY);
+      W_WZ: return op2(U_MUL, F_ADD, W_AZ, I_DZ);
       W_M2P: return op2(U_ADD, F_ADD, W_WX, W_WY);
       W_M2: return op2(U_ADD, F_ADD, W_M2P, W_WZ);
       W_HX: return op2(U_MUL, F_ADD, W_M2, I_DX);
       W_HY: return op2(U_MUL, F_ADD, W_M2, I_DY);
       W_HZ: return op2(U_MUL, F_ADD, W_M2, I_DZ);
-      W_L1X: return op2(U_ADD, F_SUB, W_GX, W_HX);
-      W_L1Y: return op2(U_ADD, F_SUB, W_GY, W_HY);
-      W_L1Z: return op2(U_ADD, F_SUB, W_GZ, W_HZ);
-      W_VX: return op2(U_MUL, F_ADD, W_L1X, W_L1X);
-      W_VY: return op2(U_MUL, F_ADD, W_L1Y, W_L1Y);
-      W_VZ: return op2(U_MUL, F_ADD, W_L1Z, W_L1Z);
-      W_LL1P: return op2(U_ADD, F_ADD, W_VX, W_VY);
-      W_LL1: return op2(U_ADD, F_ADD, W_LL1P, W_VZ);
-      W_RSQ1: return op2(U_MUL, F_ADD, I_R1, I_R1);
-      W_DISC1: return op2(U_ADD, F_SUB, W_RSQ1, W_LL1);
+      W_APX: return op2(U_ADD, F_SUB, W_AX, W_HX);
+      W_APY: return op2(U_ADD, F_SUB, W_AY, W_HY);
+      W_APZ: return op2(U_ADD, F_SUB, W_AZ, W_HZ);
+      W_PPX: return op2(U_MUL, F_ADD, W_APX, W_APX);
+      W_PPY: return op2(U_MUL, F_ADD, W_APY, W_APY);
+      W_PPZ: return op2(U_MUL, F_ADD, W_APZ, W_APZ);
+      W_PPP: return op2(U_ADD, F_ADD, W_PPX, W_PPY);
+      W_P: return op2(U_ADD, F_ADD, W_PPP, W_PPZ);
+      W_QQX: return op2(U_MUL, F_ADD, W_L0X, W_APX);
+      W_QQY: return op2(U_MUL, F_ADD, W_L0Y, W_APY);
+      W_QQZ: return op2(U_MUL, F_ADD, W_L0Z, W_APZ);
+      W_QP0: return op2(U_ADD, F_ADD, W_QQX, W_QQY);
+      W_Q: return op2(U_ADD, F_ADD, W_QP0, W_QQZ);
+      W_AL: return op2(U_DIV, F_FINITE, W_Q, W_P);
+      W_NAX: return op2(U_MUL, F_ADD, W_AL, W_APX);
+      W_NAY: return op2(U_MUL, F_ADD, W_AL, W_APY);
+      W_NAZ: return op2(U_MUL, F_ADD, W_AL, W_APZ);
+      W_NX: return op2(U_ADD, F_SUB, W_L0X, W_NAX);
+      W_NY: return op2(U_ADD, F_SUB, W_L0Y, W_NAY);
+      W_NZ: return op2(U_ADD, F_SUB, W_L0Z, W_NAZ);
+      W_NNX: return op2(U_MUL, F_ADD, W_NX, W_NX);
+      W_NNY: return op2(U_MUL, F_ADD, W_NY, W_NY);
+      W_NNZ: return op2(U_MUL, F_ADD, W_NZ, W_NZ);
+      W_HHP: return op2(U_ADD, F_ADD, W_NNX, W_NNY);
+      W_HH: return op2(U_ADD, F_ADD, W_HHP, W_NNZ);
+      W_R0SQ: return op2(U_MUL, F_ADD, I_R0, I_R0);
+      W_R1SQ: return op2(U_MUL, F_ADD, I_R1, I_R1);
+      W_R01: return op2(U_MUL, F_ADD, I_R0, I_R1);
+      W_AQ: return op2(U_MUL, F_ADD, W_AL, W_Q);
+      W_LL0: return op2(U_ADD, F_ADD, W_HH, W_AQ);
+      W_D0H: return op2(U_ADD, F_SUB, W_R0SQ, W_HH);
+      W_DISC0: return op2(U_ADD, F_SUB, W_D0H, W_AQ);
+      W_QPS: return op2(U_ADD, F_ADD, W_Q, W_P);
+      W_X1: return op2(U_MUL, F_ADD, W_AL, W_QPS);
+      W_Y1: return op2(U_ADD, F_ADD, W_X1, W_QPS);
+      W_LL1: return op2(U_ADD, F_ADD, W_HH, W_Y1);
+      W_DISC1: return op2(U_ADD, F_SUB, W_R1SQ, W_LL1);
+      W_R01D: return op2(U_ADD, F_ADD, W_R01, W_R01);
+      W_RS: return op2(U_ADD, F_ADD, W_R0SQ, W_R1SQ);
+      W_RDSQ: return op2(U_ADD, F_SUB, W_RS, W_R01D);
+      W_R0RD: return op2(U_ADD, F_SUB, W_R0SQ, W_R01);
+      W_K2: return op2(U_ADD, F_SUB, W_P, W_RDSQ);
+      W_BB: return op2(U_ADD, F_ADD, W_R0RD, W_Q);
+      W_T1: return op2(U_MUL, F_ADD, W_P, W_D0H);
+      W_T2: return op2(U_MUL, F_ADD, W_RDSQ, W_LL0);
+      W_Z: return op2(U_MUL, F_ADD, W_R0RD, W_Q);
+      W_Z2: return op2(U_ADD, F_ADD, W_Z, W_Z);
+      W_DLP: return op2(U_ADD, F_ADD, W_T1, W_T2);
+      W_DL: return op2(U_ADD, F_ADD, W_DLP, W_Z2);
       W_M2SQ: return op2(U_MUL, F_ADD, W_M2, W_M2);
-      W_C1: return op2(U_ADD, F_SUB, W_M2SQ, W_DISC1);
-      W_AX: return op2(U_MUL, F_ADD, W_BAX, W_BAX);
-      W_AY: return op2(U_MUL, F_ADD, W_BAY, W_BAY);
-      W_AZ: return op2(U_MUL, F_ADD, W_BAZ, W_BAZ);
-      W_M0P: return op2(U_ADD, F_ADD, W_AX, W_AY);
-      W_M0: return op2(U_ADD, F_ADD, W_M0P, W_AZ);
-      W_ZX: return op2(U_MUL, F_ADD, W_BAX, W_L0X);
-      W_ZY: return op2(U_MUL, F_ADD, W_BAY, W_L0Y);
-      W_ZZ: return op2(U_MUL, F_ADD, W_BAZ, W_L0Z);
-      W_MPP: return op2(U_ADD, F_ADD, W_ZX, W_ZY);
-      W_MP: return op2(U_ADD, F_ADD, W_MPP, W_ZZ);
-      W_RD: return op2(U_ADD, F_SUB, I_R0, I_R1);
-      W_RDSQ: return op2(U_MUL, F_ADD, W_RD, W_RD);
-      W_D2: return op2(U_ADD, F_SUB, W_M0, W_RDSQ);
-      W_K2: return op2(U_ADD, F_SUB, W_D2, W_M2SQ);
-      W_RDA: return op2(U_MUL, F_ADD, W_RD, I_R0);
-      W_U: return op2(U_ADD, F_ADD, W_RDA, W_MP);
-      W_K1: return op2(U_MUL, F_ADD, W_M2, W_U);
-      W_DD: return op2(U_MUL, F_ADD, W_D2, W_DISC0);
-      W_UU: return op2(U_MUL, F_ADD, W_U, W_U);
-      W_K0: return op2(U_ADD, F_NEG_SUB, W_DD, W_UU);
-      W_K1SQ: return op2(U_MUL, F_ADD, W_K1, W_K1);
-      W_KK: return op2(U_MUL, F_ADD, W_K0, W_K2);
-      W_HQ: return op2(U_ADD, F_SUB, W_K1SQ, W_KK);
+      W_D2: return op2(U_ADD, F_ADD, W_M2SQ, W_K2);
+      W_G: return op2(U_DIV, F_ADD, W_DL, W_D2);
       W_S0: return op2(U_SQRT, F_ADD, W_DISC0, NONE);
       W_S1: return op2(U_SQRT, F_ADD, W_DISC1, NONE);
-      W_SH: return op2(U_SQRT, F_ADD, W_HQ, NONE);
-      W_Q1: return op2(U_ADD, F_COPY, W_M2, W_S1);
-      W_T1: return op2(U_DIV, F_ADD, W_C1, W_Q1);
-      W_QB: return op2(U_ADD, F_NEG_COPY, W_K1, W_SH);
-      W_TA: return op2(U_DIV, F_ADD, W_QB, W_K2);
-      W_TB: return op2(U_DIV, F_ADD, W_K0, W_QB);
-      W_TAM: return op2(U_MUL, F_ADD, W_TA, W_M2);
-      W_YA: return op2(U_ADD, F_SUB, W_TAM, W_U);
-      W_TBM: return op2(U_MUL, F_ADD, W_TB, W_M2);
-      W_YB: return op2(U_ADD, F_SUB, W_TBM, W_U);
-      W_LO: return op(U_LOW, F_ADD, W_S0, W_Q1, W_T1, W_TA, W_TB, W_YA, W_YB, W_D2);
-      W_HI: return op(U_HIGH, F_ADD, W_S0, W_Q1, W_T1, W_TA, W_TB, W_YA, W_YB, W_D2);
+      W_SG: return op2(U_SQRT, F_ADD, W_G, NONE);
+      W_MS: return op2(U_MUL, F_ADD, W_M2, W_SG);
+      W_WIN: return op2(U_ADD, F_ADD, W_BB, W_MS);
+      W_WOUT: return op2(U_ADD, F_SUB, W_BB, W_MS);
+      W_MU: return op2(U_DIV, F_ADD, W_M2, W_K2);
+      W_MWI: return op2(U_MUL, F_ADD, W_MU, W_WIN);
+      W_MWO: return op2(U_MUL, F_ADD, W_MU, W_WOUT);
+      W_YIN: return op2(U_ADD, F_NEG_SUB, W_MWI, W_SG);
+      W_YOUT: return op2(U_ADD, F_SUB, W_SG, W_MWO);
+      W_NEAR1: return op2(U_ADD, F_SUB, W_M2, W_S1);
+      W_FAR1: return op2(U_ADD, F_ADD, W_M2, W_S1);
+      W_LO: return op(U_LOW, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YIN, W_YOUT, W_WIN, W_WOUT, W_K2);
+      W_HI: return op(U_HIGH, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YIN, W_YOUT, W_WIN, W_WOUT, W_K2);
       W_TIN: return op2(U_ADD, F_ADD, W_B0, W_LO);
       W_TOUT: return op2(U_ADD, F_ADD, W_B0, W_HI);
       W_TOKEN: return op(U_DECIDE, F_ADD, W_TIN, W_TOUT, I_TMAX, NONE, NONE, NONE, NONE, NONE);
@@ -617,7 +635,7 @@ package rsu_lane_pkg;
     return at_time(sched, v) + latency(op_kind(program_op(prog, v)), muls);
   endfunction
 
-  // Storage of one program. Per value: [16v +: 5] register, [16v+5 +: 6] stages, [16v+11]
+  // Storage of one program. Per value: [16v +: 6] register, [16v+6 +: 6] stages, [16v+12]
   // chain flag. A value read within one period after it is born shares a register of its
   // unit with other such values whose holding cycles differ modulo the period. A value read
   // later takes a chain of stages shifted once a period. Chains are pooled across units and
@@ -685,7 +703,7 @@ package rsu_lane_pkg;
       end
       if (pick >= 0) begin
         done[pick] = 1'b1;
-        alloc[16*pick +: 16] = 16'(rank) | 16'(stages[pick] << 5) | 16'h0800;
+        alloc[16*pick +: 16] = 16'(rank) | 16'(stages[pick] << 6) | 16'h1000;
         rank++;
       end
     end
@@ -725,7 +743,7 @@ package rsu_lane_pkg;
             end
           end
           used[reg_index] = used[reg_index] | need;
-          alloc[16*pick +: 16] = 16'(reg_index) | 16'(1 << 5);
+          alloc[16*pick +: 16] = 16'(reg_index) | 16'(1 << 6);
         end
       end
     end
@@ -733,15 +751,15 @@ package rsu_lane_pkg;
   endfunction
 
   function automatic int value_reg(input logic [ALLOC_W-1:0] alloc, input int v);
-    return int'(alloc[16*v +: 5]);
+    return int'(alloc[16*v +: 6]);
   endfunction
 
   function automatic int value_stages(input logic [ALLOC_W-1:0] alloc, input int v);
-    return int'(alloc[16*v+5 +: 6]);
+    return int'(alloc[16*v+6 +: 6]);
   endfunction
 
   function automatic bit value_chained(input logic [ALLOC_W-1:0] alloc, input int v);
-    return alloc[16*v+11];
+    return alloc[16*v+12];
   endfunction
 
   // Registers of the busiest unit (chained = 0) or chains (chained = 1) in use
@@ -758,20 +776,20 @@ package rsu_lane_pkg;
 
   // Physical registers shared by both programs. A slot holds one register and the chain
   // behind it: short registers are numbered by storing unit, chains come after them.
-  localparam int STORING_UNITS = 28;
-  localparam int MAX_CHAINS = 32;
+  localparam int STORING_UNITS = 30;
+  localparam int MAX_CHAINS = 64;
   localparam int CHAIN_BASE = STORING_UNITS * MAX_REGS;
   localparam int SLOTS = CHAIN_BASE + MAX_CHAINS;
 
   function automatic int unit_base(input int kind);
     case (kind)
       U_ADD: return 0;
-      U_MUL: return 5;
-      U_SQRT: return 9;
-      U_DIV: return 10;
-      U_LOW: return 11;
-      U_HIGH: return 12;
-      default: return 13;
+      U_MUL: return 7;
+      U_SQRT: return 11;
+      U_DIV: return 12;
+      U_LOW: return 13;
+      U_HIGH: return 14;
+      default: return 15;
     endcase
   endfunction
 
@@ -1029,6 +1047,20 @@ package rsu_lane_pkg;
         if (take) begin
           mask[(at_time(sched, k) - 1) % period(prog, muls)] = 1'b1;
         end
+      end
+    end
+    return mask;
+  endfunction
+
+  // Phases (birth cycle modulo the period) at which the divider's result takes the finite form
+  function automatic logic [31:0] finite_mask(input int prog, input int muls, input logic [SCHED_W-1:0] sched);
+    logic [31:0] mask;
+    logic [63:0] word;
+    mask = '0;
+    for (int k = 0; k < op_count(prog); k++) begin
+      word = program_op(prog, k);
+      if (op_kind(word) == U_DIV && op_form(word) == F_FINITE) begin
+        mask[birth(prog, muls, sched, k) % period(prog, muls)] = 1'b1;
       end
     end
     return mask;

@@ -6,11 +6,11 @@ module rsu_lane_select (
   input  logic [31:0] root0,
   input  logic [31:0] near1,
   input  logic [31:0] far1,
-  input  logic [31:0] ta,
-  input  logic [31:0] tb,
-  input  logic [31:0] ya,
-  input  logic [31:0] yb,
-  input  logic [31:0] d2,
+  input  logic [31:0] y_in,
+  input  logic [31:0] y_out,
+  input  logic [31:0] w_in,
+  input  logic [31:0] w_out,
+  input  logic [31:0] k2,
   output logic [31:0] low,
   output logic [31:0] high
 );
@@ -36,8 +36,11 @@ module rsu_lane_select (
     return result & ~is_nan(x) & ~is_nan(y);
   endfunction
 
-  function automatic logic positive(input logic [31:0] x);
-    return ~x[31] && (x[30:0] != 31'd0) && ~is_nan(x);
+  // Body root test: w strictly between 0 and -k, false for NaN
+  function automatic logic between(input logic [31:0] w, input logic [31:0] k);
+    logic [31:0] bound;
+    bound = {~k[31], k[30:0]};
+    return (less(w, 32'd0) & less(bound, w)) | (less(32'd0, w) & less(w, bound));
   endfunction
 
   // Interval word: [64] valid, [63:32] high, [31:0] low. A later interval replaces a bound
@@ -57,8 +60,8 @@ module rsu_lane_select (
   logic cap0_valid;
   logic near1_valid;
   logic far1_valid;
-  logic ta_valid;
-  logic tb_valid;
+  logic in_valid;
+  logic out_valid;
   logic [64:0] cap0_q;
   logic [64:0] cap1_q;
   logic [64:0] body_q;
@@ -66,14 +69,14 @@ module rsu_lane_select (
   assign cap0_valid = swept & ~is_nan(root0);
   assign near1_valid = ~is_nan(near1);
   assign far1_valid = ~is_nan(far1);
-  assign ta_valid = swept & positive(ya) & less(ya, d2);
-  assign tb_valid = swept & positive(yb) & less(yb, d2);
+  assign in_valid = swept & between(w_in, k2) & ~is_nan(y_in);
+  assign out_valid = swept & between(w_out, k2) & ~is_nan(y_out);
 
   always_ff @(posedge clk) begin
     cap0_q <= merge({cap0_valid, {~root0[31], root0[30:0]}, {~root0[31], root0[30:0]}},
                     {cap0_valid, root0, root0});
     cap1_q <= merge({near1_valid, near1, near1}, {far1_valid, far1, far1});
-    body_q <= merge({ta_valid, ta, ta}, {tb_valid, tb, tb});
+    body_q <= merge({in_valid, y_in, y_in}, {out_valid, y_out, y_out});
   end
 
   // Stage 2: end caps together

@@ -8,6 +8,7 @@ module arbutus_rsu_tb;
   localparam int CMD_DEPTH = 8192;
   localparam int RAY_DEPTH = 1024;
   localparam int ALT_DEPTH = 9 * 1024;
+  localparam int BOUND_DEPTH = 1024;
   localparam int QUEUE_DEPTH = 8192;
   localparam int FILL_DEPTH = 8192;
   localparam int TAGS = 16384;
@@ -156,6 +157,14 @@ module arbutus_rsu_tb;
   logic [63:0] ray_mem [RAY_DEPTH];
   logic [63:0] alt_mem [ALT_DEPTH];
 
+  // Distance bounds from the geometric reference: [127] valid, [95:80] ray,
+  // [75:64] primitive, [63:32] highest and [31:0] lowest distance pattern
+  logic [127:0] bound_mem [BOUND_DEPTH];
+  int bound_first [RAY_DEPTH];
+  int bound_count [RAY_DEPTH];
+  int bounds = 0;
+  int bounds_checked = 0;
+
   // rays
   int ray_count = 0;
   int ray_state [RAY_DEPTH];
@@ -179,6 +188,7 @@ module arbutus_rsu_tb;
   int current_viable = 0;
   logic current_any = 1'b0;
   logic [63:0] current_last_word = '0;
+  logic [63:0] current_words [8];
 
   // port queues
   int job_queue [QUEUE_DEPTH];
@@ -434,6 +444,8 @@ module arbutus_rsu_tb;
       fail($sformatf("ray %0d tag %h beat %0d: expected %h, got %h", r, tag, current_beat, expected, word));
     end
     current_last_word = word;
+    if (current_beat < 8)
+      current_words[current_beat] = word;
     current_beat = current_beat + 1;
     beats_checked = beats_checked + 1;
 
@@ -448,6 +460,7 @@ module arbutus_rsu_tb;
       if (matched < 0 && !current_any)
         fail($sformatf("ray %0d tag %h: the list ended after %0d beats, expected %0d", r, tag, current_beat,
                        alt_words(alt_line(r, 0))));
+      check_bounds(r, current_beat);
       if (matched < 0)
         hits_unknown = 1'b1;
       else
@@ -461,6 +474,28 @@ module arbutus_rsu_tb;
       rays_checked = rays_checked + 1;
       current_ray = -1;
       window_step(r);
+    end
+  endtask
+
+  // check that every bounded primitive of the ray has a hit within its bounds
+  task automatic check_bounds(input int r, input int beats);
+    logic [127:0] bound;
+    logic found;
+    for (int k = bound_first[r]; k < bound_first[r] + bound_count[r]; k++) begin
+      bound = bound_mem[k];
+      found = 1'b0;
+      for (int b = 0; b < beats && b < 8; b++) begin
+        if (current_words[b][62] && current_words[b][43:32] == bound[75:64]
+            && current_words[b][31:0] >= bound[31:0] && current_words[b][31:0] <= bound[63:32])
+          found = 1'b1;
+      end
+      if (!found) begin
+        for (int b = 0; b < beats && b < 8; b++)
+          $display("ray %0d beat %0d: %h", r, b, current_words[b]);
+        fail($sformatf("ray %0d tag %h: no hit of primitive %0d within %h..%h, 0.1 times the smaller radius around the geometric distance",
+                       r, ray_tag(r), bound[75:64], bound[31:0], bound[63:32]));
+      end
+      bounds_checked = bounds_checked + 1;
     end
   endtask
 
@@ -1183,11 +1218,24 @@ module arbutus_rsu_tb;
     $readmemh($sformatf("tests/cases/vectors/%s.cmd", test_name), cmd_mem);
     $readmemh($sformatf("tests/cases/vectors/%s.ray", test_name), ray_mem);
     $readmemh($sformatf("tests/cases/vectors/%s.alt", test_name), alt_mem);
+    for (int k = 0; k < BOUND_DEPTH; k++)
+      bound_mem[k] = '0;
+    for (int r = 0; r < RAY_DEPTH; r++) begin
+      bound_first[r] = 0;
+      bound_count[r] = 0;
+    end
+    $readmemh($sformatf("tests/cases/vectors/%s.bnd", test_name), bound_mem);
+    while (bounds < BOUND_DEPTH && bound_mem[bounds][127]) begin
+      if (bound_count[int'(bound_mem[bounds][95:80])] == 0)
+        bound_first[int'(bound_mem[bounds][95:80])] = bounds;
+      bound_count[int'(bound_mem[bounds][95:80])] = bound_count[int'(bound_mem[bounds][95:80])] + 1;
+      bounds = bounds + 1;
+    end
     for (int k = 0; k < CMD_DEPTH; k++) begin
       if (cmd_mem[k][303:296] == OP_JOB && int'(cmd_mem[k][287:272]) + 1 > ray_count)
         ray_count = int'(cmd_mem[k][287:272]) + 1;
     end
-    $display("run %s: %0d rays", test_name, ray_count);
+    $display("run %s: %0d rays, %0d bounded distances", test_name, ray_count, bounds);
 
     // power-on reset of both domains
     #0.1;
@@ -1274,6 +1322,10 @@ module arbutus_rsu_tb;
     end
     $display("run %s: %0d lists and %0d beats checked, %0d rays cut by resets, %0d port openings, %0d register polls, %0d cycles",
              test_name, rays_checked, beats_checked, rays_dropped, opens_checked, polls, cyc);
+    if (bounds_checked != bounds && rays_dropped == 0)
+      fail($sformatf("%0d of %0d bounded distances checked", bounds_checked, bounds));
+    if (bounds > 0)
+      $display("run %s: %0d distances within their geometric bounds", test_name, bounds_checked);
     $display("BENCH PASS");
     $finish;
   end

@@ -152,43 +152,70 @@ CAPSULE = (record_bits((0, 0, 0), 1), record_bits((10, 0, 0), 1))
 
 
 def test_swept_worked_example():
+    # l0 = 0 and ap = 0, so p = q = 0, al = 0 / 0 taken as +0, hh = 0,
+    # disc0 = disc1 = 1, rdsq = 2 - 2 = 0, k2 = +0, d2 = 100, dl = 0, g = 0,
+    # w_in = w_out = 0, mu = 10 / +0 = +inf, y_in = -(inf * 0) - 0 = NaN,
+    # caps -1, +1, 9, 11, t_in = -5 + -1 = -6, t_out = -5 + 11 = 6
     ray = ray_bits((5, 0, 0), (1, 0, 0), 100)
     trace = swept_trace(ray, *CAPSULE)
     assert trace["b0"] == 0xC0A00000
-    assert trace["c1"] == 0x42C60000
+    assert trace["p"] == 0x00000000
+    assert trace["al"] == 0x00000000
+    assert trace["hh"] == 0x00000000
     assert trace["k2"] == 0x00000000
-    assert trace["k0"] == 0xC2C80000
-    assert trace["hq"] == 0x00000000
-    assert trace["tb"] == 0x7F800000
-    assert math.isnan(arith.b2f(trace["ta"]))
+    assert trace["d2"] == 0x42C80000
+    assert trace["g"] == 0x00000000
+    assert trace["mu"] == 0x7F800000
+    assert math.isnan(arith.b2f(trace["y_in"]))
+    assert math.isnan(arith.b2f(trace["y_out"]))
+    assert trace["near1"] == 0x41100000
+    assert trace["far1"] == 0x41300000
     assert trace["t_in"] == 0xC0C00000
     assert swept_test(ray, *CAPSULE) == (True, 0x40C00000)
 
 
 def test_swept_body_from_outside():
-    # b0 = 5, l0 = (-5,0,0), disc0 = disc1 = -24, m2 = 0, mp = -50, d2 = k2 = 100,
-    # u = -50, k1 = -0, k0 = 2400 - 2500 = -100, hq = 10000, sh = 100,
-    # qb = 0 - (-100) = 100, ta = 1, tb = -1, ya = yb = 50 in (0, 100),
-    # lo = -1, t_in = 4
+    # b0 = 5, l0 = (-5,0,0), m2 = 0, ap = (10,0,0), p = 100, q = -50, al = -0.5,
+    # n = l0 - (-5,0,0) = 0, hh = 0, aq = 25, disc0 = 1 - 25 = -24,
+    # x1 = -0.5 * 50 = -25, ll1 = 25, disc1 = -24, rdsq = r0rd = 0, k2 = 100,
+    # bb = -50, dl = 100 * 1 + 0 + (-0 + -0) = 100, d2 = 100, g = 1, ms = 0,
+    # w_in = w_out = -50 in (-100, 0), mu = 0, y_in = -(-0) - 1 = -1,
+    # y_out = 1 - (-0) = 1, t_in = 5 + -1 = 4
     ray = ray_bits((5, -5, 0), (0, 1, 0), 100)
     trace = swept_trace(ray, *CAPSULE)
-    assert trace["hq"] == 0x461C4000
-    assert trace["ta"] == 0x3F800000
-    assert trace["tb"] == 0xBF800000
-    assert trace["ya"] == 0x42480000
+    assert trace["q"] == 0xC2480000
+    assert trace["al"] == 0xBF000000
+    assert trace["hh"] == 0x00000000
+    assert trace["disc0"] == 0xC1C00000
+    assert trace["k2"] == 0x42C80000
+    assert trace["g"] == 0x3F800000
+    assert trace["w_in"] == 0xC2480000
+    assert trace["y_in"] == 0xBF800000
+    assert trace["y_out"] == 0x3F800000
     assert swept_test(ray, *CAPSULE) == (True, 0x40800000)
 
 
 def test_swept_cap1_only():
-    # radius 5 capsule, ray across x = 13: b0 = 20, disc0 = 25 - 169 < 0,
-    # l1 = (-3,0,0), disc1 = 16, q1 = 0 + 4, t1 = -16 / 4 = -4,
-    # body roots 5 and -5 have ya = yb = 130 > d2 = 100, t_in = 20 - 4 = 16
+    # radius 5 capsule, ray across x = 13: b0 = 20, l0 = (-13,0,0), p = 100,
+    # q = -130, al = RN(-1.3) = 0xBFA66666, al * 10 is a tie that rounds to
+    # -13, so n = 0 and hh = 0; aq = RN(al * -130) = 169, disc0 = 25 - 169 < 0,
+    # qp = -30, x1 = RN(al * -30) = 39, y1 = 9, disc1 = 25 - 9 = 16,
+    # near1 = -4, far1 = 4; k2 = 100, bb = -130, g = 2500 / 100 = 25, mu = 0,
+    # w_in = -130 lies past -k2, so the body roots -5 and 5 are invalid,
+    # t_in = 20 - 4 = 16
     ray = ray_bits((13, -20, 0), (0, 1, 0), 100)
     ends = (record_bits((0, 0, 0), 5), record_bits((10, 0, 0), 5))
     trace = swept_trace(ray, *ends)
-    assert trace["q1"] == 0x40800000
-    assert trace["t1"] == 0xC0800000
-    assert trace["ya"] == 0x43020000
+    assert trace["al"] == 0xBFA66666
+    assert trace["hh"] == 0x00000000
+    assert trace["aq"] == 0x43290000
+    assert trace["x1"] == 0x421C0000
+    assert trace["disc1"] == 0x41800000
+    assert trace["near1"] == 0xC0800000
+    assert trace["far1"] == 0x40800000
+    assert trace["g"] == 0x41C80000
+    assert trace["w_in"] == 0xC3020000
+    assert trace["y_in"] == 0xC0A00000
     assert swept_test(ray, *ends) == (True, 0x41800000)
 
 

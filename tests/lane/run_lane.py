@@ -11,7 +11,9 @@ import numpy as np
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tb"))
 import rsu_arith as arith  # noqa: E402
+import swept_reference as geometry  # noqa: E402
 
 RTL = [
     "rtl/rsu_pkg.sv",
@@ -57,6 +59,7 @@ class Test:
         self.bank = 0 if swept else bank
         self.fresh = False
         self.gap = 0
+        self.bound = None
 
     def expected(self):
         if self.swept:
@@ -230,6 +233,36 @@ def make_stream(rng, count, swept_share, keep, gap_max=0, cut_share=0.1):
     return tests
 
 
+def bounded(test):
+    """Bound a swept test to 0.1 times the smaller radius around the geometric distance."""
+    t_in, t_out = geometry.reference_from_words(test.ray, test.rec0, test.rec1)
+    distance = geometry.expected_distance(t_in, t_out)[0]
+    margin = geometry.tolerance(test.rec0, test.rec1)[0]
+    if not distance > margin:
+        raise ValueError(f"geometric distance {distance} gives no positive lower bound")
+    low, high = geometry.distance_window(distance, margin)
+    test.bound = (int(low), int(high))
+    return test
+
+
+def thin_strand_tests():
+    """A thin strand crossed from three sides, and a few rays of both strand families."""
+    strand = ((0, 0, 0, 0x3BA3D70A), (0x41200000, 0, 0, 0x3BA3D70A))
+    rays = [(bits(-13.0), bits(-13.0), bits(-4.0), 0x3F4C3EFA, 0x3F1382D1, 0x3E358D50, 0x7F800000)]
+    for origin in ((-10.0, 7.0, 3.0), (17.0, 2.0, -9.0)):
+        direction = np.array([5.0, 0.0, 0.0]) - np.array(origin)
+        rays.append(ray_words(origin, (direction / np.linalg.norm(direction)).astype(F32), np.inf))
+    tests = [bounded(Test(ray, *strand, swept=True, ctx=k % 4, row=40 + k)) for k, ray in enumerate(rays)]
+    rng = np.random.default_rng(77)
+    for family in ("A", "B"):
+        for inside in (False, True):
+            words = geometry.family_case(rng, family, 3, inside=inside)
+            for ray, rec0, rec1 in zip(*words):
+                k = len(tests)
+                tests.append(bounded(Test(ray, rec0, rec1, swept=True, ctx=k % 4, row=40 + k)))
+    return tests
+
+
 def directed_tests():
     """The worked example and hand-picked cases."""
     tests = []
@@ -251,6 +284,7 @@ def directed_tests():
     for ctx, (o, d, tmax, c, r) in enumerate(cases):
         tests.append(Test(ray_words(o, d, tmax), arith.record_bits(c, r), ctx=ctx % 4,
                           row=ctx, bank=ctx & 1))
+    tests += thin_strand_tests()
     last = [None] * 4
     for test in tests:
         test.fresh = last[test.ctx] != test.ray
@@ -329,6 +363,13 @@ def check(tests, accepts, tokens, end, name):
                 problems.append(f"test {i} ({'swept' if test.swept else 'sphere'}): token {data:012x}, "
                                 f"expected {want:012x}, ray {[hex(w) for w in test.ray]}, "
                                 f"rec0 {[hex(w) for w in test.rec0]}, rec1 {[hex(w) for w in test.rec1]}")
+        if test.bound is not None:
+            low, high = test.bound
+            distance = data & 0xFFFFFFFF
+            if not ((data >> 41) & 1 and low <= distance <= high):
+                problems.append(f"test {i} (swept): token {data:012x}, outside the geometric bounds "
+                                f"{low:08x}..{high:08x}, ray {[hex(w) for w in test.ray]}, "
+                                f"rec0 {[hex(w) for w in test.rec0]}, rec1 {[hex(w) for w in test.rec1]}")
         if i in accepts:
             latencies[test.swept].add(cycle - accepts[i])
     if mismatches:
@@ -383,6 +424,9 @@ def main():
                 problems, latencies = [str(error)], {False: set(), True: set()}
             hits = sum((t.expected() >> 41) & 1 for t in tests)
             detail = f"{len(tests)} tests, {hits} hits"
+            bounded_tests = sum(t.bound is not None for t in tests)
+            if bounded_tests:
+                detail += f", {bounded_tests} within geometric bounds"
             if options.get("rate") and accepts:
                 first = min(accepts.values())
                 last = max(accepts.values())

@@ -133,7 +133,7 @@ def run_scenario(binary, build, name, seed, arithmetic):
     lines = output.splitlines()
     errors = [line for line in lines if line.startswith("ERROR") or "%Error" in line or "Assertion failed" in line]
     pairs = [line for line in lines if line.startswith("PAIR ")]
-    notes = [line for line in lines if line.startswith(("tests ", "read latency", "fill latency"))]
+    notes = [line for line in lines if line.startswith(("tests ", "read latency", "fill latency", "lane held"))]
     if arithmetic and pairs:
         errors += check_arithmetic(pairs)
     passed = result.returncode == 0 and f"PASS {name}" in lines and not errors

@@ -13,6 +13,14 @@ module tb_rsu_slice;
   localparam int BEAT_POOL = 512;
   localparam int DRAIN_LIMIT = 20000;
 
+  // The lane holds once the withheld credits and the 4-entry token queue have
+  // taken 8 tokens. Each of those tests can wait up to 216 cycles for a program
+  // switch at MULS = 2, and the last one then takes 200 cycles as a swept pair.
+  // Up to 15 more tests are then inside the lane (83 cycles at one sphere every
+  // 6), so 40 records leave enough to fill the record queue behind it.
+  localparam int HOLD_LIMIT = 8 * 216 + 200;
+  localparam int HOLD_RECORDS = 40;
+
   typedef struct {
     logic [1:0]       ctx;
     logic [7:0]       row;
@@ -561,17 +569,28 @@ module tb_rsu_slice;
 
   task automatic run_backpressure();
     int seen;
+    int waited;
     fill_rows(0, 32, 60);
     all_rays(3);
     withhold = 1'b1;
-    random_records(24, 0, 32, 20);
-    step(400);
+    random_records(HOLD_RECORDS, 0, 32, 20);
+    waited = 0;
+    while (!hold_seen && waited < HOLD_LIMIT) begin
+      step(1);
+      waited++;
+    end
+    if (hold_seen) begin
+      $display("lane held after %0d cycles", waited);
+    end
+
+    // let the record queue fill behind the held lane
+    step(REC_CREDITS + READ_LATENCY + 4);
     seen = tokens;
     if (seen != TOK_CREDITS) begin
       fail($sformatf("%0d tokens left with credits withheld", seen));
     end
     if (!hold_seen) begin
-      fail("lane never held");
+      fail($sformatf("lane never held in %0d cycles", HOLD_LIMIT));
     end
     if (rec_credits != 0) begin
       fail("record queue did not fill behind the held lane");

@@ -171,7 +171,7 @@ eco-revision: signoff-slice signoff-top
 	$(MAKE) --no-print-directory eco-slice
 	$(MAKE) --no-print-directory eco-views-slice
 	$(MAKE) --no-print-directory eco-top
-	$(MAKE) --no-print-directory -k signoff-slice-eco signoff-top-eco
+	$(MAKE) --no-print-directory -k signoff-slice-eco signoff-top-eco $(ECO_CHECKS)
 
 signoff-slice-eco:
 	python3 scripts/eco_config.py --check --name $(ECO_NAME)
@@ -183,6 +183,23 @@ signoff-top-eco:
 
 SIGNOFF_CHECKS = signoff-slice signoff-top scan-shift four-state flat-timing utilization vt-share idle-power
 .PHONY: $(SIGNOFF_CHECKS) eco-revision signoff-slice-eco signoff-top-eco
+
+# The revision's own SLVT share, idle power and flat timing with the clock
+# through both levels, on the last round of each level and its sign-off run
+ECO_CHECKS = flat-timing-eco vt-share-eco idle-power-eco
+ECO_SLICE_FINAL = $(WORK)/results/asap7/rsu_slice/$(ECO_VARIANT)/6_final.odb
+ECO_TOP_FINAL = $(WORK)/results/asap7/arbutus_rsu/$(ECO_VARIANT)/6_final.odb
+.PHONY: $(ECO_CHECKS)
+
+flat-timing-eco:
+	python3 scripts/flat_timing.py --top-signoff build/signoff/arbutus_rsu_eco$(ECO_NAME) \
+	  --slice-signoff build/signoff/rsu_slice_eco$(ECO_NAME) --out build/flat_eco$(ECO_NAME)
+
+vt-share-eco:
+	python3 scripts/vt_share.py --slice $(ECO_SLICE_FINAL) --top $(ECO_TOP_FINAL)
+
+idle-power-eco:
+	python3 scripts/idle_power.py --slice $(ECO_SLICE_FINAL) --top $(ECO_TOP_FINAL) --build build/power_eco$(ECO_NAME)
 
 signoff-slice:
 	signoff run signoff/rsu_slice.toml

@@ -339,3 +339,12 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
      - tests/test_swept_accuracy.py against a geometric reference in double
        precision, the lane's directed tests at MULS = 2, 3 and 4, and the
        bench's swept run with distance bounds
+   * - R5-2
+     - make signoff ran the SLVT share, idle power and flat timing on the
+       980 ps databases only, and the 940 ps rounds repair with all three
+       threshold voltages and no cap of their own.
+     - medium
+     - The ECO revision runs the three checks on its last round of each
+       level (flat-timing-eco, vt-share-eco, idle-power-eco), and a failure
+       fails make signoff.
+     - make eco-revision

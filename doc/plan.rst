@@ -847,6 +847,10 @@ milestone.
    * - SLVT share
      - Runs (make vt-share)
      - SLVT cells as a share of all cells (at most 32%), for every revision.
+       The 940 ps revision runs this check, idle power and flat timing with
+       the clock measurement on its last round of each level
+       (make flat-timing-eco, vt-share-eco and idle-power-eco, part of make
+       eco-revision), and a failure fails make signoff.
 
 
 Flat timing and the levels' own runs

@@ -1066,6 +1066,22 @@ def run_special():
     for k in range(16):
         start = 5.0 if k < 8 else -5.0
         stream.whole_ray(arith.ray_bits((start, 0.0, 0.0), (1.0, 0.0, 0.0), 1e30), [(2 * (816 + k), 2, True)])
+
+    # End 1 of radius 2e19 in every slice. r1 * r1 overflows, so s1 = +inf and cap 1
+    # runs from -inf to +inf around a finite cap 0. The exit at +inf is a hit only
+    # for tmax = +inf, and the cap 0 exit must never stand in for it.
+    overflow_rays = [arith.ray_bits((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), tmax) for tmax in (INF, 1e30)]
+    for k in range(8):
+        ends = (arith.record_bits((4.0 + k, 0.5, 0.0), 1.0), arith.record_bits((7.0 + k, 8.0, 2.0), 2e19))
+        trace = arith.swept_trace(overflow_rays[0], *ends)
+        if (trace["near1"], trace["far1"]) != (0xFF800000, 0x7F800000) or not 0 < trace["s0"] < 0x7F800000:
+            raise ValueError("end 1 does not give infinite cap 1 roots next to a finite cap 0")
+        if [arith.swept_test(bits, *ends) for bits in overflow_rays] != [(True, 0x7F800000), (False, 0)]:
+            raise ValueError("the overflowing end 1 does not give a hit at +inf and a miss below it")
+        stream.fill(160 + k, *ends)
+    stream.sync()
+    for bits in overflow_rays:
+        stream.whole_ray(bits, [(320, 16, True)])
     stream.regs()
     stream.finish()
 

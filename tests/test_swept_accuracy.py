@@ -118,19 +118,19 @@ def test_reference_against_dense_sampling():
 
 # Thin strand seen from outside
 
-def test_issue_strand(capsys):
+def test_thin_strand(capsys):
     # the ray crosses the axis at (5, 0, 0), t = 22.561, and enters 0.0083 earlier
     t_in, t_out = ref.reference_from_words(ISSUE_RAY, *STRAND)
     assert t_in[0] == pytest.approx(22.5527, abs=1e-4)
     hit, dist = arith.swept_test(ISSUE_RAY, *STRAND)
-    report(capsys, f"issue ray: dist {dist:#010x} ({arith.b2f(dist):.6f}), entry {t_in[0]:.6f}")
+    report(capsys, f"thin strand ray: dist {dist:#010x} ({arith.b2f(dist):.6f}), entry {t_in[0]:.6f}")
     assert hit
     assert abs(dist - ISSUE_DISTANCE) <= 4
     assert abs(arith.b2f(dist) - t_in[0]) <= 0.1 * 0.005
 
 
 @pytest.mark.parametrize("origin, entry", [((-10, 7, 3), 16.8116), ((17, 2, -9), 15.1245)])
-def test_issue_strand_other_rays(capsys, origin, entry):
+def test_thin_strand_other_rays(capsys, origin, entry):
     ray = towards(origin, (5, 0, 0))
     t_in, _ = ref.reference_from_words(ray, *STRAND)
     assert t_in[0] == pytest.approx(entry, abs=1e-4)
@@ -174,7 +174,7 @@ def test_family_from_inside(capsys, family, seed):
     assert over.size == 0, f"{over.size} exits more than 0.1 radii off, first {over[:5].tolist()}"
 
 
-def test_inside_issue_strand():
+def test_inside_thin_strand():
     # from a point on the axis the final exit is the far side of a cap or of the body
     rng = np.random.default_rng(505)
     rays = []

@@ -299,8 +299,8 @@ Results
 
 A list holds the eight nearest hits of its ray, one beat per entry, entry
 numbers 0 up to 7 in ascending order. Entries are sorted by distance ascending,
-then by primitive index ascending. Distances are positive FP32 values and are
-compared as unsigned integers. The primitive index of a sphere hit is its
+then by primitive index ascending. Distances are positive FP32 values, +inf
+included when tmax is +inf, and are compared as unsigned integers. The primitive index of a sphere hit is its
 record index, and that of a swept hit is the even index 2k of its pair. Hit is
 1 on every beat of a list that holds hits, and last is 1 on its final beat.
 
@@ -470,7 +470,10 @@ give distances up to 30 times r1 in error. A ray that crosses a swept sphere at
 a shallow angle to its axis carries the rounding of c0 - o, about 2^-24 times
 the distance from the origin, divided by that angle (measured up to 2.1 times
 this figure). The figures are from ``python3 tests/swept_probe.py --rays 20000
---band-rays 4000 --seed 2024``.
+--band-rays 4000 --seed 2024``. A record whose radius or extent is so large
+that a square overflows (above about 1.8e19) gives infinite intermediate
+values, and the result is what the operations give: a cap of infinite radius,
+for example, reports an entry of -inf and an exit of +inf.
 
 Result rule
 -----------

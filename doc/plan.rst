@@ -324,12 +324,13 @@ The first synthesis, with yosys, gives these cell counts:
        flops and 63 clock gates
 
 A slice is well above that estimate even at MULS = 2. The excess
-comes from the 3-stage FP units, the swept program (about 10,700 cells of the
-lane) and the register chains. Nothing was padded or cut to meet the estimate.
+comes from the 3-stage FP units, the swept program and the register chains
+that hold its values (the lane's own logic, without its units, is 24,629 cells
+in S14). Nothing was padded or cut to meet the estimate.
 The top's own logic is likewise above its estimate of 16,000 cells. The flow's
-hierarchical synthesis at the slow corner, with scan flops, gives 54,432 cells
-for a slice (9,732 um², SRAMs included) and 38,677 for the top's own logic (run
-S10 and T7 in runs/runs.rst).
+hierarchical synthesis at the slow corner, with scan flops, gives 57,658 cells
+for a slice (10,262 um², SRAMs included, run S14) and 38,677 for the top's own
+logic (run T7 in runs/runs.rst).
 
 
 Clock gating

@@ -1,0 +1,73 @@
+============================================================
+Thirteenth pass: the swept test on thin strands, and S14
+============================================================
+
+The swept test missed rays through thin swept spheres seen from afar, so this
+pass changed the lane's swept program and rebuilt the slice from synthesis.
+The machine that held T15b and its repair rounds was replaced before the pass,
+so every database here is new. Runs are named as in runs.rst.
+
+The swept test on thin strands
+==============================
+
+A strand from (0, 0, 0) to (10, 0, 0) of radius 0.005, and a ray from
+(-13, -13, -4) towards (5, 0, 0) with tmax +inf, returned no hit. The ray
+enters the body at 22.5527. The old program wrote the body's quadratic about
+the point o + b0 d and took its discriminant as hq = k1sq - kk. Two of its
+terms vanish only for an exactly unit direction, and no FP32 direction off the
+axes is exactly unit. With them, k1sq and kk are both about 21022, where FP32
+values lie 0.002 apart, against a true hq of 0.09, and the lane got -0.0117
+and dropped the body.
+
+The new program (*Arbutus-RSU interface*, section *Swept test*) works in the
+plane across the ray. It takes the axis part across the ray (ap), the common
+perpendicular n of the ray and the axis, and the body's discriminant as
+p (r0^2 - hh) + rd^2 ll0 + 2 r0 rd q, whose terms do not cancel for a thin
+strand. The body's roots come from the sphere of the swept family that the
+ray meets, with its position along the axis -w / k2 as the test, and the caps
+use the same perpendicular. It keeps the budget of 36 multiplies, 3 square
+roots and 3 divides. The divider gains a form that returns +0 for an infinite
+or NaN quotient, because a ray along the axis gives al = 0 / 0, which must
+read 0 there (the worked example). The first lane run at MULS = 3 and 4 failed
+on the new program's storage: it needs more than the 32 register chains that
+the numbering allowed, and 6 adders at MULS = 4 overlapped the multipliers'
+slots. Both limits were raised, with a check on the second.
+
+Against a geometric reference in double precision (tb/swept_reference.py, the
+union of the balls between the two ends), ``python3 tests/swept_probe.py
+--rays 20000 --band-rays 4000 --seed 2024`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rays
+     - Old program (commit 66e4ac2)
+     - New program
+   * - Family A (radius 0.001 to 0.01, length 2 to 10, from about 20 units)
+     - 1940 of 2000 hit, worst 6.37 radii, 647 hits over 0.1
+     - every ray hits, worst 0.0090 radii
+   * - Family B (radius 0.05 to 0.5, length 200 to 1000, from about 3000 units)
+     - 1741 of 2000 hit, worst 46.2 radii, 1078 hits over 0.1
+     - every ray hits, worst 0.042 radii
+   * - The rays from (-13, -13, -4), (-10, 7, 3) and (17, 2, -9) through (5, 0, 0)
+     - no hit; 0.19 and 0.26 radii off
+     - 22.552732, 16.81156, 15.12454 (exact entries 22.552736, 16.8116, 15.1245)
+
+The old program's figures are from the same tests on a copy of commit
+66e4ac2. Two limits remain and are stated in the interface. Rays within about
+4e-5 relative angle of a line of a cone's body (r0 = 1, r1 = 0.3, length 10)
+come out up to 30.5 r1 off, because w cancels there and mu grows; the old
+program, with its product of roots, stayed within 0.005 r1 there. Rays at a
+shallow angle to the axis of a family B strand carry the rounding of c0 - o
+over that angle (0.42 radii at 0.01 to 0.02 rad, 4.7 radii at 0.001 to
+0.002 rad). With a 2000-ray sample of family B, about one sample in eight
+holds such a ray beyond 0.1 radii, so the family tests pass on their chosen
+seeds, and a change of seed can fail them on a shallow ray.
+
+The swept latency grew from 147 to 200 cycles at MULS = 2 (166 at MULS = 4),
+and the slice synthesizes to 57,658 cells (10,262 um2) against 54,432
+(9,732 um2). The slice testbench's backpressure case waited a fixed 400 cycles
+for the lane to hold and now waits for the hold with a bound derived from the
+latency. Sign-off's bench passes on RTL with the new vectors (16 of 16 items),
+the swept run with 259 distances inside their geometric bounds, and the
+throughput figures are unchanged (1333 and 1153.5 tests per kcycle).

@@ -77,9 +77,9 @@ context select registered decoded, one copy for each list slot (commit a8b0ced).
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit a25206c |
-| Mutants, slice | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | same commit |
-| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | same commit |
+| Mutants, top | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants`, commit b380e88 |
+| Mutants, slice | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | same |
+| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, RTL of commit 3a39b56 |
 | Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
 | Slice DRC, LVS | no class of error beyond a stock block's | both pass | S13 |
@@ -147,27 +147,32 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   two trials of the tree builder's own settings did not narrow it (runs/twelfth_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
 - Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
-  26 of 30 are caught (16 of 20 in control logic); at the slice, 28 of 30 (19 of 20).
-  - A reset bit of a record bus register (top 1): the slice reads the bus one cycle after
+  27 of 30 are caught (16 of 20 in control logic); at the slice, 27 of 30 (20 of 20).
+  - A reset bit of a record bus register (top 2): the slice reads the bus one cycle after
     its early valid, when the first send has already replaced the reset value.
-  - An inverted bit on a lane register's hold path (top 7): every read comes an even number
-    of cycles after the load.
   - The token credit count (top 20): it delays a token by at most a cycle, which the
     interface leaves to internal timing.
   - The divider's sticky remainder bit (top 28): a quotient of two 24-bit significands is
     never exactly halfway between two FP32 values.
+  - A load term of register chain 0 at a stage beyond the sphere program's depth (top 90):
+    that stage loads every cycle in the sphere program, where no operand reads it, and the
+    lane changes program only when it is empty.
   - Token buffer and token queue entries written by every token, and a hold-path bit of the
-    queue's output (top 94 and 108, slice 5): a lane sends at most one token every six
+    queue's output (top 95 and 109, slice 5): a lane sends at most one token every six
     cycles, so no entry is overwritten while it waits.
-  - The slice's clock-gating enable stuck open (top 96, slice 11): it changes only power.
-  - A swept-program load term (top 99): the phase that it decodes occurs only in the swept
-    program.
-  - The square root's sign of a zero root (slice 111): a signed zero cannot change a hit or
-    its distance.
+  - The slice's clock-gating enable stuck open (top 97, slice 11): it changes only power.
+  - The divider taking an infinite dividend as NaN (slice 8): no quotient of either program
+    with an infinite dividend and a finite divisor reaches a candidate (al takes its finite
+    form, mu and g are NaN or leave w outside its bounds either way, and t2 = +-inf only
+    where the other root decides). The divider's own unit test catches it, but the mutants
+    check counts only the bench.
 
-  These reasons are read from the RTL, not proved. Only the token occupancy was measured,
-  with a probe that is not part of the repository: at most one token waited in any queue
-  or buffer in the twelve runs.
+  These reasons are read from the RTL, not proved, except that a search of the model over
+  2.4 million random tests found no output changed by the divider mutant. Only the token
+  occupancy was measured, with a probe that is not part of the repository: at most one token
+  waited in any queue or buffer in the twelve runs. The bench's hand-computed swept cases sit
+  in slices 4 to 6, so the slice-level mutants, drawn in slice 0, see them only through the
+  random and family cases.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed
   leaves run below peak.
 

@@ -40,6 +40,8 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.87
 export CORE_MARGIN = 2
 export SLICE_UTILIZATION = 0.52
+# The core sized at RTL freeze (commit 4a5f812) from its synthesis at 52%
+export SLICE_CORE = 151.416 131.760
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2

@@ -40,7 +40,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {max(sqrt($core_area * 99.0 / 114.0), $macro_height + $halo + 4.0)}]
 set core_height [expr {ceil($core_height / $row) * $row}]
 set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
-puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um at %.0f%%" \
+
+# Hold the core fixed at RTL freeze, because the top's outline follows from
+# it. A later netlist starts at whatever utilization that core gives.
+if {[info exists ::env(SLICE_CORE)]} {
+  lassign $::env(SLICE_CORE) core_width core_height
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
+puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 # Round the die to the 0.192 um grid that the top's M5 and M7 tracks share

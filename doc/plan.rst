@@ -494,9 +494,10 @@ Floorplan
 =========
 
 The sizes below are the first estimates, made before synthesis. The floorplan
-script sizes each slice from its synthesized area at 52% utilization in the
-proportion of 114 to 99, so the slice outline and the die grow with the
-synthesized area. The outline that the flow draws is given under RTL freeze.
+script sized each slice from its synthesized area at 52% utilization in the
+proportion of 114 to 99 until RTL freeze, and holds the core of that time
+since (SLICE_CORE in flow/rsu_slice/config.mk), so that the die stays as
+frozen. The outline is given under RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +613,17 @@ seen, and it changes no synthesized logic. From now on an RTL change needs a
 reason from a report, a review or a failing test, and each one is recorded in
 runs/.
 
-One change has been made since. The result word now leaves from its own
+Three changes have been made since. The result word now leaves from its own
 register, built a cycle ahead, because T10's sign-off run missed the output
 budget of res_data by 88 ps through the entry select (commit 8549dc7,
-runs/sixth_pass.rst). The ports behave as before.
+runs/sixth_pass.rst). The ports behave as before. The list's context select
+is registered decoded, one copy for each list slot (commit a8b0ced,
+runs/twelfth_pass.rst). The swept test was rewritten because it missed rays
+through thin swept spheres (commit 3a39b56, runs/thirteenth_pass.rst), which
+added 611.5 um² to a slice at synthesis. The slice keeps its frozen core, and
+with the new lane it starts at 55.1% of it by the floorplan's measure (cells
+with their scan twins and the SRAMs, over the core) and at 53.9% by the
+floorplan check's measure of the placed cells.
 
 The outline follows from the synthesized areas and the partitions' starting
 utilization of 52%. A slice has 7,564.5 um² of standard cells and 2,809 um² of

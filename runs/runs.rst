@@ -538,6 +538,24 @@ records are in trial_placement.rst.
      -
      - not routed
      -
+   * - S14
+     - rsu_slice
+     - from synthesis with the swept rewrite (commit 3a39b56), floorplan sized at 52% from the new synthesis (die 160.320 x 139.860 um, against 155.904 x 136.080 at RTL freeze), GDS, full sign-off run with --record: SIGNOFF PASS (27 checks)
+     - +12.5 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8,867.1 um2 of cells, 55.6% of its core
+   * - T16
+     - arbutus_rsu
+     - from synthesis on S14's global-route views (die 670.272 x 335.340 um, against 647.424 x 323.730 at RTL freeze), to detailed routing
+     - -86.30 at the tree stage, -84.81 before the global route's repair, +0.08 after (estimate)
+     - -1.281 at the tree stage
+     - +14.3 at the tree stage (estimate)
+     - 0
+     -
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -548,5 +566,6 @@ F13 are in sixth_pass.rst, those of E3, F15, F16 and F17 in seventh_pass.rst, an
 analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. The
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
-tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, and those
-of E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst.
+tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, those of
+E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, and those of S14
+and T16 in thirteenth_pass.rst.

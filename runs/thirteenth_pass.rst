@@ -71,3 +71,60 @@ for the lane to hold and now waits for the hold with a bound derived from the
 latency. Sign-off's bench passes on RTL with the new vectors (16 of 16 items),
 the swept run with 259 distances inside their geometric bounds, and the
 throughput figures are unchanged (1333 and 1153.5 tests per kcycle).
+
+S14: the slice with the new lane, and its outline
+=================================================
+
+S14 was built from synthesis with the new lane (commit 3a39b56) on an empty
+build/, 8 threads, and passed sign-off at 980 ps with ``--record``::
+
+    SIGNOFF PASS rsu_slice: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - S13
+     - S14
+   * - Setup slack, SS
+     - +7.1 ps
+     - +12.5 ps
+   * - Hold slack, FF
+     - +10.3 ps
+     - +6.7 ps
+   * - Clock skew (sign-off's clocks check)
+     - 30.3 ps
+     - 42.3 ps
+   * - Port-register skew, SS
+     - 18.7 ps
+     - 25.4 ps
+   * - Cells placed, cell area
+     - 8,176.7 um2
+     - 63,192 cells, 8,867.1 um2
+   * - Die
+     - 155.904 x 136.080 um
+     - 160.320 x 139.860 um
+   * - Wire, static IR drop, power
+     - 326,924 um
+     - 357,028 um, 0.45%, 38.1 mW
+
+Its detailed route took four iterations to reach no violation (21,124,
+2,809, 2,019, then 42), about 85 minutes beside the top's flow. Its SLVT
+share is 25.1% of the slice alone (``scripts/vt_share.py --top none``).
+
+The slice's floorplan sizes its core from the synthesized cell area at 52%
+(flow/rsu_slice/floorplan.tcl). The new lane added 611.5 um2 at synthesis
+(8,176.0 against 7,564.5 um2, SRAMs 2,809.0), nearly all of it in register
+chains: the swept program holds its values over 200 cycles instead of 147,
+and the lane's storage went from 92 to 127 stages of 32 bits. S14's outline
+therefore grew to 160.320 x 139.860 um, and the top built on it (T16) to
+670.272 x 335.340 um, against the 647.424 x 323.730 um fixed at RTL freeze
+and the locked die area of 209,500 to 209,600 um2. Within the frozen outline
+the slice would start at 55.1% (10,985 um2 over a core of 19,950.6 um2),
+against 52% and the floorplan check's window of 49 to 55%. So neither S14
+nor T16 is a revision to deliver. Cutting the lane's storage back towards 92
+stages would meet both targets: the longest holds are b0 (10 stages), k2 (8),
+m2 (7), mu (6, computed as early as the divider allows and read 95 cycles
+later), b' (6) and s0 (5). The slice's ECO rounds at 940 ps on S14 were
+started and stopped for that reason.

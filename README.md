@@ -19,80 +19,81 @@ slices on M7, and the clock and register port from the south edge up the middle 
 was replaced, and every result is being rebuilt from the repository. At this
 commit:
 
-- The slice's 980 ps revision is rebuilt from an empty build/ with copies of
-  its clock gates (S13, flow inputs of commit 8dc9f59) and gives **SIGNOFF
-  PASS** (27 checks): setup +7.1 ps, hold +10.3 ps, clock skew 30.3 ps by
-  sign-off's clocks check (runs/tenth_pass.rst); the project's own measure
-  over every clock pin reads 48 ps inside a slice at SS against 35. Its scan
-  chain passes the shift simulation.
-- The top's 980 ps revision is **not signed off**. F18 gave SIGNOFF PASS on
-  the earlier machine, but on slice views that left out the slice's on-chip
-  variation and timed its inputs at 0 ps of transition (runs/ninth_pass.rst).
-  On S13's views, T14's repair rounds did not converge on the list's context
-  select (-83.90 ps after the second, runs/eleventh_pass.rst). The RTL now
-  registers that select decoded, one copy for each list slot, and the clock
-  gate balance now includes the ungated registers, which had left the job
-  link's port registers 113 ps early. The rebuild T15b is routed with no
-  violation and reads -55.1 ps of setup on 50 endpoints before its repair
-  rounds, none of them behind the context select (T14: -53.3 ps on 113),
-  hold -57.7 ps at FF (the global route no longer repairs hold), 117 slew
-  pins over, and port skew 115.7 ps with 4 of 683 port registers outside
-  the window (T14: 40), all set by the 137 ps spread of the ungated
-  registers' own tree (runs/twelfth_pass.rst, rows in `signoff/pending`).
-  Its first repair round (T15b-r1, 326 changes, 0.73%) estimated
-  +20.83 ps and read -120.9 ps at sign-off on the fill bus into slice 3,
-  with hold -21.8 ps and 15 slew pins over; the cause of that gap is not
-  yet analysed.
-- The 940 ps revision is **open**. The slice's two ECO rounds on S13, run
-  again with the committed scripts (E5), give **SIGNOFF PASS** at 940 ps
-  (29 checks, setup +17.4 ps, hold +9.3 ps; E4 before: +18.3 ps, +9.7 ps).
-  The top's rounds wait for a repaired top at 980 ps.
+- The lane's swept test was rewritten (commit 3a39b56), because it missed
+  rays through thin swept spheres seen from afar (1 to 13% of the rays aimed
+  at their axis, runs/thirteenth_pass.rst). Against a geometric reference in
+  double precision it now misses none of 2000 rays in either family tested
+  (worst 0.042 of the smaller radius); two known limits are stated in
+  `doc/interface.rst`, section *Swept test*. Sign-off's bench, coverage and
+  mutant checks pass at both levels on the new RTL.
+- The slice with the new lane, S14, gives **SIGNOFF PASS** at 980 ps (27
+  checks): setup +12.5 ps, hold +6.7 ps, clock skew 42.3 ps. Its floorplan
+  still sized the core at 52% of the new, larger synthesis, so its outline
+  grew to 160.320 x 139.860 um and the top's with it, past the outline fixed
+  at RTL freeze. S14 is therefore not a revision to deliver. The flow now
+  holds the frozen core (commit 089f204), where the new slice starts at
+  55.1% instead of 52%, and S15 is being built on it. The 980 ps slice
+  revision to deliver (S13, SIGNOFF PASS) had the old lane.
+- The top's 980 ps revision is **not signed off**, and no top with the new
+  lane is routed. The last top figures are those of T15b, built on S13 with
+  the old lane: -55.1 ps of setup on 50 endpoints before its repair rounds,
+  hold -57.7 ps at FF, 117 slew pins over, port skew 115.7 ps, all set by
+  the 137 ps spread of the ungated registers' own tree
+  (runs/twelfth_pass.rst, rows in `signoff/pending`). Its first repair round
+  (T15b-r1, 326 changes, 0.73%) estimated +20.83 ps and read -120.9 ps at
+  sign-off on the fill bus into slice 3; the cause of that gap is not yet
+  analysed. T16 (on S14's views, outline grown) reached -84.8 ps before the
+  global route's repair and +0.08 ps after it, again with the fill bus into
+  slices 3 and 7 as the last paths, and was stopped in detailed routing.
+- The 940 ps revision is **open**. The slice's two ECO rounds on S13 (old
+  lane) gave SIGNOFF PASS at 940 ps (E5, 29 checks, setup +17.4 ps, hold
+  +9.3 ps). The rounds wait for S15 and a top that closes at 980 ps.
+  `make eco-revision` now also runs flat timing, the SLVT share and idle
+  power on the revision's last round of each level (commit 3a8f926).
 - `make signoff` from a clean checkout has not been completed. Its chain (the
-  slice to GDS in about 100 minutes on 8 threads, the top's flow in about
-  2 hours (T15b), three repair rounds with a full detailed route of about an hour
-  each, then both levels' ECO rounds) is longer than one working session on
-  this machine, and every run ends with the session. A run started from a
-  clean clone rebuilt S13 byte for byte (final DEF, netlist and slow timing
-  view) and T14 through detailed routing (routed DEF and netlist), and went
-  on into the repair rounds (runs/eleventh_pass.rst).
+  slice to GDS in about 165 minutes on 8 threads beside the top's flow (S14),
+  the top's flow in about 2 hours, three repair rounds with a full detailed
+  route of about an hour each, then both levels' ECO rounds) is longer than
+  one working session on this machine, and every run ends with the session.
 - Of the project's own checks, the clock through the hierarchy (clock_tree:
   skew 221.2 ps against 100, insertion up to 609.7 ps against 595, both set
   by the spread of the top's ungated registers) and flat timing stand in
   `signoff/pending` with T15b's figures.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
-and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Two changes have been
-made since, each with its reason: the registered result word (commit 8549dc7), and the list's
-context select registered decoded, one copy for each list slot (commit a8b0ced).
+and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Three changes have been
+made since, each with its reason: the registered result word (commit 8549dc7), the list's
+context select registered decoded, one copy for each list slot (commit a8b0ced), and the swept
+test rewritten for thin swept spheres (commit 3a39b56).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +7.1 ps, sign-off, routed, SIGNOFF PASS (S11 on the earlier machine: +10.2 ps) | S13 in runs/runs.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +10.3 ps, sign-off, routed | S13 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +12.5 ps, sign-off, routed, SIGNOFF PASS with the new lane, on an outline grown past the frozen one (S14, not delivered); S13 with the old lane +7.1 ps | S14 in runs/runs.rst, runs/thirteenth_pass.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +6.7 ps, sign-off, routed (S13: +10.3 ps) | S14 |
 | clk_core setup, top | 980 ps, slack at least 0 | not signed off: -55.1 ps at sign-off on 50 endpoints before the repair rounds (T15b); T14 after two rounds -83.90 ps; F18 (earlier machine) +13.0 ps on the old slice views | T15b in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | -57.7 ps at sign-off (69 endpoints) before the repair rounds; T14-r2 -8.3 ps | T15b |
 | clk_core period (after ECO), slice | 940 ps | +17.4 ps setup, +9.3 ps hold at sign-off, SIGNOFF PASS (29 checks); two rounds on S13 changed 123 and 104 instances (0.21%, 0.18%), largest move 0.54 um; run again with the committed scripts (E4 before them: +18.3 ps, +9.7 ps) | E5 in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
-| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 4bb1ce1 |
+| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit b380e88 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants`, commit b380e88 |
 | Mutants, slice | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | same |
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, RTL of commit 3a39b56 |
-| Slice size | about 26,000 cells with two SRAMs | 54,300 (synthesis, MULS = 2) | S8, runs/rtl_size.rst |
+| Slice size | about 26,000 cells with two SRAMs | 57,656 (synthesis, MULS = 2, new lane; 54,430 before it) | S14, runs/thirteenth_pass.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S13 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S14 |
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
-| Slice static IR drop | 2% of the 3% | 0.42% | S13 |
+| Slice static IR drop | 2% of the 3% | 0.45% (S13: 0.42%) | S14 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 221.2 ps and insertion 388.5 to 609.7 ps at SS, both missed, before the top's repair rounds; the top's ungated registers span 394.5 to 609.7 ps, its gate groups 399.0 to 574.9 ps, the slice pins 191.7 to 206.7 ps (15.0 ps apart, 25 planned); T15b with S13 (T14-r2: 168.8 ps, insertion up to 567.3 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
 | Flat timing of the hierarchy | slack at least 0 | setup -55.08 ps at SS (inside the top; crossings -20.17 ps), hold -15.73 ps at SS and -57.66 ps at FF, before the top's repair rounds; T15b with S13 (T14-r2: -83.90 ps, crossings +6.15 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
-| Slice port-register skew | 5% of the period | 18.7 ps at SS (49 allowed) | S13 |
-| SLVT share | at most 32% | 24.2% of the whole routed design (slice S11, top F18); 24.4% with the 940 ps slice (E3, 25.0% of its cells, top F16); earlier machine | `scripts/vt_share.py` |
+| Slice port-register skew | 5% of the period | 25.4 ps at SS (49 allowed; S13: 18.7 ps) | S14 |
+| SLVT share | at most 32% | 25.1% of the slice alone with the new lane (S14); 24.2% of the whole routed design (slice S11, top F18) and 24.4% with the 940 ps slice (E3, top F16) on the earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity; earlier machine) | `scripts/idle_power.py` on S11 and F18 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,159 flops (S13); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (S14; S13: 8,159); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
 
 ## Tools
 

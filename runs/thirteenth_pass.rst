@@ -128,3 +128,20 @@ stages would meet both targets: the longest holds are b0 (10 stages), k2 (8),
 m2 (7), mu (6, computed as early as the divider allows and read 95 cycles
 later), b' (6) and s0 (5). The slice's ECO rounds at 940 ps on S14 were
 started and stopped for that reason.
+
+T16 was built from synthesis on S14's global-route views, 6 threads to the
+tree stage and 8 from the global route, with the flow of T15b unchanged. The
+tree stage read -86.30 ps (TNS -1.281 ns); the gate balance put 93 delay
+buffers on 63 gates and the ungated registers' tree (means 359.0 to 477.8 ps
+before, 463.6 to 486.2 ps after), and the slice pins came at 284.9 to
+286.6 ps. The global route's setup repair went from -84.81 ps
+(u_dispatch/pend_even[4]) to +0.08 ps, stalling for about 100 passes at
+-36.15 ps on the fill bus into slice 3 (g_slice[3].u_slice/fill_data[139])
+before it closed, with no overflow. Detailed routing was stopped in its
+third iteration (2,606 violations) once the outline was found grown.
+
+S15 is S14's synthesis placed and routed again on the frozen core (commit
+089f204), 12 threads. Its floorplan reads::
+
+    Floorplan: cells 8176.0 um2, SRAMs 2809.0 um2, core 151.416 x 131.760 um at 55.1%
+    Floorplan: die 155.904 x 136.080 um

@@ -623,7 +623,7 @@ through thin swept spheres (commit 3a39b56, runs/thirteenth_pass.rst), which
 added 611.5 um² to a slice at synthesis. The slice keeps its frozen core, and
 with the new lane it starts at 55.1% of it by the floorplan's measure (cells
 with their scan twins and the SRAMs, over the core) and at 53.9% by the
-floorplan check's measure of the placed cells.
+floorplan check's measure of the placed cells (S15's global placement).
 
 The outline follows from the synthesized areas and the partitions' starting
 utilization of 52%. A slice has 7,564.5 um² of standard cells and 2,809 um² of

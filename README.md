@@ -91,7 +91,7 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Flat timing of the hierarchy | slack at least 0 | setup -55.08 ps at SS (inside the top; crossings -20.17 ps), hold -15.73 ps at SS and -57.66 ps at FF, before the top's repair rounds; T15b with S13 (T14-r2: -83.90 ps, crossings +6.15 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
 | Slice port-register skew | 5% of the period | 25.4 ps at SS (49 allowed; S13: 18.7 ps) | S14 |
 | SLVT share | at most 32% | 25.1% of the slice alone with the new lane (S14); 24.2% of the whole routed design (slice S11, top F18) and 24.4% with the 940 ps slice (E3, top F16) on the earlier machine | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/utilization.py` on S11 and F18 |
+| Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity; earlier machine) | `scripts/idle_power.py` on S11 and F18 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (S14; S13: 8,159); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
 

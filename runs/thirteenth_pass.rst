@@ -111,7 +111,10 @@ build/, 8 threads, and passed sign-off at 980 ps with ``--record``::
 
 Its detailed route took four iterations to reach no violation (21,124,
 2,809, 2,019, then 42), about 85 minutes beside the top's flow. Its SLVT
-share is 25.1% of the slice alone (``scripts/vt_share.py --top none``).
+share is 25.1% of the slice alone (``scripts/vt_share.py --top none``), its
+scan chain of 9,277 flops passes the shift simulation, and the eight slices
+under the RTL top draw 24.81 mW idle against 282.03 mW at full load, 8.8%
+(``scripts/idle_power.py --top rtl``, TT, zero-delay activity).
 
 The slice's floorplan sizes its core from the synthesized cell area at 52%
 (flow/rsu_slice/floorplan.tcl). The new lane added 611.5 um2 at synthesis

@@ -92,7 +92,7 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Slice port-register skew | 5% of the period | 25.4 ps at SS (49 allowed; S13: 18.7 ps) | S14 |
 | SLVT share | at most 32% | 25.1% of the slice alone with the new lane (S14); 24.2% of the whole routed design (slice S11, top F18) and 24.4% with the 940 ps slice (E3, top F16) on the earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 4.7% (routed slice and top with their parasitics, TT, zero-delay activity; earlier machine) | `scripts/idle_power.py` on S11 and F18 |
+| Idle standard-cell power | at most 15% of full load | 8.8% of the eight routed slices with the new lane under the RTL top (S14, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on S14; on S11 and F18 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (S14; S13: 8,159); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
 
 ## Tools

@@ -556,6 +556,15 @@ records are in trial_placement.rst.
      - 0
      -
      -
+   * - S15
+     - rsu_slice
+     - S14's synthesis on the core fixed at RTL freeze (commit 089f204, die 155.904 x 136.080 um), 12 threads, to detailed routing (third iteration at this record)
+     - +0.34 after the global route's repair (estimate)
+     - 0
+     - +14.9 at the tree stage (estimate)
+     - 0
+     - 2,919 after the second iteration
+     - 53.9% of its core at global placement
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

@@ -148,3 +148,10 @@ S15 is S14's synthesis placed and routed again on the frozen core (commit
 
     Floorplan: cells 8176.0 um2, SRAMs 2809.0 um2, core 151.416 x 131.760 um at 55.1%
     Floorplan: die 155.904 x 136.080 um
+
+Its global route has no overflow and its estimate +0.34 ps of setup after the
+repair (the tree stage read +0.67 ps). The floorplan check passes on its
+global placement, with the slice at 53.9% of the core. Its detailed route
+needed 25 minutes for the first iteration (20,503 violations) and 36 for the
+second (2,919) on 12 threads, and was in its third iteration when this
+record was written, so S15 has no sign-off yet.

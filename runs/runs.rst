@@ -558,13 +558,13 @@ records are in trial_placement.rst.
      -
    * - S15
      - rsu_slice
-     - S14's synthesis on the core fixed at RTL freeze (commit 089f204, die 155.904 x 136.080 um), 12 threads, to detailed routing (third iteration at this record)
-     - +0.34 after the global route's repair (estimate)
+     - S14's synthesis on the core fixed at RTL freeze (commit 089f204, die 155.904 x 136.080 um), 12 threads, GDS, full sign-off run with --record: SIGNOFF FAIL on 7 slew pins (worst 330.9 ps) and clock slew (64.4 ps at TT on 4 pins), 25 checks pass
+     - +17.4 (sign-off, SS)
      - 0
-     - +14.9 at the tree stage (estimate)
+     - +6.4 (sign-off, FF)
      - 0
-     - 2,919 after the second iteration
-     - 53.9% of its core at global placement
+     - 0
+     - 8,808 um2 of cells, 53.9% of its core at global placement, 58.5% at sign-off
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in

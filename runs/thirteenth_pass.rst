@@ -152,6 +152,18 @@ S15 is S14's synthesis placed and routed again on the frozen core (commit
 Its global route has no overflow and its estimate +0.34 ps of setup after the
 repair (the tree stage read +0.67 ps). The floorplan check passes on its
 global placement, with the slice at 53.9% of the core. Its detailed route
-needed 25 minutes for the first iteration (20,503 violations) and 36 for the
-second (2,919) on 12 threads, and was in its third iteration when this
-record was written, so S15 has no sign-off yet.
+needed 25 minutes for the first iteration (20,503 violations), 36 for the
+second (2,919) and six iterations in all, about 105 minutes on 12 threads.
+The full sign-off run with ``--record``::
+
+    SIGNOFF FAIL rsu_slice (not signed off): 25 passed; failed: clocks, electrical
+    fail slew/func/SS: 7 pins over; worst u_lane/_31767_/A2 0.3309 ns (at most 0.32)
+    fail slew/func/TT: 64.361 ps (at most 60), u_banks/test_rec0[114]$_SDFFE_PN0P_/CLK; 4 of 9277 pins over
+
+Setup is +17.4 ps at SS and hold +6.4 ps at FF, clock skew 36.6 ps, port
+skew 18.8 ps, static IR drop 0.43%, SLVT share 25.4% of the slice, and its
+scan chain of 9,277 flops passes the shift simulation. The die is the frozen
+155.904 x 136.080 um, and sign-off reads the cells at 58.5% of the core. The
+two misses are small and sit in nets that the denser placement made longer.
+The slice flow has no repair round after routing at 980 ps, so they stand in
+signoff/pending until one is added.

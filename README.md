@@ -27,13 +27,16 @@ commit:
   `doc/interface.rst`, section *Swept test*. Sign-off's bench, coverage and
   mutant checks pass at both levels on the new RTL.
 - The slice with the new lane, S14, gives **SIGNOFF PASS** at 980 ps (27
-  checks): setup +12.5 ps, hold +6.7 ps, clock skew 42.3 ps. Its floorplan
-  still sized the core at 52% of the new, larger synthesis, so its outline
-  grew to 160.320 x 139.860 um and the top's with it, past the outline fixed
-  at RTL freeze. S14 is therefore not a revision to deliver. The flow now
-  holds the frozen core (commit 089f204), where the new slice starts at
-  55.1% instead of 52%, and S15 is being built on it. The 980 ps slice
-  revision to deliver (S13, SIGNOFF PASS) had the old lane.
+  checks), but its floorplan still sized the core at 52% of the new, larger
+  synthesis, so its outline grew to 160.320 x 139.860 um and the top's with
+  it, past the outline fixed at RTL freeze. The flow now holds the frozen
+  core (commit 089f204), where the new slice starts at 53.9% instead of 52%.
+  On it, S15 is **not signed off**: setup +17.4 ps, hold +6.4 ps and 25
+  checks pass, but 7 lane pins miss the 320 ps slew limit by up to 10.9 ps
+  and 4 clock pins the 60 ps clock slew at TT (64.4 ps); both stand in
+  `signoff/pending`, since the slice has no repair round after routing at
+  980 ps. The last signed-off slice with the frozen outline (S13) had the
+  old lane.
 - The top's 980 ps revision is **not signed off**, and no top with the new
   lane is routed. The last top figures are those of T15b, built on S13 with
   the old lane: -55.1 ps of setup on 50 endpoints before its repair rounds,
@@ -70,8 +73,8 @@ test rewritten for thin swept spheres (commit 3a39b56).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +12.5 ps, sign-off, routed, SIGNOFF PASS with the new lane, on an outline grown past the frozen one (S14, not delivered); S13 with the old lane +7.1 ps | S14 in runs/runs.rst, runs/thirteenth_pass.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +6.7 ps, sign-off, routed (S13: +10.3 ps) | S14 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +17.4 ps, sign-off, routed, new lane on the frozen outline (S15, sign-off fails on slew only); S14 on a grown outline +12.5 ps, SIGNOFF PASS; S13 with the old lane +7.1 ps | S15 and S14 in runs/runs.rst, runs/thirteenth_pass.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +6.4 ps, sign-off, routed (S14: +6.7 ps, S13: +10.3 ps) | S15 |
 | clk_core setup, top | 980 ps, slack at least 0 | not signed off: -55.1 ps at sign-off on 50 endpoints before the repair rounds (T15b); T14 after two rounds -83.90 ps; F18 (earlier machine) +13.0 ps on the old slice views | T15b in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | -57.7 ps at sign-off (69 endpoints) before the repair rounds; T14-r2 -8.3 ps | T15b |
 | clk_core period (after ECO), slice | 940 ps | +17.4 ps setup, +9.3 ps hold at sign-off, SIGNOFF PASS (29 checks); two rounds on S13 changed 123 and 104 instances (0.21%, 0.18%), largest move 0.54 um; run again with the committed scripts (E4 before them: +18.3 ps, +9.7 ps) | E5 in runs/runs.rst, runs/twelfth_pass.rst |
@@ -83,13 +86,13 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, RTL of commit 3a39b56 |
 | Slice size | about 26,000 cells with two SRAMs | 57,656 (synthesis, MULS = 2, new lane; 54,430 before it) | S14, runs/thirteenth_pass.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S14 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S15 and S14 |
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
-| Slice static IR drop | 2% of the 3% | 0.45% (S13: 0.42%) | S14 |
+| Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | S15 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 221.2 ps and insertion 388.5 to 609.7 ps at SS, both missed, before the top's repair rounds; the top's ungated registers span 394.5 to 609.7 ps, its gate groups 399.0 to 574.9 ps, the slice pins 191.7 to 206.7 ps (15.0 ps apart, 25 planned); T15b with S13 (T14-r2: 168.8 ps, insertion up to 567.3 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
 | Flat timing of the hierarchy | slack at least 0 | setup -55.08 ps at SS (inside the top; crossings -20.17 ps), hold -15.73 ps at SS and -57.66 ps at FF, before the top's repair rounds; T15b with S13 (T14-r2: -83.90 ps, crossings +6.15 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
-| Slice port-register skew | 5% of the period | 25.4 ps at SS (49 allowed; S13: 18.7 ps) | S14 |
+| Slice port-register skew | 5% of the period | 18.8 ps at SS (49 allowed; S14: 25.4 ps) | S15 |
 | SLVT share | at most 32% | 25.1% of the slice alone with the new lane (S14); 24.2% of the whole routed design (slice S11, top F18) and 24.4% with the 940 ps slice (E3, top F16) on the earlier machine | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 8.8% of the eight routed slices with the new lane under the RTL top (S14, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on S14; on S11 and F18 |

@@ -22,6 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 SLICE = $(ORFS) DESIGN_CONFIG=$(abspath flow/rsu_slice/config.mk)
 TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/arbutus_rsu/config.mk)
 SLICE_RESULTS = $(abspath $(WORK)/results/asap7/rsu_slice/base)
+SLICE_FINAL = $(abspath $(WORK)/results/asap7/rsu_slice/final)
 TOP_RESULTS = $(abspath $(WORK)/results/asap7/arbutus_rsu/base)
 
 
@@ -55,14 +56,16 @@ cts-slice:
 grt-slice:
 	$(SLICE) grt
 
-# Timing views and abstract of the most advanced slice database. Each corner is
+# Timing views and abstract of the most advanced slice database, the repaired
+# one once it exists. Each corner is
 # written in a session of its own, from constraints without a driving cell,
 # and the three sessions run side by side. The checks at the inputs are
 # tables over the input transition, up to the top's 320 ps limit, and the
 # clock pin takes the 30 ps that the top's tree gives it at SS (F18: 29 to
 # 36 ps).
 VIEW_SETTINGS = "VIEW_INPUT_TRANSITIONS=0 40 80 160 320" VIEW_CLOCK_TRANSITION=30
-SLICE_VIEW_DB = $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+SLICE_VIEW_DB = $(firstword $(wildcard $(SLICE_FINAL)/6_final.odb \
+  $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 
 views-slice:
 	test -n "$(SLICE_VIEW_DB)" || $(MAKE) --no-print-directory place-slice
@@ -76,7 +79,7 @@ $(VIEWS)/rsu_slice.lef: $(SLICE_VIEW_DB) flow/rsu_slice/rsu_slice.sdc flow/rsu_s
 	pids=; for corner in slow fast typical; do \
 	  $(SLICE) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(abspath $(VIEWS))/rsu_slice_views.sdc \
-	    VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SETTINGS) VIEW_ROUTE_COPY=1 \
+	    VIEW_SPEF=$(dir $(SLICE_VIEW_DB))6_final.spef VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SETTINGS) VIEW_ROUTE_COPY=1 \
 	    VIEW_TREE=$(if $(filter 3_%,$(notdir $(SLICE_VIEW_DB))),0,1) > $(VIEWS)/views_$$corner.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -143,7 +146,7 @@ pictures:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=build/pictures/top.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
 	PICTURE_DB=build/pictures/top PICTURE_BOXES=build/pictures/top.boxes PICTURE_PNG=runs/img/arbutus_rsu_placed.png \
 	  klayout -zz -r scripts/layout_picture.py
-	convert $(WORK)/reports/asap7/rsu_slice/base/final_routing.webp.png -resize 420x -colors 48 \
+	convert $(WORK)/reports/asap7/rsu_slice/final/final_routing.webp.png -resize 420x -colors 48 \
 	  runs/img/rsu_slice_routed.png
 	convert $(WORK)/reports/asap7/arbutus_rsu/$(PICTURE_TOP_VARIANT)/final_routing.webp.png -resize 640x -colors 48 \
 	  runs/img/arbutus_rsu_routed.png
@@ -160,6 +163,7 @@ top-%:
 # runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory repair-slice
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory top-finish
@@ -208,9 +212,9 @@ signoff-top:
 	signoff run signoff/arbutus_rsu.toml
 
 scan-shift:
-	python3 scripts/scan_shift.py --level rsu_slice --netlist $(SLICE_RESULTS)/6_final.v
+	python3 scripts/scan_shift.py --level rsu_slice --netlist $(SLICE_FINAL)/6_final.v
 	python3 scripts/scan_shift.py --level arbutus_rsu --netlist $(TOP_FINAL)/6_final.v \
-	  --slice-netlist $(SLICE_RESULTS)/6_final.v
+	  --slice-netlist $(SLICE_FINAL)/6_final.v
 
 four-state:
 	python3 scripts/four_state.py
@@ -243,7 +247,7 @@ ECO_SIGNOFF_SLICE ?= build/signoff/rsu_slice
 ECO_SIGNOFF_TOP ?= build/signoff/arbutus_rsu
 TOP_FINAL = $(abspath $(WORK)/results/asap7/arbutus_rsu/final)
 
-.PHONY: eco-sources eco-slice eco-views-slice eco-top repair-top
+.PHONY: eco-sources eco-slice eco-views-slice eco-top repair-slice repair-top
 
 eco-sources:
 	rm -rf $(ECO_SOURCES)/flow
@@ -268,7 +272,7 @@ endef
 # the second starts from the first with sign-off's extraction of it and aims
 # 20 ps above zero.
 eco-slice: eco-sources
-	$(call eco_round,rsu_slice,$(SLICE),base,$(ECO_VARIANT)_1,$(ECO_SIGNOFF_SLICE),5)
+	$(call eco_round,rsu_slice,$(SLICE),final,$(ECO_VARIANT)_1,$(ECO_SIGNOFF_SLICE),5)
 	signoff run signoff/rsu_slice_eco$(ECO_NAME).toml -D round=$(ECO_VARIANT)_1 --only parasitics \
 	  --out build/signoff/rsu_slice_$(ECO_VARIANT)_1
 	$(call eco_round,rsu_slice,$(SLICE),$(ECO_VARIANT)_1,$(ECO_VARIANT),build/signoff/rsu_slice_$(ECO_VARIANT)_1,20)
@@ -302,6 +306,17 @@ eco-top: eco-sources
 	signoff run signoff/arbutus_rsu_eco$(ECO_NAME).toml -D round=$(ECO_VARIANT)_1 --only parasitics \
 	  --out build/signoff/arbutus_rsu_$(ECO_VARIANT)_1
 	$(call eco_round,arbutus_rsu,$(ECO_TOP),$(ECO_VARIANT)_1,$(ECO_VARIANT),build/signoff/arbutus_rsu_$(ECO_VARIANT)_1,20)
+
+# Repair after detailed routing in the frozen slice: one round of the ECO
+# script at the frozen constraints, on sign-off's extraction of the routed
+# slice, written as the variant final. Some lane nets route more than twice
+# as slow as the global route's estimate (S15: 330.9 ps of slew against
+# 144.6 ps estimated), which only extracted wires show. The round also splits
+# the clock leaves that reach farther than 40 um (flow/scripts/clock_split.tcl).
+repair-slice: ECO_NAME = 980
+repair-slice: eco-sources
+	signoff run signoff/rsu_slice.toml -D variant=base --only parasitics --out build/signoff/rsu_slice_base
+	$(call eco_round,rsu_slice,$(SLICE) ECO_CLOCK_SPLIT=1 CLOCK_LEAF_REACH_UM=40,base,final,build/signoff/rsu_slice_base,10)
 
 # Repair after detailed routing in the frozen revision: one round of the same
 # script on the routed top at the frozen constraints (there is no eco/980),
@@ -338,7 +353,7 @@ HANDOFF_LEVELS ?= rsu_slice arbutus_rsu
 HANDOFF_SESSIONS ?= 2
 
 # Flow variant, sign-off run and constraints of each revision
-HANDOFF_VARIANT_rsu_slice_980 ?= base
+HANDOFF_VARIANT_rsu_slice_980 ?= final
 HANDOFF_VARIANT_arbutus_rsu_980 ?= final
 HANDOFF_VARIANT_rsu_slice_940 ?= eco940
 HANDOFF_VARIANT_arbutus_rsu_940 ?= eco940

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("rsu_slice", "arbutus_rsu")
 
 # the database of the frozen revision at each level
-FROZEN_VARIANT = {"rsu_slice": "base", "arbutus_rsu": "final"}
+FROZEN_VARIANT = {"rsu_slice": "final", "arbutus_rsu": "final"}
 
 
 def derive(level, name, period_ns):
@@ -22,20 +22,17 @@ def derive(level, name, period_ns):
     # and func at the patched constraints
     results = f"build/flow/results/asap7/{level}"
     frozen = FROZEN_VARIANT[level]
-    layout = "$variant" if level == "arbutus_rsu" else "base"
+    layout = "$variant"
     for suffix in ("odb", "gds"):
         old = f'{suffix} = "{results}/{layout}/6_final.{suffix}"'
         if old not in text:
             raise SystemExit(f"eco_config: {path} has no line {old}")
         text = text.replace(old, f'{suffix} = "{results}/$round/6_final.{suffix}"')
     round_vars = f'# The layout of the last round. -D round=NAME reads another.\n[vars]\nround = "eco{name}"\n'
-    if level == "arbutus_rsu":
-        match = re.search(r'(#[^\n]*\n)*\[vars\]\nvariant = "' + frozen + '"\n', text)
-        if not match:
-            raise SystemExit(f"eco_config: {path} has no [vars] table naming {frozen}")
-        text = text[:match.start()] + round_vars + text[match.end():]
-    else:
-        text = text.replace("\n[files]\n", f"\n{round_vars}\n[files]\n", 1)
+    match = re.search(r'(#[^\n]*\n)*\[vars\]\nvariant = "' + frozen + '"\n', text)
+    if not match:
+        raise SystemExit(f"eco_config: {path} has no [vars] table naming {frozen}")
+    text = text[:match.start()] + round_vars + text[match.end():]
     old_sdc = f'sdc = ["flow/{level}/{level}.sdc"]'
     if old_sdc not in text:
         raise SystemExit(f"eco_config: {path} has no line {old_sdc}")
@@ -43,7 +40,7 @@ def derive(level, name, period_ns):
 
     # the top reads the revision's slice and its views
     if level == "arbutus_rsu":
-        slice_gds = "build/flow/results/asap7/rsu_slice/base/6_final.gds"
+        slice_gds = "build/flow/results/asap7/rsu_slice/final/6_final.gds"
         views = 'views = "build/flow/views"\n'
         if slice_gds not in text or views not in text or "$views/" not in text:
             raise SystemExit(f"eco_config: {path} does not name the slice's GDS and views")

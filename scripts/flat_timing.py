@@ -138,7 +138,7 @@ def routed(level, signoff):
     """The level's final netlist and parasitics: sign-off's, or else the flow's."""
     if (signoff / "layout" / "final.v").exists() and (signoff / "parasitics" / "SS.spef").exists():
         return signoff / "layout" / "final.v", str(signoff / "parasitics" / "{kit}.spef")
-    flow = RESULTS / level / ("final" if level == "arbutus_rsu" else "base")
+    flow = RESULTS / level / "final"
     if (flow / "6_final.v").exists():
         return flow / "6_final.v", str(flow / "6_final.spef")
     return signoff / "layout" / "final.v", str(signoff / "parasitics" / "{kit}.spef")

@@ -731,7 +731,7 @@ def main():
 def run(args):
     folder = pathlib.Path(os.path.abspath(args.build)) / "scan" / args.level
     folder.mkdir(parents=True, exist_ok=True)
-    netlist = netlist_file(args.netlist or RESULTS / args.level / ("final" if args.level == "arbutus_rsu" else "base") / "6_final.v", folder)
+    netlist = netlist_file(args.netlist or RESULTS / args.level / "final" / "6_final.v", folder)
     sources = [netlist]
 
     # Write the cell models
@@ -746,7 +746,7 @@ def run(args):
     if args.level not in design:
         raise NetlistError(f"{netlist} has no module {args.level}")
     if args.level == "arbutus_rsu":
-        slice_netlist = netlist_file(args.slice_netlist or RESULTS / "rsu_slice" / "base" / "6_final.v", folder)
+        slice_netlist = netlist_file(args.slice_netlist or RESULTS / "rsu_slice" / "final" / "6_final.v", folder)
         inner = read_netlist(slice_netlist)
         if "rsu_slice" not in inner:
             raise NetlistError(f"{slice_netlist} has no module rsu_slice")

@@ -198,7 +198,7 @@ def top_utilization(path, slice_cell_area):
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization of the slice, the spine and the die.")
-    parser.add_argument("--slice", default=os.path.join(RESULTS, "rsu_slice", "base", "6_final.odb"))
+    parser.add_argument("--slice", default=os.path.join(RESULTS, "rsu_slice", "final", "6_final.odb"))
     parser.add_argument("--top", default=os.path.join(RESULTS, "arbutus_rsu", "final", "6_final.odb"),
                         help="top database, or 'none' for the slice alone")
     arguments = [a for a in sys.argv[1:] if a != "--"]

@@ -129,7 +129,7 @@ def row(name, counts):
 
 def main():
     parser = argparse.ArgumentParser(description="SLVT cells as a share of all standard cells.")
-    parser.add_argument("--slice", default=os.path.join(RESULTS, "rsu_slice", "base", "6_final.odb"),
+    parser.add_argument("--slice", default=os.path.join(RESULTS, "rsu_slice", "final", "6_final.odb"),
                         help="slice database (.odb), netlist (.v) or cell list (one master a line)")
     parser.add_argument("--top", default=os.path.join(RESULTS, "arbutus_rsu", "final", "6_final.odb"),
                         help="top database, netlist or cell list, or 'none' for the slice alone")

@@ -29,7 +29,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "rsu_slice"
 lef = "$views/rsu_slice.lef"
-gds = "build/flow/results/asap7/rsu_slice/base/6_final.gds"
+gds = "build/flow/results/asap7/rsu_slice/final/6_final.gds"
 lib = { slow = "$views/rsu_slice_slow.lib", fast = "$views/rsu_slice_fast.lib", typical = "$views/rsu_slice_typical.lib" }
 
 [[crossing]]

@@ -3,10 +3,15 @@
 include = "signoff/rsu_slice.limits.toml"
 design = "designs/rsu_slice.json"
 
+# The layout is the routed slice after its repair round (make repair-slice).
+# -D variant=base reads the routed slice before it.
+[vars]
+variant = "final"
+
 [files]
 synth = "build/flow/results/asap7/rsu_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rsu_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/rsu_slice/base/6_final.gds"
+odb = "build/flow/results/asap7/rsu_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rsu_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -31,7 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/rsu_slice_typical.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 # The slices' layout, in which the platform's SRAM stays an empty cell
-export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/rsu_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/rsu_slice/final/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Synthesis

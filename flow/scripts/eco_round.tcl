@@ -70,6 +70,13 @@ if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
   say $report "clock tune: $::tune_summary"
 }
 
+# Split the clock leaves that reach too far, in the slice's repair after
+# routing only
+if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT)} {
+  source [file join [file dirname [info script]] clock_split.tcl]
+  say $report "clock split: $::split_summary"
+}
+
 # Split the port nets whose far end misses the slew limit, at their routed
 # wires
 if {[info exists ::env(ECO_PORT_REPEATERS)] && $::env(ECO_PORT_REPEATERS)} {

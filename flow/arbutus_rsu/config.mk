@@ -78,6 +78,13 @@ export CLOCK_DETACH_PIN = clk_core
 # The slices get an H-tree of their own, and the top's registers are delayed
 # to the slices' internal latency, read from the slow view
 export CLOCK_STRUCTURE_TCL = $(FLOW_DIR)/scripts/slice_clock_tree.tcl
+# The top's own leaves and clock gates hang on a distribution of equal depth
+# along the spine, drawn over the tree builder's upper tree: a chain of three
+# buffers from the middle to each eighth of the spine, then one buffer for
+# every 12 nearby leaves or gates (flow/scripts/clock_spine.tcl)
+export CLOCK_SPINE_TAPS = 8
+export CLOCK_SPINE_STAGES = 3
+export CLOCK_SPINE_FANOUT = 12
 export SLICE_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 # Repeaters for port nets whose far end misses the slew limit after routing,

@@ -36,7 +36,11 @@ proc clock_leaves {net} {
 # the SRAMs are hung on it
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
-source [file join $::flow_scripts clock_trim.tcl]
+if {[info exists ::env(CLOCK_SPINE_TAPS)]} {
+  source [file join $::flow_scripts clock_spine.tcl]
+} else {
+  source [file join $::flow_scripts clock_trim.tcl]
+}
 
 set block [ord::get_db_block]
 foreach {name net_name} $::detached_clocks {

@@ -370,8 +370,16 @@ to the centre of the spine, where it splits into two trees.
   Its nets take the tree builder's double-width rule, since on F18, without
   it, the right half routed longer and its pins came 32 ps later.
 * The register tree is built by the tree builder over the top's registers and
-  clock gates, with the slice pins taken off the net. The tree builder
-  balances the subtree below each gate but not the gates against each other,
+  clock gates, with the slice pins taken off the net. Nearly 80% of those
+  loads lie in the middle eighth of the spine, so every branch point of the
+  builder's tree sits at the middle and the registers at the spine's ends hang
+  on long branches (T17: the ungated registers at 382 to 631 ps at sign-off).
+  flow/scripts/clock_spine.tcl therefore keeps only the builder's leaves and
+  the gates' clock inputs, and drives them from a tree of equal depth drawn
+  along the spine: a root buffer at the middle, a chain of three buffers out
+  to each eighth of the spine, and one buffer for every 12 nearby leaves or
+  gates. The tree builder balances the subtree below each gate but not the
+  gates against each other,
   which across the spine leaves them about 80 ps apart, so
   flow/scripts/clock_gate_balance.tcl delays the clock input of each early
   gate, and of each subtree of ungated registers, until its registers are
@@ -944,6 +952,20 @@ stalled on T15b, adding one buffer and legalizing the whole design in each of
 230 passes at -16.8 ps on one scan input, so hold is repaired at the tree
 stage on the placement estimate and after detailed routing on extracted
 wires.
+
+The slice is repaired once after detailed routing in the same way (make
+repair-slice), at the frozen constraints and on sign-off's extraction of the
+routed slice, and the result is the variant final, which sign-off, the views,
+the ECO rounds and the hand-off read. Some of the lane's nets route far
+slower than the global route's estimate. On S15 one net of 34 loads over a
+30 x 35 um area read 144.6 ps of slew at the global route and 330.9 ps on
+extracted wires, against the 320 ps limit, so no margin at the global route
+would have caught it. The round also splits each clock leaf that reaches more
+than 40 um from its buffer into parts, each driven by a buffer of the same
+kind at its centre from the net that fed the leaf (flow/scripts/clock_split.tcl).
+A clock gate's copy serves its registers by count, and the copies of the bank
+hold and fill gates got registers that placement left up to 66 um apart, whose
+leaves gave 64.4 ps of clock slew at TT against 60 ps.
 
 The same script closes the frozen revision at the top after detailed routing
 (make repair-top). The spine's long nets route 40 to 100% slower than the

@@ -565,6 +565,33 @@ records are in trial_placement.rst.
      - 0
      - 0
      - 8,808 um2 of cells, 53.9% of its core at global placement, 58.5% at sign-off
+   * - R16
+     - rsu_slice
+     - S15's repair round after routing (make repair-slice, variant final, 7 threads): three wide clock leaves split, repair on sign-off's extraction, every net routed again, GDS, full sign-off run with --record: SIGNOFF PASS (27 checks)
+     - +8.9 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - 40 of 62,451 instances changed (0.06%)
+   * - T17
+     - arbutus_rsu
+     - from synthesis on S15's views, on the outline fixed at RTL freeze (die 647.424 x 323.730 um), 8 threads, GDS, sign-off's timing, slew and clock checks (no repair round after routing)
+     - -73.73 at the tree stage, -77.49 before the global route's repair, -13.95 after (estimate), -36.8 at sign-off (44 endpoints)
+     - -0.717 at sign-off
+     - -59.2 at FF (279 endpoints)
+     - 0
+     - 0 (router); 48 slew pins over (worst 631.5 ps), port skew 60.8 ps (1 of 683), clock slew 196.6 ps (4 pins); through the hierarchy skew 215.9 ps, insertion up to 631.3 ps
+     -
+   * - t17b
+     - arbutus_rsu
+     - T17's placement, five clock tree trials at the tree stage (records in fourteenth_pass.rst); the fifth, the top's upper tree drawn along the spine after the tree builder, is adopted
+     - -78.51 at the tree stage with the adopted tree, -86.62 to -109.67 with the others (T17: -73.73); the adopted tree puts the top's registers at 511.3 to 556.4 ps (gated) and at most 538.1 ps (ungated), T17's at up to 634.8 ps
+     -
+     -
+     -
+     - not routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -576,5 +603,6 @@ analysis of F17's misses and the records of F18, G1 and G2 in eighth_pass.rst. T
 records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, those of
-E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, and those of S14
-and T16 in thirteenth_pass.rst.
+E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
+T16 and S15 in thirteenth_pass.rst, and those of R16, T17 and t17b in
+fourteenth_pass.rst.

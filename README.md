@@ -11,9 +11,10 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level T15b as routed, before its repair rounds (runs/twelfth_pass.rst): eight slices in
-two rows around the spine, the job and result links from the north edge over the two middle north
-slices on M7, and the clock and register port from the south edge up the middle channel.*
+*The top level T17 as routed, with the new lane, before any repair round (runs/fourteenth_pass.rst):
+eight slices in two rows around the spine, the job and result links from the north edge over the
+two middle north slices on M7, and the clock and register port from the south edge up the middle
+channel.*
 
 **State.** The machine that held the earlier databases (S11, F18, E3, G1, G2)
 was replaced, and every result is being rebuilt from the repository. At this
@@ -26,42 +27,41 @@ commit:
   (worst 0.042 of the smaller radius); two known limits are stated in
   `doc/interface.rst`, section *Swept test*. Sign-off's bench, coverage and
   mutant checks pass at both levels on the new RTL.
-- The slice with the new lane, S14, gives **SIGNOFF PASS** at 980 ps (27
-  checks), but its floorplan still sized the core at 52% of the new, larger
-  synthesis, so its outline grew to 160.320 x 139.860 um and the top's with
-  it, past the outline fixed at RTL freeze. The flow now holds the frozen
-  core (commit 089f204), where the new slice starts at 53.9% instead of 52%.
-  On it, S15 is **not signed off**: setup +17.4 ps, hold +6.4 ps and 25
-  checks pass, but 7 lane pins miss the 320 ps slew limit by up to 10.9 ps
-  and 4 clock pins the 60 ps clock slew at TT (64.4 ps); both stand in
-  `signoff/pending`, since the slice has no repair round after routing at
-  980 ps. The last signed-off slice with the frozen outline (S13) had the
-  old lane.
-- The top's 980 ps revision is **not signed off**, and no top with the new
-  lane is routed. The last top figures are those of T15b, built on S13 with
-  the old lane: -55.1 ps of setup on 50 endpoints before its repair rounds,
-  hold -57.7 ps at FF, 117 slew pins over, port skew 115.7 ps, all set by
-  the 137 ps spread of the ungated registers' own tree
-  (runs/twelfth_pass.rst, rows in `signoff/pending`). Its first repair round
-  (T15b-r1, 326 changes, 0.73%) estimated +20.83 ps and read -120.9 ps at
-  sign-off on the fill bus into slice 3; the cause of that gap is not yet
-  analysed. T16 (on S14's views, outline grown) reached -84.8 ps before the
-  global route's repair and +0.08 ps after it, again with the fill bus into
-  slices 3 and 7 as the last paths, and was stopped in detailed routing.
+- The slice with the new lane on the outline fixed at RTL freeze, R16, gives
+  **SIGNOFF PASS** at 980 ps (27 checks, setup +8.9 ps, hold +10.4 ps). It is
+  S15 after the slice's repair round after routing (`make repair-slice`),
+  which repairs on sign-off's extraction and splits the clock leaves that
+  reach more than 40 um, and which removed S15's two misses (slew 330.9 ps on
+  one lane net, clock slew 64.4 ps at TT). The slice's signed-off database is
+  the flow variant `final` (runs/fourteenth_pass.rst).
+- The top's 980 ps revision is **not signed off**. T17, the top with the new
+  lane on the frozen outline, is routed without violations; before any
+  repair round it reads -36.8 ps of setup (44 endpoints), -59.2 ps of hold at
+  FF, 48 slew pins over, and, through the hierarchy, a clock skew of 215.9 ps
+  and insertion up to 631.3 ps, both set by the top's ungated registers
+  (rows in `signoff/pending`). The tree builder reaches the registers at the
+  spine's east end through long repaired branches. The top's upper clock
+  tree is now drawn along the spine after the tree builder
+  (flow/scripts/clock_spine.tcl); on T17's placement it brings the top's
+  registers to 511 to 556 ps at the tree stage, against up to 635 ps. T18,
+  the top rebuilt with it on R16's views, had not reached sign-off at this
+  commit, and no repair round after routing has run on a top with the new
+  lane.
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13 (old
   lane) gave SIGNOFF PASS at 940 ps (E5, 29 checks, setup +17.4 ps, hold
-  +9.3 ps). The rounds wait for S15 and a top that closes at 980 ps.
+  +9.3 ps). They have not run on R16 yet, and the top's rounds wait for a top
+  that closes at 980 ps.
   `make eco-revision` now also runs flat timing, the SLVT share and idle
   power on the revision's last round of each level (commit 3a8f926).
 - `make signoff` from a clean checkout has not been completed. Its chain (the
   slice to GDS in about 165 minutes on 8 threads beside the top's flow (S14),
+  its repair round in about 3 hours on 7 threads (R16),
   the top's flow in about 2 hours, three repair rounds with a full detailed
   route of about an hour each, then both levels' ECO rounds) is longer than
   one working session on this machine, and every run ends with the session.
-- Of the project's own checks, the clock through the hierarchy (clock_tree:
-  skew 221.2 ps against 100, insertion up to 609.7 ps against 595, both set
-  by the spread of the top's ungated registers) and flat timing stand in
-  `signoff/pending` with T15b's figures.
+- Of the project's own checks, the clock through the hierarchy (clock_tree)
+  and flat timing stand in `signoff/pending` with T17's figures, measured
+  with S15.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Three changes have been
@@ -73,10 +73,10 @@ test rewritten for thin swept spheres (commit 3a39b56).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +17.4 ps, sign-off, routed, new lane on the frozen outline (S15, sign-off fails on slew only); S14 on a grown outline +12.5 ps, SIGNOFF PASS; S13 with the old lane +7.1 ps | S15 and S14 in runs/runs.rst, runs/thirteenth_pass.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +6.4 ps, sign-off, routed (S14: +6.7 ps, S13: +10.3 ps) | S15 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -55.1 ps at sign-off on 50 endpoints before the repair rounds (T15b); T14 after two rounds -83.90 ps; F18 (earlier machine) +13.0 ps on the old slice views | T15b in runs/runs.rst, runs/twelfth_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | -57.7 ps at sign-off (69 endpoints) before the repair rounds; T14-r2 -8.3 ps | T15b |
+| clk_core setup, slice | 980 ps, slack at least 0 | +8.9 ps, sign-off, SIGNOFF PASS, new lane on the frozen outline after the repair round (R16; S15 before it +17.4 ps) | R16 in runs/runs.rst, runs/fourteenth_pass.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +10.4 ps, sign-off (S15: +6.4 ps) | R16 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -36.8 ps at sign-off on 44 endpoints, new lane, before any repair round (T17); T15b with the old lane -55.1 ps; F18 (earlier machine) +13.0 ps on the old slice views | T17 in runs/runs.rst, runs/fourteenth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -59.2 ps at sign-off (279 endpoints) before any repair round; T14-r2 after two rounds -8.3 ps | T17 |
 | clk_core period (after ECO), slice | 940 ps | +17.4 ps setup, +9.3 ps hold at sign-off, SIGNOFF PASS (29 checks); two rounds on S13 changed 123 and 104 instances (0.21%, 0.18%), largest move 0.54 um; run again with the committed scripts (E4 before them: +18.3 ps, +9.7 ps) | E5 in runs/runs.rst, runs/twelfth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit b380e88 |
@@ -86,17 +86,17 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, RTL of commit 3a39b56 |
 | Slice size | about 26,000 cells with two SRAMs | 57,656 (synthesis, MULS = 2, new lane; 54,430 before it) | S14, runs/thirteenth_pass.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | S15 and S14 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass | R16 |
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
-| Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | S15 |
+| Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | R16 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 221.2 ps and insertion 388.5 to 609.7 ps at SS, both missed, before the top's repair rounds; the top's ungated registers span 394.5 to 609.7 ps, its gate groups 399.0 to 574.9 ps, the slice pins 191.7 to 206.7 ps (15.0 ps apart, 25 planned); T15b with S13 (T14-r2: 168.8 ps, insertion up to 567.3 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -55.08 ps at SS (inside the top; crossings -20.17 ps), hold -15.73 ps at SS and -57.66 ps at FF, before the top's repair rounds; T15b with S13 (T14-r2: -83.90 ps, crossings +6.15 ps) | `scripts/flat_timing.py`, runs/twelfth_pass.rst |
-| Slice port-register skew | 5% of the period | 18.8 ps at SS (49 allowed; S14: 25.4 ps) | S15 |
-| SLVT share | at most 32% | 25.1% of the slice alone with the new lane (S14); 24.2% of the whole routed design (slice S11, top F18) and 24.4% with the 940 ps slice (E3, top F16) on the earlier machine | `scripts/vt_share.py` |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 215.9 ps and insertion 382.3 to 631.3 ps at SS, both missed, both ends in the top's ungated registers, before any repair round; T17 with S15. At the tree stage on T17's placement the spine distribution puts the top's registers at 511 to 556 ps (T17: up to 635 ps), not yet routed | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -36.78 ps at SS (inside the top; crossings +1.0 ps), hold -53.41 ps at SS and -59.24 ps at FF (crossings -33.69 ps at FF), before any repair round; T17 with S15 | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
+| Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
+| SLVT share | at most 32% | 25.4% of the slice alone (R16); 25.1% of the whole design with T17 before any repair round | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 8.8% of the eight routed slices with the new lane under the RTL top (S14, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on S14; on S11 and F18 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (S14; S13: 8,159); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/tenth_pass.rst and runs/eighth_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/eighth_pass.rst |
 
 ## Tools
 
@@ -113,9 +113,10 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make place-slice` | slice synthesis, floorplan and global placement, then the placement and floorplan checks |
 | `make place-top` | the slice's views, then the top through placement |
 | `make handoff` | the hand-off views of both revisions and levels into build/handoff/980 and build/handoff/940 (doc/integration.rst) |
-| `make signoff` | both levels to GDS, the slice's views between them and the top's repair after routing, then `signoff run` at each level and the project's own checks, then the ECO revision; every check runs, and the target fails if one did |
+| `make signoff` | both levels to GDS with their repairs after routing, the slice's views between them, then `signoff run` at each level and the project's own checks, then the ECO revision; every check runs, and the target fails if one did |
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
+| `make repair-slice` | the slice's repair round after detailed routing at 980 ps, on sign-off's extraction, with the wide clock leaves split, written as the flow variant `final` (the frozen revision's slice) |
 | `make repair-top` | the top's three repair rounds after detailed routing at 980 ps, each on sign-off's extraction of the round before, the last written as the flow variant `final` (the frozen revision's top) |
 | `make eco-slice`, `make eco-views-slice`, `make eco-top` | the slice's two timing ECO rounds, its views at the new period, and the top's two rounds; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
 | `python3 scripts/eco_config.py` | writes the ECO revision's sign-off configurations (`signoff/*_eco940.toml`) from the frozen ones |

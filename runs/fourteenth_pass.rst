@@ -94,8 +94,9 @@ Routing every net again cost 8.5 ps of setup, as on the earlier slices'
 ECO rounds. The scan shift simulation of its netlist passes through its one
 chain of 9,277 flops (``python3 scripts/scan_shift.py --level rsu_slice``),
 and its SLVT share is 25.4% (``python3 scripts/vt_share.py --top none``). Its
-idle power was not measured again in this pass (S14: 8.8% of full load with
-the RTL top).
+idle power is 8.5% of full load for the eight slices under the RTL top
+(``python3 scripts/idle_power.py --top rtl``: 23.875 of 280.871 mW at TT;
+S14: 8.8%).
 
 T17: the top with the new lane on the frozen outline
 ====================================================
@@ -207,3 +208,41 @@ now adds 265 delay buffers where T17's added 81 beside the tree builder's 38
 delay buffers, because the leaves sit about seven stages before the gates'
 registers. The top's flow uses it from this pass on (flow/arbutus_rsu/config.mk),
 and T18 is the top built with it.
+
+T18: the top with the spine distribution
+========================================
+
+T18 is the top built from synthesis on R16's views with the spine
+distribution (commit 574f1f7), 8 threads. Its tree stage::
+
+    Clock spine: 132 leaves and gates kept, 81 buffers and balancing loads above them removed
+    Gate balance: 276 delay buffers at 24.1 ps a stage, register means now 412.4 to 437.8 ps
+    Slice clock: 8 slice pins at 278.7 to 280.3 ps, internal 207.0 to 252.5 ps, top registers at 423.2 ps, target 509.3 ps
+    Slice clock: 4 delay stages, top registers now at 513.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage (placement estimate, SS)
+     - T17
+     - T18
+   * - Top's gated registers
+     - 504.1 to 546.9 ps
+     - 483.7 to 545.1 ps
+   * - Top's ungated registers
+     - up to 634.8 ps
+     - 489.2 to 544.1 ps
+   * - Slice pins
+     - 271.8 to 273.4 ps
+     - 278.7 to 280.3 ps
+   * - Setup, hold
+     - -73.73 ps (TNS -0.280 ns), +14.64 ps
+     - -71.18 ps (TNS -0.253 ns), +12.95 ps
+
+With the slices' registers 207.0 to 252.5 ps behind their pins, every
+register of the hierarchy lies within 483.7 to 545.1 ps at the tree stage,
+against the 595 ps insertion limit and 100 ps of skew. The global route's
+setup repair went from -158.98 ps (u_tokens/g_slice[6].g_entry[2].stored[20])
+to +0.08 ps with no endpoint left and no overflow (T17: -77.49 to -13.95 ps).
+T18 was in detailed routing when this pass ended, so none of it is measured
+on extracted wires yet.

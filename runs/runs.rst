@@ -592,6 +592,15 @@ records are in trial_placement.rst.
      -
      - not routed
      -
+   * - T18
+     - arbutus_rsu
+     - from synthesis on R16's views with the spine distribution (commit 574f1f7), 8 threads, to detailed routing; every register of the hierarchy at 483.7 to 545.1 ps at the tree stage
+     - -71.18 at the tree stage, -158.98 before the global route's repair, +0.08 after (estimate)
+     - -0.253 at the tree stage
+     - +12.95 at the tree stage (estimate)
+     - 0
+     - not yet routed
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -604,5 +613,5 @@ records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, those of
 E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
-T16 and S15 in thirteenth_pass.rst, and those of R16, T17 and t17b in
+T16 and S15 in thirteenth_pass.rst, and those of R16, T17, t17b and T18 in
 fourteenth_pass.rst.

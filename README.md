@@ -44,9 +44,10 @@ commit:
   tree is now drawn along the spine after the tree builder
   (flow/scripts/clock_spine.tcl); on T17's placement it brings the top's
   registers to 511 to 556 ps at the tree stage, against up to 635 ps. T18,
-  the top rebuilt with it on R16's views, had not reached sign-off at this
-  commit, and no repair round after routing has run on a top with the new
-  lane.
+  the top rebuilt with it on R16's views, has every register of the
+  hierarchy within 483.7 to 545.1 ps at the tree stage and closed its global
+  route's setup repair at +0.08 ps, but was still in detailed routing at this
+  commit; no repair round after routing has run on a top with the new lane.
 - The 940 ps revision is **open**. The slice's two ECO rounds on S13 (old
   lane) gave SIGNOFF PASS at 940 ps (E5, 29 checks, setup +17.4 ps, hold
   +9.3 ps). They have not run on R16 yet, and the top's rounds wait for a top
@@ -90,12 +91,12 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | R16 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 215.9 ps and insertion 382.3 to 631.3 ps at SS, both missed, both ends in the top's ungated registers, before any repair round; T17 with S15. At the tree stage on T17's placement the spine distribution puts the top's registers at 511 to 556 ps (T17: up to 635 ps), not yet routed | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 215.9 ps and insertion 382.3 to 631.3 ps at SS, both missed, both ends in the top's ungated registers, before any repair round; T17 with S15. T18 with the spine distribution: every register at 483.7 to 545.1 ps at the tree stage (placement estimate), not yet routed | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
 | Flat timing of the hierarchy | slack at least 0 | setup -36.78 ps at SS (inside the top; crossings +1.0 ps), hold -53.41 ps at SS and -59.24 ps at FF (crossings -33.69 ps at FF), before any repair round; T17 with S15 | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
 | Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
 | SLVT share | at most 32% | 25.4% of the slice alone (R16); 25.1% of the whole design with T17 before any repair round | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 8.8% of the eight routed slices with the new lane under the RTL top (S14, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on S14; on S11 and F18 |
+| Idle standard-cell power | at most 15% of full load | 8.5% of the eight signed-off slices under the RTL top (R16, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on R16; on S11 and F18 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/eighth_pass.rst |
 
 ## Tools

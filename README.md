@@ -133,6 +133,11 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
+- With the spine distribution the top's ungated leaves sit about seven stages ahead of the
+  gates' registers, and the gate balance adds about 270 delay buffers to bring them level
+  (T17's tree added 81 beside the tree builder's 38). Those buffers run free in idle, and the
+  top's idle power with them has not been measured.
+
 - A repair round after detailed routing routes every net again from its guides, which takes
   about an hour at the top on 8 threads, because with the untouched nets' wires kept the
   router stopped on pins without access point (DRT-1231) of nets that the round did not

@@ -272,18 +272,18 @@ Revisions
        the period, the reset and crossing bounds, the port budgets and the
        slice's spine budget (588 to 564 ps) to the new period
    * - Slice database
-     - S13, SIGNOFF PASS, setup +7.1 ps, hold +10.3 ps (before it S11,
-       setup +10.2 ps, hold +8.6 ps)
-     - E4, two ECO rounds on S13 (110 and 76 cells changed), SIGNOFF PASS,
-       setup +18.3 ps, hold +9.7 ps (before it E3, two rounds on S11)
+     - R16, S15 after its repair round after routing, SIGNOFF PASS, setup
+       +8.9 ps, hold +10.4 ps, on the outline fixed at RTL freeze
+     - none yet with the current lane (before it E5, two ECO rounds on S13
+       with the earlier lane, SIGNOFF PASS, setup +17.4 ps, hold +9.3 ps)
    * - Top database
-     - T14, being built on S13's views (before it F18, SIGNOFF PASS on views
-       that proved optimistic; see Open items)
-     - none yet (before it G1, one round on F18, setup -48.2 ps on 17
-       endpoints at sign-off, so not signed off)
+     - none signed off: T18, built with the spine clock distribution on
+       R16's views, is in detailed routing (before it T17, routed, setup
+       -36.8 ps before any repair round)
+     - none yet
    * - Flow variants
-     - rsu_slice base, arbutus_rsu final
-     - rsu_slice eco940, arbutus_rsu eco940_1 (eco940 once G2 is routed)
+     - rsu_slice final, arbutus_rsu final
+     - rsu_slice eco940, arbutus_rsu eco940
 
 The ECO rounds resize cells, swap threshold voltage and add or remove
 buffers. Flops, clock gates, the upper clock tree, ports, pins and outline

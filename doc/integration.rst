@@ -274,12 +274,13 @@ Revisions
    * - Slice database
      - R16, S15 after its repair round after routing, SIGNOFF PASS, setup
        +8.9 ps, hold +10.4 ps, on the outline fixed at RTL freeze
-     - none yet with the current lane (before it E5, two ECO rounds on S13
-       with the earlier lane, SIGNOFF PASS, setup +17.4 ps, hold +9.3 ps)
+     - E6, two ECO rounds on R16, SIGNOFF PASS at 940 ps, setup +16.0 ps,
+       hold +6.5 ps
    * - Top database
      - none signed off: T18, built with the spine clock distribution on
-       R16's views, is in detailed routing (before it T17, routed, setup
-       -36.8 ps before any repair round)
+       R16's views and routed, setup -14.9 ps and hold -5.7 ps before any
+       repair round; its first repair round (T18-r1) read -23.0 ps and
+       -13.0 ps
      - none yet
    * - Flow variants
      - rsu_slice final, arbutus_rsu final

@@ -594,13 +594,31 @@ records are in trial_placement.rst.
      -
    * - T18
      - arbutus_rsu
-     - from synthesis on R16's views with the spine distribution (commit 574f1f7), 8 threads, to detailed routing; every register of the hierarchy at 483.7 to 545.1 ps at the tree stage
-     - -71.18 at the tree stage, -158.98 before the global route's repair, +0.08 after (estimate)
-     - -0.253 at the tree stage
-     - +12.95 at the tree stage (estimate)
+     - from synthesis on R16's views with the spine distribution (commit 574f1f7), 8 threads, GDS (detailed route run again from the saved global route), sign-off's timing, slew and clock checks (no repair round after routing); every register of the hierarchy at 483.7 to 545.1 ps at the tree stage
+     - -71.18 at the tree stage, -158.98 before the global route's repair, +0.08 after (estimate), -14.9 at sign-off (77 endpoints)
+     - -0.253 at the tree stage, -0.499 at sign-off
+     - +12.95 at the tree stage (estimate), -5.7 at FF (26 endpoints)
      - 0
-     - not yet routed
-     -
+     - 0 (router); 50 slew pins over (worst 540.7 ps), port skew and clock slew pass; through the hierarchy skew 93.0 ps, insertion 381.8 to 509.7 ps
+     - 44,283 cells of the top's own
+   * - T18-r1
+     - arbutus_rsu
+     - T18's first repair round after routing (make repair-top, variant repair_1, clock tuning, 8 threads), every net routed again, sign-off's timing, slew and clock checks
+     - +20.15 estimated, -23.0 at sign-off (46 endpoints)
+     - -0.449 at sign-off
+     - +5.02 estimated, -13.0 at FF (14 endpoints)
+     - 0
+     - 0 (router); 21 slew pins over (worst job_ready 465.8 ps), clock slew 76.6 ps at TT on 1 pin
+     - 231 of 44,285 instances changed (0.52%)
+   * - E6
+     - rsu_slice
+     - the slice's two ECO rounds at 940 ps on R16 (variants eco940_1, eco940; 7 threads), full sign-off at 940 ps with --record: SIGNOFF PASS (28 checks)
+     - +5.17 and +17.50 estimated, +2.22 and +16.0 at sign-off
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 154 and 115 of 62,485 instances changed (0.25%, 0.18%), largest move 1.30 um
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -613,5 +631,6 @@ records of G2's second try, F18 with the new views, S12 and m7test are in
 ninth_pass.rst, those of S13, T14x, ctsA, ctsC, ctsT, T14 and E4 in
 tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, those of
 E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
-T16 and S15 in thirteenth_pass.rst, and those of R16, T17, t17b and T18 in
-fourteenth_pass.rst.
+T16 and S15 in thirteenth_pass.rst, those of R16, T17, t17b and T18's tree
+stage in fourteenth_pass.rst, and those of T18 routed and its repair rounds,
+and E6, in fifteenth_pass.rst.

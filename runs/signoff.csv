@@ -46,15 +46,15 @@ rsu_slice_eco940,bench_round_robin_tests_per_kcycle,1153.5
 rsu_slice_eco940,bench_tests_per_kcycle,1333
 rsu_slice_eco940,bench_workload_end_ns,7496.5
 rsu_slice_eco940,bench_workload_start_ns,2979.7
-rsu_slice_eco940,cell_area_um2,8180.91
+rsu_slice_eco940,cell_area_um2,8824.44
 rsu_slice_eco940,core_area_um2,19950.6
 rsu_slice_eco940,die_area_um2,21215.4
 rsu_slice_eco940,excepted_endpoints,0
 rsu_slice_eco940,exceptions,2
-rsu_slice_eco940,hold_slack_ns,0.009706
+rsu_slice_eco940,hold_slack_ns,0.00651
 rsu_slice_eco940,period_ns,0.94
-rsu_slice_eco940,power_mw,37.664
-rsu_slice_eco940,setup_slack_ns,0.018277
-rsu_slice_eco940,synth_cells,54430
-rsu_slice_eco940,timed_endpoints,42343
-rsu_slice_eco940,wire_length_um,327107
+rsu_slice_eco940,power_mw,39.1721
+rsu_slice_eco940,setup_slack_ns,0.016018
+rsu_slice_eco940,synth_cells,57656
+rsu_slice_eco940,timed_endpoints,47933
+rsu_slice_eco940,wire_length_um,352780

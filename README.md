@@ -11,10 +11,10 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level T17 as routed, with the new lane, before any repair round (runs/fourteenth_pass.rst):
-eight slices in two rows around the spine, the job and result links from the north edge over the
-two middle north slices on M7, and the clock and register port from the south edge up the middle
-channel.*
+*The top level T18 as routed, with the spine clock distribution, before any repair round
+(runs/fifteenth_pass.rst): eight slices in two rows around the spine, the job and result links from
+the north edge over the two middle north slices on M7, and the clock and register port from the
+south edge up the middle channel.*
 
 **State.** The machine that held the earlier databases (S11, F18, E3, G1, G2)
 was replaced, and every result is being rebuilt from the repository. At this
@@ -34,24 +34,20 @@ commit:
   reach more than 40 um, and which removed S15's two misses (slew 330.9 ps on
   one lane net, clock slew 64.4 ps at TT). The slice's signed-off database is
   the flow variant `final` (runs/fourteenth_pass.rst).
-- The top's 980 ps revision is **not signed off**. T17, the top with the new
-  lane on the frozen outline, is routed without violations; before any
-  repair round it reads -36.8 ps of setup (44 endpoints), -59.2 ps of hold at
-  FF, 48 slew pins over, and, through the hierarchy, a clock skew of 215.9 ps
-  and insertion up to 631.3 ps, both set by the top's ungated registers
-  (rows in `signoff/pending`). The tree builder reaches the registers at the
-  spine's east end through long repaired branches. The top's upper clock
-  tree is now drawn along the spine after the tree builder
-  (flow/scripts/clock_spine.tcl); on T17's placement it brings the top's
-  registers to 511 to 556 ps at the tree stage, against up to 635 ps. T18,
-  the top rebuilt with it on R16's views, has every register of the
-  hierarchy within 483.7 to 545.1 ps at the tree stage and closed its global
-  route's setup repair at +0.08 ps, but was still in detailed routing at this
-  commit; no repair round after routing has run on a top with the new lane.
-- The 940 ps revision is **open**. The slice's two ECO rounds on S13 (old
-  lane) gave SIGNOFF PASS at 940 ps (E5, 29 checks, setup +17.4 ps, hold
-  +9.3 ps). They have not run on R16 yet, and the top's rounds wait for a top
-  that closes at 980 ps.
+- The top's 980 ps revision is **not signed off**. T18, the top with the
+  new lane on the frozen outline and its upper clock tree drawn along the
+  spine (flow/scripts/clock_spine.tcl), is routed without violations. Before
+  any repair round it meets the clock targets through the hierarchy (skew
+  93.0 ps, insertion up to 509.7 ps at SS) and sign-off's port skew and
+  clock slew, and reads -14.9 ps of setup (77 endpoints), -5.7 ps of hold at
+  FF (26 endpoints) and 50 slew pins over (rows in `signoff/pending`). Its
+  first repair round after routing (T18-r1) came out at -23.0 ps and
+  -13.0 ps, since every net is routed again; the second and third rounds had
+  not ended at this commit (runs/fifteenth_pass.rst).
+- The 940 ps revision is **open**. The slice's two ECO rounds on R16 give
+  **SIGNOFF PASS** at 940 ps (E6, 28 checks, setup +16.0 ps, hold +6.5 ps,
+  154 and 115 instances changed). The top's rounds wait for a top that
+  closes at 980 ps.
   `make eco-revision` now also runs flat timing, the SLVT share and idle
   power on the revision's last round of each level (commit 3a8f926).
 - `make signoff` from a clean checkout has not been completed. Its chain (the
@@ -61,8 +57,9 @@ commit:
   route of about an hour each, then both levels' ECO rounds) is longer than
   one working session on this machine, and every run ends with the session.
 - Of the project's own checks, the clock through the hierarchy (clock_tree)
-  and flat timing stand in `signoff/pending` with T17's figures, measured
-  with S15.
+  and flat timing stand in `signoff/pending` with T18's figures, measured
+  with R16. The clock misses only the plan's shares of the skew, not the
+  specification's targets.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Three changes have been
@@ -76,9 +73,9 @@ test rewritten for thin swept spheres (commit 3a39b56).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +8.9 ps, sign-off, SIGNOFF PASS, new lane on the frozen outline after the repair round (R16; S15 before it +17.4 ps) | R16 in runs/runs.rst, runs/fourteenth_pass.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.4 ps, sign-off (S15: +6.4 ps) | R16 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -36.8 ps at sign-off on 44 endpoints, new lane, before any repair round (T17); T15b with the old lane -55.1 ps; F18 (earlier machine) +13.0 ps on the old slice views | T17 in runs/runs.rst, runs/fourteenth_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | -59.2 ps at sign-off (279 endpoints) before any repair round; T14-r2 after two rounds -8.3 ps | T17 |
-| clk_core period (after ECO), slice | 940 ps | +17.4 ps setup, +9.3 ps hold at sign-off, SIGNOFF PASS (29 checks); two rounds on S13 changed 123 and 104 instances (0.21%, 0.18%), largest move 0.54 um; run again with the committed scripts (E4 before them: +18.3 ps, +9.7 ps) | E5 in runs/runs.rst, runs/twelfth_pass.rst |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -14.9 ps at sign-off on 77 endpoints before any repair round (T18), -23.0 ps after the first (T18-r1); F18 (earlier machine) +13.0 ps on the old slice views | T18, T18-r1 in runs/runs.rst, runs/fifteenth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -5.7 ps at sign-off (26 endpoints) before any repair round (T18), -13.0 ps after the first (T18-r1) | T18, T18-r1 |
+| clk_core period (after ECO), slice | 940 ps | +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit b380e88 |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
@@ -91,13 +88,13 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | R16 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 215.9 ps and insertion 382.3 to 631.3 ps at SS, both missed, both ends in the top's ungated registers, before any repair round; T17 with S15. T18 with the spine distribution: every register at 483.7 to 545.1 ps at the tree stage (placement estimate), not yet routed | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -36.78 ps at SS (inside the top; crossings +1.0 ps), hold -53.41 ps at SS and -59.24 ps at FF (crossings -33.69 ps at FF), before any repair round; T17 with S15 | `scripts/flat_timing.py`, runs/fourteenth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 93.0 ps and insertion 381.8 to 509.7 ps at SS (FF: 79.9 ps, up to 347.1 ps), both met; the plan's share inside a slice (35 ps) is missed at SS with 52.2 to 52.6 ps; T18 with R16, before any repair round (T17 with the tree builder's upper tree: 215.9 ps, up to 631.3 ps) | `scripts/flat_timing.py`, runs/fifteenth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -14.92 ps at SS (inside the top; crossings -8.76 ps), hold +7.94 ps at SS and -5.70 ps at FF, before any repair round; T18 with R16 | `scripts/flat_timing.py`, runs/fifteenth_pass.rst |
 | Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
-| SLVT share | at most 32% | 25.4% of the slice alone (R16); 25.1% of the whole design with T17 before any repair round | `scripts/vt_share.py` |
+| SLVT share | at most 32% | 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6); 25.1% of the whole design with T18 before any repair round | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 8.5% of the eight signed-off slices under the RTL top (R16, the top's own cells not counted); 4.7% of the routed slice and top on the earlier machine (S11, F18) | `scripts/idle_power.py --top rtl` on R16; on S11 and F18 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (F18 with S11, earlier machine) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/eighth_pass.rst |
+| Idle standard-cell power | at most 15% of full load | 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16) | `scripts/idle_power.py` on T18 and R16 |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (T18 with R16, before any repair round) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/fifteenth_pass.rst |
 
 ## Tools
 
@@ -134,12 +131,18 @@ design-review table (`doc/design_review.rst`). Runs that decided something are r
 What is not met stands in `signoff/pending`. Beyond those rows, these are known and open:
 
 - With the spine distribution the top's ungated leaves sit about seven stages ahead of the
-  gates' registers, and the gate balance adds about 270 delay buffers to bring them level
-  (T17's tree added 81 beside the tree builder's 38). Those buffers run free in idle, and the
-  top's idle power with them has not been measured.
+  gates' registers, and the gate balance adds 276 delay buffers to bring them level (T17's
+  tree added 81 beside the tree builder's 38). Those buffers run free in idle: the top alone
+  idles at 51% of its full load on T18, and the whole design at 9.4%, inside the 15% target.
+- A repair round at the top moves the paths that it does not touch, since every net is routed
+  again: T18-r1's estimate of +20.15 ps came out at -23.0 ps. Its worst paths run from the
+  core reset synchronizer through a chain of seven placement buffers to the token entries at
+  the spine's east end, and the synchronizer's clock comes 61 ps after theirs behind the gate
+  balance's delay buffers (runs/fifteenth_pass.rst).
 
 - A repair round after detailed routing routes every net again from its guides, which takes
-  about an hour at the top on 8 threads, because with the untouched nets' wires kept the
+  about an hour at the top on 8 threads (T18-r1: 1 hour 14 minutes of repair, most of it in
+  the hold repair, and 1 hour 7 minutes of routing), because with the untouched nets' wires kept the
   router stopped on pins without access point (DRT-1231) of nets that the round did not
   change (runs/fourth_pass.rst).
 - The global router closes every layer of a block's obstruction and most of the layer above

@@ -170,6 +170,8 @@ signoff/rsu_slice_eco940.toml --record``)::
      -
      - 108 added, 144 resized, 29 moved, no flop, gate, port or pin changed
 
-SLVT cells are 25.6% of the revised slice (``scripts/vt_share.py``). The
+SLVT cells are 25.6% of the revised slice (``scripts/vt_share.py``), and
+the eight revised slices under the RTL top idle at 8.5% of their full load
+(``scripts/idle_power.py --top rtl``, as R16). The
 revised slice's views at 940 ps were written (``make eco-views-slice``). The
 top's 940 ps rounds wait for a top that closes at 980 ps.

@@ -93,7 +93,7 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
 | SLVT share | at most 32% | 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6); 25.1% of the whole design with T18 before any repair round | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16) | `scripts/idle_power.py` on T18 and R16 |
+| Idle standard-cell power | at most 15% of full load | 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16, and E6 at 940 ps) | `scripts/idle_power.py` on T18 and R16 |
 | Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (T18 with R16, before any repair round) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/fifteenth_pass.rst |
 
 ## Tools

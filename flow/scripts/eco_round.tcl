@@ -132,6 +132,18 @@ foreach net [$block getNets] {
 }
 say $report "kept: [dict size $clock_cells] cells on clock nets"
 
+# Lock the clock cells through the repair. The hold repair legalizes the
+# placement between its passes, and on T18's second round it moved a dummy
+# load of the tree (clkload110), which stopped the round below.
+set clock_locked {}
+dict for {name place} $clock_cells {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend clock_locked $inst
+  }
+}
+
 # Repair on the routed wires, with the changed nets estimated from the global
 # route, aiming a little above zero
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
@@ -175,7 +187,7 @@ if {[catch {detailed_placement -max_displacement [expr {int($max_move_um)}]} fai
     utl::error FLW 939 "legalization of the new cells within $new_cell_um um failed: $failure"
   }
 }
-foreach inst $locked {
+foreach inst [concat $locked $clock_locked] {
   $inst setPlacementStatus PLACED
 }
 

@@ -42,8 +42,10 @@ commit:
   clock slew, and reads -14.9 ps of setup (77 endpoints), -5.7 ps of hold at
   FF (26 endpoints) and 50 slew pins over (rows in `signoff/pending`). Its
   first repair round after routing (T18-r1) came out at -23.0 ps and
-  -13.0 ps, since every net is routed again; the second and third rounds had
-  not ended at this commit (runs/fifteenth_pass.rst).
+  -13.0 ps, since every net is routed again. The second round stopped when
+  the hold repair moved a dummy load of the clock tree (FLW-0936); the clock
+  cells are now locked through the repair, and the second and third rounds
+  were running again at this commit (runs/fifteenth_pass.rst).
 - The 940 ps revision is **open**. The slice's two ECO rounds on R16 give
   **SIGNOFF PASS** at 940 ps (E6, 28 checks, setup +16.0 ps, hold +6.5 ps,
   154 and 115 instances changed). The top's rounds wait for a top that

@@ -325,21 +325,21 @@ repair-slice: eco-sources
 # The spine's long nets route 40 to 100% slower than the global route's
 # estimate, which only extracted wires show (runs/sixth_pass.rst).
 #
-# The clock tuning's changes drop the extracted wire to each new delay buffer,
-# so the first round reads the delayed leaves early and missed hold on their
-# scan inputs at sign-off (F16). A second round from the first, on sign-off's
-# extraction of it and without tuning, repairs what the first left. The third
-# tunes again on the second's extraction, for the early port registers and the
-# job link's ready path, and splits the port nets whose far end misses the
-# slew limit (flow/scripts/port_repeaters.tcl).
+# Every net is routed again in a round, which moved T18's worst paths by
+# about 40 ps (T18-r1: +20.2 ps estimated, -23.0 ps at sign-off), so a
+# second round starts from the first with sign-off's extraction of it. It
+# gives the long buffer chain of the core reset, on which T18-r1 missed,
+# an express trunk (flow/scripts/express_chains.tcl), tunes the clock
+# leaves again with a reach of 39 um for strays (T18-r1's one clock slew
+# miss was a register 39.9 um from its leaf), gives the output ports whose
+# nets cross the slices stronger drivers (flow/scripts/port_repeaters.tcl),
+# and aims 10 ps above zero for hold.
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
 	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,repair_1,build/signoff/arbutus_rsu_base,20)
 	signoff run signoff/arbutus_rsu.toml -D variant=repair_1 --only parasitics --out build/signoff/arbutus_rsu_repair_1
-	$(call eco_round,arbutus_rsu,$(TOP),repair_1,repair_2,build/signoff/arbutus_rsu_repair_1,20)
-	signoff run signoff/arbutus_rsu.toml -D variant=repair_2 --only parasitics --out build/signoff/arbutus_rsu_repair_2
-	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1,repair_2,final,build/signoff/arbutus_rsu_repair_2,20)
+	$(call eco_round,arbutus_rsu,$(TOP) ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 ECO_HOLD_MARGIN=10,repair_1,final,build/signoff/arbutus_rsu_repair_1,20)
 
 # Hand-off views for chip integration, one folder for each revision and level
 # (build/handoff/REVISION/LEVEL) with a manifest in each revision's folder.

@@ -92,6 +92,11 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 # for the estimate of the changed nets
 export PORT_REPEATER = BUFx4f_ASAP7_75t_L
 export PORT_REPEATER_SLEW = 280
+# Driver of an output port whose net crosses the slices with no row to split it
+export PORT_DRIVER = BUFx12f_ASAP7_75t_L
+# Trunk buffers that the repair after routing puts along long buffer chains
+# of failing paths (flow/scripts/express_chains.tcl)
+export EXPRESS_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_GATE_BALANCE = 1
 export SLICE_SLOW_LIB = $(VIEW_DIR)/rsu_slice_slow.lib
 export HOLD_SLACK_MARGIN = 15

@@ -236,6 +236,106 @@ puts [format "Clock tune: %d slice pins at %.1f to %.1f ps, slice registers %.1f
   [dict size $slice_pins] [tcl::mathfunc::min {*}[dict values $slice_pins]] $pin_latest $tune_internal(min) \
   $tune_internal(max) $top_latest $hierarchy_latest]
 
+# Advance the registers whose launched paths miss setup: hang the register's
+# clock pin on a clock net further up its own branch of the tree, no higher
+# than the clock gate or the port that the branch starts from. T18-r1's worst
+# paths ran from the core reset synchronizer, on a leaf behind the five delay
+# buffers that balance the ungated registers against the gated ones, to the
+# token entries at the spine's east end: the synchronizer was clocked 61 ps
+# after them. The register is clocked no earlier than the top's earliest
+# register, so that the spread of the clock over the registers does not grow,
+# and by no more than the paths into it and the hold of the paths from it
+# leave room for. The new net lies within CLOCK_STRAY_UM of the register.
+set tune_advance_margin [expr {[info exists ::env(CLOCK_ADVANCE_MARGIN)] ? $::env(CLOCK_ADVANCE_MARGIN) : 40.0}]
+set tune_advance_hold 10.0
+set tune_earliest [tcl::mathfunc::min {*}[lmap {register arrival} [array get ::tune_arrival] {set arrival}]]
+
+proc tune_net_arrival {net} {
+  set driver [tune_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+      set output [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    utl::error FLW 951 "no timing pin at the driver [$driver getName] of [$net getName]"
+  }
+  set middle [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
+  if {![dict exists $middle $::env(CLOCK_PORT) $::tune_corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $middle $::env(CLOCK_PORT) $::tune_corner]]
+}
+
+set advances {}
+foreach iterm [array names ::tune_pins] {
+  set register [get_full_name [$::tune_pins($iterm) instance]]
+  if {![info exists ::tune_arrival($register)]} {
+    continue
+  }
+  set launch [tune_slack [tune_register_pins [list $iterm] out] slack_max]
+  if {$launch >= 0} {
+    continue
+  }
+  set capture [tune_slack [tune_register_pins [list $iterm] in] slack_max]
+  set hold [tune_slack [tune_register_pins [list $iterm] out] slack_min]
+  set wanted [expr {$tune_advance_margin - $launch}]
+  set allowed [expr {min($capture - $tune_margin, $hold - $tune_advance_hold)}]
+  set now $::tune_arrival($register)
+  lassign [$iterm getInst] inst
+  lassign [$inst getLocation] x y
+  set net [$iterm getNet]
+  set best ""
+  set best_arrival $now
+  while {1} {
+    set driver [tune_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [tune_input $driver]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set arrival [tune_net_arrival $net]
+    if {$arrival eq "" || $arrival < $tune_earliest || $now - $arrival > $allowed} {
+      break
+    }
+    set up [tune_driver $net]
+    if {$up ne "NULL" && [tune_distance $up $x $y] <= $tune_stray_um} {
+      set best $net
+      set best_arrival $arrival
+      if {$now - $arrival >= $wanted} {
+        break
+      }
+    }
+  }
+  puts [format "Clock tune: %s launches at %.1f ps with setup %.1f ps out, %.1f ps in, hold %.1f ps out; %s" \
+    $register $now $launch $capture $hold \
+    [expr {$best eq "" ? "no net up its branch within reach" : [format "advanced to %s at %.1f ps" [$best getName] $best_arrival]}]]
+  if {$best ne ""} {
+    dict set advances $iterm $best
+  }
+}
+set tune_renamed {}
+dict for {iterm net} $advances {
+  lappend tune_renamed [[$iterm getNet] getName] [$net getName]
+  $iterm disconnect
+  $iterm connect $net
+}
+dict for {name leaf} $leaves {
+  lassign $leaf net driver sinks
+  dict set leaves $name [list $net $driver [lmap iterm $sinks {
+    if {[dict exists $advances $iterm]} continue
+    set iterm
+  }]]
+}
+sta::find_timing
+
 # Decide the stages of each leaf on the start's timing
 set delays {}
 dict for {name leaf} $leaves {
@@ -311,6 +411,7 @@ dict for {name leaf} $leaves {
       }
     }
     if {$best ne "" && $best_distance < $distance / 2} {
+      lappend tune_renamed [$net getName] [[lindex [dict get $leaves $best] 0] getName]
       $iterm disconnect
       $iterm connect [lindex [dict get $leaves $best] 0]
       incr strays
@@ -380,8 +481,20 @@ dict for {name stages} $delays {
     incr added
   }
 }
-set ::tune_summary [format "%d strays moved, %d of %d leaves delayed with %d buffers of about %.1f ps, %d buffers at slice pins" \
-  $strays [dict size $delays] [dict size $leaves] $added $step $pins_delayed]
+# Rename the nets whose pins changed, so that sign-off's extraction, read
+# again after the global route, does not give them the wires of the start.
+# T18's first round estimated hold at +5.0 ps, and sign-off found -13.0 ps
+# at a register that the tuning had moved to another leaf, whose start wire
+# did not reach it.
+foreach name [lsort -unique $tune_renamed] {
+  set net [$tune_block findNet $name]
+  if {$net ne "NULL" && ![string match *_tuned $name]} {
+    $net rename "${name}_tuned"
+  }
+}
+
+set ::tune_summary [format "%d registers advanced, %d strays moved, %d of %d leaves delayed with %d buffers of about %.1f ps, %d buffers at slice pins" \
+  [dict size $advances] $strays [dict size $delays] [dict size $leaves] $added $step $pins_delayed]
 puts "Clock tune: $::tune_summary"
 
 # Legalize the new buffers only

@@ -63,6 +63,13 @@ foreach inst [$block getInsts] {
 # Take out the fill
 remove_fillers
 
+# Give the long buffer chains of failing paths express trunks, in the
+# repair after routing only
+if {[info exists ::env(ECO_EXPRESS)] && $::env(ECO_EXPRESS)} {
+  source [file join [file dirname [info script]] express_chains.tcl]
+  say $report "express: $::express_summary"
+}
+
 # Tune the clock leaves on the extracted tree, in the repair after routing
 # only. An ECO round keeps the clock network as placed.
 if {[info exists ::env(ECO_CLOCK_TUNE)] && $::env(ECO_CLOCK_TUNE)} {
@@ -151,6 +158,12 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap \
   -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $hold_margin
+# The hold repair's buffers can miss the slew limit themselves: T18's first
+# round put hold buffers on job link inputs whose nets then saw up to
+# 420.0 ps at sign-off. Repair the slews again, then the hold that this
+# takes away.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $hold_margin
 say $report "after repair (changed nets estimated): [timing_summary]"
 

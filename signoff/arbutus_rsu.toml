@@ -26,9 +26,13 @@ sdc = ["flow/arbutus_rsu/arbutus_rsu_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The top is laid out with the slice's routing abstract, whose obstruction
+# ends at M5 (flow/scripts/write_views.tcl); the top closes M6 over each
+# slice with obstructions of its own (flow/arbutus_rsu/keepouts.tcl), and
+# the merged GDS carries the slice's own M6.
 [[macro]]
 name = "rsu_slice"
-lef = "$views/rsu_slice.lef"
+lef = "$views/rsu_slice_route.lef"
 gds = "build/flow/results/asap7/rsu_slice/final/6_final.gds"
 lib = { slow = "$views/rsu_slice_slow.lib", fast = "$views/rsu_slice_fast.lib", typical = "$views/rsu_slice_typical.lib" }
 

@@ -326,20 +326,28 @@ repair-slice: eco-sources
 # estimate, which only extracted wires show (runs/sixth_pass.rst).
 #
 # Every net is routed again in a round, which moved T18's worst paths by
-# about 40 ps (T18-r1: +20.2 ps estimated, -23.0 ps at sign-off), so a
-# second round starts from the first with sign-off's extraction of it. It
-# gives the long buffer chain of the core reset, on which T18-r1 missed,
-# an express trunk (flow/scripts/express_chains.tcl), tunes the clock
-# leaves again with a reach of 39 um for strays (T18-r1's one clock slew
-# miss was a register 39.9 um from its leaf), gives the output ports whose
-# nets cross the slices stronger drivers (flow/scripts/port_repeaters.tcl),
-# and aims 10 ps above zero for hold.
+# about 40 ps (T18-r1: +20.2 ps estimated, -23.0 ps at sign-off), so each
+# later round starts from the one before with sign-off's extraction of it.
+# The second gives the long buffer chain of the core reset, on which T18-r1
+# missed, an express trunk (flow/scripts/express_chains.tcl), tunes the clock
+# leaves again with a reach of 39 um for strays (T18-r1's one clock slew miss
+# was a register 39.9 um from its leaf), splits the port nets beside the
+# centre channel and gives the output ports that it cannot split stronger
+# drivers (flow/scripts/port_repeaters.tcl), and aims 10 ps above zero for
+# hold. The third also moves registers whose clock pin sees more than 55 ps
+# of slew, aims 15 ps above zero for hold, and keeps the wires of the clock
+# nets that it leaves as they are (runs/sixteenth_pass.rst).
+REPAIR_TOP_2 = ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 ECO_HOLD_MARGIN=10
+REPAIR_TOP_3 = ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 CLOCK_STRAY_SLEW=55 \
+  ECO_HOLD_MARGIN=15 ECO_KEEP_CLOCK_WIRES=1
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base
 	$(call eco_round,arbutus_rsu,$(TOP) ECO_CLOCK_TUNE=1,base,repair_1,build/signoff/arbutus_rsu_base,20)
 	signoff run signoff/arbutus_rsu.toml -D variant=repair_1 --only parasitics --out build/signoff/arbutus_rsu_repair_1
-	$(call eco_round,arbutus_rsu,$(TOP) ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 ECO_HOLD_MARGIN=10,repair_1,final,build/signoff/arbutus_rsu_repair_1,20)
+	$(call eco_round,arbutus_rsu,$(TOP) $(REPAIR_TOP_2),repair_1,repair_2,build/signoff/arbutus_rsu_repair_1,20)
+	signoff run signoff/arbutus_rsu.toml -D variant=repair_2 --only parasitics --out build/signoff/arbutus_rsu_repair_2
+	$(call eco_round,arbutus_rsu,$(TOP) $(REPAIR_TOP_3),repair_2,final,build/signoff/arbutus_rsu_repair_2,20)
 
 # Hand-off views for chip integration, one folder for each revision and level
 # (build/handoff/REVISION/LEVEL) with a manifest in each revision's folder.

@@ -18,6 +18,11 @@
 set tune_block [ord::get_db_block]
 set tune_dbu [$tune_block getDbUnitsPerMicron]
 set tune_stray_um [expr {[info exists ::env(CLOCK_STRAY_UM)] ? $::env(CLOCK_STRAY_UM) : 40.0}]
+# A register nearer its leaf is a stray too where its clock pin's slew at the
+# slow corner passes CLOCK_STRAY_SLEW: on T18's second round a register 28 um
+# from a leaf whose other far registers had moved saw 72.4 ps at TT against
+# sign-off's 60.
+set tune_stray_slew [expr {[info exists ::env(CLOCK_STRAY_SLEW)] ? $::env(CLOCK_STRAY_SLEW) : 1e6}]
 set tune_margin [expr {[info exists ::env(CLOCK_TUNE_MARGIN)] ? $::env(CLOCK_TUNE_MARGIN) : 30.0}]
 set tune_hold_floor -20.0
 set tune_max_stages 4
@@ -398,7 +403,8 @@ dict for {name leaf} $leaves {
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     set distance [tune_distance $driver $x $y]
-    if {$distance <= $tune_stray_um} {
+    set slew [get_property $::tune_pins($iterm) slew_max]
+    if {$distance <= $tune_stray_um && (![string is double -strict $slew] || $slew <= $tune_stray_slew)} {
       continue
     }
     set best ""
@@ -411,6 +417,7 @@ dict for {name leaf} $leaves {
       }
     }
     if {$best ne "" && $best_distance < $distance / 2} {
+      puts [format "Clock tune: %s at %.1f um from its leaf, %.1f ps of slew" [[$iterm getInst] getName] $distance $slew]
       lappend tune_renamed [$net getName] [[lindex [dict get $leaves $best] 0] getName]
       $iterm disconnect
       $iterm connect [lindex [dict get $leaves $best] 0]

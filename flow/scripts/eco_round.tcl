@@ -60,6 +60,23 @@ foreach inst [$block getInsts] {
   incr start_count
 }
 
+# Record the pins of each clock net, so that a net that the round leaves
+# as it is can keep its wires (ECO_KEEP_CLOCK_WIRES)
+proc clock_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set clock_start_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set clock_start_pins [$net getName] [clock_net_pins $net]
+  }
+}
+
 # Take out the fill
 remove_fillers
 
@@ -98,12 +115,30 @@ if {[info exists ::env(ECO_PORT_REPEATERS)] && $::env(ECO_PORT_REPEATERS)} {
 # (RSZ-0074). The global router leaves a net with wires alone, and every net
 # is routed again from its guides at the end of the round, so the wires go
 # first.
+#
+# With ECO_KEEP_CLOCK_WIRES, a clock net whose pins and cells are those of the
+# start keeps its wires, so that the tree is timed on sign-off's extraction
+# through the round and comes out of it as it went in. With every net routed
+# again, T18's second round estimated hold at +10.0 ps and sign-off found
+# -14.6 ps at FF, with misses on paths that the round had not changed.
+set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
 set destroyed 0
+set clock_kept {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set name [$net getName]
+  if {$keep_clock && [$net getSigType] eq "CLOCK" && [dict exists $clock_start_pins $name] \
+      && [dict get $clock_start_pins $name] eq [clock_net_pins $net]} {
+    dict set clock_kept $name 1
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+if {$keep_clock} {
+  say $report "clock wires: [dict size $clock_kept] clock nets keep their wires"
 }
 set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
 global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -254,6 +289,12 @@ dict for {name place} $clock_cells {
     utl::error FLW 936 "the repair changed $name on the clock network"
   }
 }
+dict for {name kept} $clock_kept {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict get $clock_start_pins $name] ne [clock_net_pins $net]} {
+    utl::error FLW 954 "the repair changed the pins of $name, whose wires were kept"
+  }
+}
 set changes [expr {$added + $removed + $resized + $moved}]
 set change_pct [expr {100.0 * $changes / $start_count}]
 say $report [format "changes: %d added, %d removed, %d resized, %d moved, %d of %d instances (%.2f%%), largest move %.2f um" \
@@ -276,13 +317,17 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  if {[llength [$net getGuides]] == 0} {
+  if {[llength [$net getGuides]] == 0 && ![dict exists $clock_kept [$net getName]]} {
     lappend unguided [$net getName]
   }
 }
 if {[llength $unguided] > 0} {
   utl::error FLW 938 "[llength $unguided] nets have no global route, first [lindex $unguided 0]"
 }
-say $report "routing: [dict size $touched] nets changed, every net routed again from its guides"
+if {$keep_clock} {
+  say $report "routing: [dict size $touched] nets changed, every net routed again from its guides but [dict size $clock_kept] clock nets"
+} else {
+  say $report "routing: [dict size $touched] nets changed, every net routed again from its guides"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 source [file join [file dirname [info script]] eco_route.tcl]

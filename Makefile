@@ -335,11 +335,12 @@ repair-slice: eco-sources
 # centre channel and gives the output ports that it cannot split stronger
 # drivers (flow/scripts/port_repeaters.tcl), and aims 10 ps above zero for
 # hold. The third also moves registers whose clock pin sees more than 55 ps
-# of slew, aims 15 ps above zero for hold, and keeps the wires of the clock
-# nets that it leaves as they are (runs/sixteenth_pass.rst).
+# of slew and aims 15 ps above zero for hold (runs/sixteenth_pass.rst). Its
+# run that kept the clock nets' wires (ECO_KEEP_CLOCK_WIRES) was stopped in
+# a hold repair three times slower than this one's.
 REPAIR_TOP_2 = ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 ECO_HOLD_MARGIN=10
 REPAIR_TOP_3 = ECO_EXPRESS=1 ECO_CLOCK_TUNE=1 ECO_PORT_REPEATERS=1 CLOCK_STRAY_UM=39 CLOCK_STRAY_SLEW=55 \
-  ECO_HOLD_MARGIN=15 ECO_KEEP_CLOCK_WIRES=1
+  ECO_HOLD_MARGIN=15
 repair-top: ECO_NAME = 980
 repair-top: eco-sources
 	signoff run signoff/arbutus_rsu.toml -D variant=base --only parasitics --out build/signoff/arbutus_rsu_base

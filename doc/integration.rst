@@ -279,8 +279,8 @@ Revisions
    * - Top database
      - none signed off: T18, built with the spine clock distribution on
        R16's views and routed, setup -14.9 ps and hold -5.7 ps before any
-       repair round; its first repair round (T18-r1) read -23.0 ps and
-       -13.0 ps
+       repair round; after its third repair round (T18-r3, the variant
+       final) it reads -17.0 ps and -22.9 ps (runs/sixteenth_pass.rst)
      - none yet
    * - Flow variants
      - rsu_slice final, arbutus_rsu final

@@ -610,6 +610,42 @@ records are in trial_placement.rst.
      - 0
      - 0 (router); 21 slew pins over (worst job_ready 465.8 ps), clock slew 76.6 ps at TT on 1 pin
      - 231 of 44,285 instances changed (0.52%)
+   * - T18-r1 full
+     - arbutus_rsu
+     - full sign-off run on T18-r1 (-D variant=repair_1, -j 6, no --record), 54 min: every layout, deck and RTL check passed; macros failed on the slice abstract named (fixed in the configuration)
+     - -23.0 at sign-off
+     - -0.449
+     - -13.0 at FF
+     - 0
+     - 0 (DRC passed on 429 of 2,145 windows)
+     - as T18-r1
+   * - T18-r2
+     - arbutus_rsu
+     - second repair round after routing from T18-r1 (variant repair_2, 8 threads): express trunk on the reset chain, clock tuning with net renaming, port nets split beside the centre channel, slew repair after hold repair, hold margin 10 ps; every net routed again; sign-off's timing, slew and clock checks
+     - +10.37 estimated, +1.2 at sign-off
+     - 0
+     - +10.01 estimated, -14.6 at FF (29 endpoints)
+     - 0
+     - 0 (router); 36 slew pins over (worst input424/A 463.2 ps), clock slew 72.4 ps at TT on 1 pin
+     - 471 of 44,497 instances changed (1.06%)
+   * - T18-r3
+     - arbutus_rsu
+     - third repair round from T18-r2 (run as variant final_b, renamed final; 7 threads): strays also by clock pin slew over 55 ps, hold margin 15 ps; every net routed again; sign-off's timing, slew and clock checks
+     - +21.47 estimated, -17.0 at sign-off (22 endpoints)
+     - -0.144
+     - +15.00 estimated, -22.9 at FF (13 endpoints)
+     - 0
+     - 0 (router); 4 slew pins over (worst 362.2 ps), port skew 52.9 ps (limit 49)
+     - 665 of 44,764 instances changed (1.49%)
+   * - T18-r3k
+     - arbutus_rsu
+     - the third round with the clock nets' wires kept (ECO_KEEP_CLOCK_WIRES, 8 threads), beside T18-r3: stopped in its hold repair after 1 h 40 min (11 legalizations against T18-r3's 34 in about an hour)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - E6
      - rsu_slice
      - the slice's two ECO rounds at 940 ps on R16 (variants eco940_1, eco940; 7 threads), full sign-off at 940 ps with --record: SIGNOFF PASS (28 checks)
@@ -633,4 +669,5 @@ tenth_pass.rst, those of T14's repair rounds in eleventh_pass.rst, those of
 E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
 T16 and S15 in thirteenth_pass.rst, those of R16, T17, t17b and T18's tree
 stage in fourteenth_pass.rst, and those of T18 routed and its repair rounds,
-and E6, in fifteenth_pass.rst.
+and E6, in fifteenth_pass.rst, and those of T18-r1's full sign-off run,
+T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst.

@@ -11,8 +11,7 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level T18 as routed, with the spine clock distribution, before any repair round
-(runs/fifteenth_pass.rst): eight slices in two rows around the spine, the job and result links from
+*The top level after its third repair round after routing (T18-r3, runs/sixteenth_pass.rst): eight slices in two rows around the spine, the job and result links from
 the north edge over the two middle north slices on M7, and the clock and register port from the
 south edge up the middle channel.*
 
@@ -36,16 +35,18 @@ commit:
   the flow variant `final` (runs/fourteenth_pass.rst).
 - The top's 980 ps revision is **not signed off**. T18, the top with the
   new lane on the frozen outline and its upper clock tree drawn along the
-  spine (flow/scripts/clock_spine.tcl), is routed without violations. Before
-  any repair round it meets the clock targets through the hierarchy (skew
-  93.0 ps, insertion up to 509.7 ps at SS) and sign-off's port skew and
-  clock slew, and reads -14.9 ps of setup (77 endpoints), -5.7 ps of hold at
-  FF (26 endpoints) and 50 slew pins over (rows in `signoff/pending`). Its
-  first repair round after routing (T18-r1) came out at -23.0 ps and
-  -13.0 ps, since every net is routed again. The second round stopped when
-  the hold repair moved a dummy load of the clock tree (FLW-0936); the clock
-  cells are now locked through the repair, and the second and third rounds
-  were running again at this commit (runs/fifteenth_pass.rst).
+  spine (flow/scripts/clock_spine.tcl), routes without violations and, before
+  any repair round, meets the clock targets through the hierarchy (skew
+  93.0 ps, insertion up to 509.7 ps at SS). Three repair rounds after routing
+  have run on it (`make repair-top`), each on sign-off's extraction of the
+  one before. The second (T18-r2, variant repair_2) met setup at sign-off
+  (+1.2 ps) once the core reset's buffer chain had an express trunk, and
+  missed hold by 14.6 ps. The third (T18-r3, variant final) reads -17.0 ps of
+  setup, -22.9 ps of hold at FF, 4 slew pins and a port skew of 52.9 ps
+  against 49 (rows in `signoff/pending`). Each round routes every net again,
+  and each came out 9 to 43 ps below its estimate (runs/sixteenth_pass.rst).
+  A full sign-off run on T18-r1 passed every layout, deck and RTL check,
+  DRC and LVS among them.
 - The 940 ps revision is **open**. The slice's two ECO rounds on R16 give
   **SIGNOFF PASS** at 940 ps (E6, 28 checks, setup +16.0 ps, hold +6.5 ps,
   154 and 115 instances changed). The top's rounds wait for a top that
@@ -55,8 +56,8 @@ commit:
 - `make signoff` from a clean checkout has not been completed. Its chain (the
   slice to GDS in about 165 minutes on 8 threads beside the top's flow (S14),
   its repair round in about 3 hours on 7 threads (R16),
-  the top's flow in about 2 hours, three repair rounds with a full detailed
-  route of about an hour each, then both levels' ECO rounds) is longer than
+  the top's flow in about 2 hours, three repair rounds of 1 h 45 min to
+  2 h 20 min each, then both levels' ECO rounds) is longer than
   one working session on this machine, and every run ends with the session.
 - Of the project's own checks, the clock through the hierarchy (clock_tree)
   and flat timing stand in `signoff/pending` with T18's figures, measured
@@ -75,8 +76,8 @@ test rewritten for thin swept spheres (commit 3a39b56).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +8.9 ps, sign-off, SIGNOFF PASS, new lane on the frozen outline after the repair round (R16; S15 before it +17.4 ps) | R16 in runs/runs.rst, runs/fourteenth_pass.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +10.4 ps, sign-off (S15: +6.4 ps) | R16 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -14.9 ps at sign-off on 77 endpoints before any repair round (T18), -23.0 ps after the first (T18-r1); F18 (earlier machine) +13.0 ps on the old slice views | T18, T18-r1 in runs/runs.rst, runs/fifteenth_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | -5.7 ps at sign-off (26 endpoints) before any repair round (T18), -13.0 ps after the first (T18-r1) | T18, T18-r1 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
 | clk_core period (after ECO), slice | 940 ps | +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit b380e88 |
@@ -117,7 +118,7 @@ pictures), Python 3 with numpy and pytest, and the machine's sign-off command `s
 | `make scan-shift`, `make four-state` | the scan shift simulation of every chain on the final netlists, and the four-state simulation of the control outputs after reset |
 | `make pictures` | the layout pictures in runs/img |
 | `make repair-slice` | the slice's repair round after detailed routing at 980 ps, on sign-off's extraction, with the wide clock leaves split, written as the flow variant `final` (the frozen revision's slice) |
-| `make repair-top` | the top's three repair rounds after detailed routing at 980 ps, each on sign-off's extraction of the round before, the last written as the flow variant `final` (the frozen revision's top) |
+| `make repair-top` | the top's three repair rounds after detailed routing at 980 ps, each on sign-off's extraction of the round before (express trunks on long buffer chains, clock tuning, port repeaters, see the Makefile), the last written as the flow variant `final` (the frozen revision's top) |
 | `make eco-slice`, `make eco-views-slice`, `make eco-top` | the slice's two timing ECO rounds, its views at the new period, and the top's two rounds; the constraints are `eco/940/constraints.patch` applied to a copy in `build/eco/940` |
 | `python3 scripts/eco_config.py` | writes the ECO revision's sign-off configurations (`signoff/*_eco940.toml`) from the frozen ones |
 
@@ -137,14 +138,19 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   tree added 81 beside the tree builder's 38). Those buffers run free in idle: the top alone
   idles at 51% of its full load on T18, and the whole design at 9.4%, inside the 15% target.
 - A repair round at the top moves the paths that it does not touch, since every net is routed
-  again: T18-r1's estimate of +20.15 ps came out at -23.0 ps. Its worst paths run from the
-  core reset synchronizer through a chain of seven placement buffers to the token entries at
-  the spine's east end, and the synchronizer's clock comes 61 ps after theirs behind the gate
-  balance's delay buffers (runs/fifteenth_pass.rst).
+  again: the three rounds came out 9 to 43 ps below their estimates, and the five worst hold
+  paths of T18-r2 kept every cell of T18-r1. A round that keeps the clock nets' wires
+  (`ECO_KEEP_CLOCK_WIRES`) was tried on T18-r2 and stopped before routing, its hold repair three
+  times slower; it has no result (runs/sixteenth_pass.rst).
+- The clock tuning moves a stray register to the nearest leaf of its gate without weighing that
+  leaf's load or arrival: over three rounds four job link registers went to one leaf of the job
+  gate, which now arrives 52.9 ps after the mean and sets T18-r3's hold and port skew misses.
+- u_retire/finished[2] to the result link's key and data registers failed setup in two of the
+  three rounds (T18-r1 -20.9 ps, T18-r3 -17.0 ps).
 
 - A repair round after detailed routing routes every net again from its guides, which takes
   about an hour at the top on 8 threads (T18-r1: 1 hour 14 minutes of repair, most of it in
-  the hold repair, and 1 hour 7 minutes of routing), because with the untouched nets' wires kept the
+  the hold repair, and 1 hour 7 minutes of routing; T18-r2: 38 minutes and 59 minutes), because with the untouched nets' wires kept the
   router stopped on pins without access point (DRT-1231) of nets that the round did not
   change (runs/fourth_pass.rst).
 - The global router closes every layer of a block's obstruction and most of the layer above

@@ -215,3 +215,30 @@ routes every net again cannot converge below that noise. What is open:
 
 T18-r3 is the variant final; T18-r2 (repair_2) stays beside it, with setup
 met. Neither is signed off.
+
+Whole-design checks on T18-r3
+=============================
+
+Flat timing and the clock through the hierarchy (``python3
+scripts/flat_timing.py --top-signoff build/signoff/t18r3b_check
+--slice-signoff build/signoff/rsu_slice --out build/flat/t18r3``), slow
+corner unless named::
+
+    FAIL func slow: setup WNS -16.95 ps, TNS -144.22 ps (top -16.95, crossing 10.25, slice 8.88)
+    FAIL func slow: hold WNS -1.51 ps, TNS -1.51 ps (top -1.51, slice 36.13)
+    FAIL func fast: hold WNS -22.94 ps, TNS -126.71 ps (top -22.94, slice 9.53)
+    pass clock slow: insertion 380.5 to 534.0 ps over 79178 clk_core pins, port driver 52.9 ps (target 595)
+    FAIL clock slow: skew 122.2 ps over every clk_core pin, 31.3 ps of common pessimism removed (target 100)
+    pass clock slow: nominal skew 49.0 ps between registers on a path, worst hold path into 160069 registers (target 60 without the derate)
+    FAIL clock slow: slice0 nominal 151.2 ps to its pin (target 230), 252.4 ps inside (target 285), skew inside 52.1 ps (target 35); derated pin 211.7, sinks 381.8 to 476.7 ps
+
+The specification's skew through the hierarchy, met on T18 before any
+repair round (93.0 ps), now misses: the latest pin (534.0 ps, against
+509.7 ps on T18) is under the job gate, on the leaf that took the strays of
+three rounds. The plan's share of nominal skew between registers on a path
+now passes (49.0 ps against 60; 67.1 ps on T18).
+
+Scan shift (``scripts/scan_shift.py --level arbutus_rsu`` on T18-r3's and
+R16's netlists): PASS through all nine chains in 187 s. SLVT share
+(``scripts/vt_share.py``, T18-r3 with R16): 25.1% of the whole design,
+limit 32%. Idle power was not run again on T18-r3 (T18: 9.4%).

@@ -60,9 +60,9 @@ commit:
   2 h 20 min each, then both levels' ECO rounds) is longer than
   one working session on this machine, and every run ends with the session.
 - Of the project's own checks, the clock through the hierarchy (clock_tree)
-  and flat timing stand in `signoff/pending` with T18's figures, measured
-  with R16. The clock misses only the plan's shares of the skew, not the
-  specification's targets.
+  and flat timing stand in `signoff/pending` with T18-r3's figures, measured
+  with R16. On T18-r3 the clock misses the specification's skew (122.2 ps
+  against 100, met on T18 before the repair rounds).
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
 and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Three changes have been
@@ -91,13 +91,13 @@ test rewritten for thin swept spheres (commit 3a39b56).
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
 | Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | R16 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew 93.0 ps and insertion 381.8 to 509.7 ps at SS (FF: 79.9 ps, up to 347.1 ps), both met; the plan's share inside a slice (35 ps) is missed at SS with 52.2 to 52.6 ps; T18 with R16, before any repair round (T17 with the tree builder's upper tree: 215.9 ps, up to 631.3 ps) | `scripts/flat_timing.py`, runs/fifteenth_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -14.92 ps at SS (inside the top; crossings -8.76 ps), hold +7.94 ps at SS and -5.70 ps at FF, before any repair round; T18 with R16 | `scripts/flat_timing.py`, runs/fifteenth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew missed on T18-r3: 122.2 ps at SS, insertion 380.5 to 534.0 ps (met); T18 before any repair round met both (93.0 ps, up to 509.7 ps); the latest pin is under the job gate's leaf that took the clock tuning's strays; the plan's share inside a slice (35 ps) is missed at SS with 52.1 to 52.9 ps | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | setup -16.95 ps at SS (inside the top; crossings +10.25 ps), hold -1.51 ps at SS and -22.94 ps at FF; T18-r3 with R16 | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
 | Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
-| SLVT share | at most 32% | 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6); 25.1% of the whole design with T18 before any repair round | `scripts/vt_share.py` |
+| SLVT share | at most 32% | 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6); 25.1% of the whole design with T18-r3 | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16, and E6 at 940 ps) | `scripts/idle_power.py` on T18 and R16 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (T18 with R16, before any repair round) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/fifteenth_pass.rst |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (T18-r3 with R16) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/sixteenth_pass.rst |
 
 ## Tools
 
@@ -144,7 +144,8 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   times slower; it has no result (runs/sixteenth_pass.rst).
 - The clock tuning moves a stray register to the nearest leaf of its gate without weighing that
   leaf's load or arrival: over three rounds four job link registers went to one leaf of the job
-  gate, which now arrives 52.9 ps after the mean and sets T18-r3's hold and port skew misses.
+  gate, which now arrives 52.9 ps after the mean and sets T18-r3's hold and port skew misses and
+  its skew through the hierarchy (122.2 ps against 100).
 - u_retire/finished[2] to the result link's key and data registers failed setup in two of the
   three rounds (T18-r1 -20.9 ps, T18-r3 -17.0 ps).
 

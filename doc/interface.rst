@@ -320,7 +320,8 @@ Throughput
 ==========
 
 Each slice's lane starts one sphere test every 12 / MULS cycles and one swept
-test every 36 / MULS cycles, where MULS is read from CONFIG. The eight lanes
+test every 19, 13 or 10 cycles at MULS = 2, 3 or 4, where MULS is read from
+CONFIG. The eight lanes
 together therefore peak at 8000 x MULS / 12 sphere tests per thousand clk_core
 cycles. With rays of eight sphere leaves of 16 records, each ray's leaves sent
 back to back and the next ray right after, up to four rays in flight, about a
@@ -383,8 +384,11 @@ End 0 is centre c0 with radius r0 (even record), end 1 is centre c1 with
 radius r1 (odd record). The test works in the plane across the ray: l0 is the
 perpendicular from the ray to c0, ap the part of the axis across the ray, and
 n the common perpendicular of the ray and the axis, so that no term cancels
-for a thin swept sphere seen from afar. 36 multiplies, 3 square roots and 3
-divides:
+for a thin swept sphere seen from afar. The body's two roots come from a
+quadratic in the same form as the sphere's, the larger one as a quotient by
+its leading coefficient and the other from the product of the roots, so that
+neither cancels for a ray close to parallel with a line of the body's cone.
+38 multiplies, 3 square roots and 3 divides:
 
 ::
 
@@ -432,17 +436,19 @@ divides:
     dl   = (t1 + t2) + (z + z)
     m2sq = m2 * m2
     d2   = m2sq + k2
-    g    = dl / d2
+    dld2 = dl * d2
+    mb   = m2 * bb
+    md   = m2sq * disc0
+    cb   = (-dl) - md
 
     s0   = sqrt(disc0)
     s1   = sqrt(disc1)
-    sg   = sqrt(g)
-    ms   = m2 * sg
-    w_in = bb + ms
-    w_out = bb - ms
-    mu   = m2 / k2
-    y_in = (-(mu * w_in)) - sg
-    y_out = sg - (mu * w_out)
+    rt   = sqrt(dld2)
+    qb   = (-mb) + copysign(rt, -mb)
+    y_q  = qb / k2
+    y_c  = cb / qb
+    u_q  = bb - (m2 * y_q)
+    u_c  = bb - (m2 * y_c)
     near1 = m2 - s1
     far1 = m2 + s1
 
@@ -451,29 +457,32 @@ divides:
     +s0                           disc0 >= 0
     near1                         disc1 >= 0
     far1                          disc1 >= 0
-    y_in                          w_in strictly between 0 and -k2
-    y_out                         w_out strictly between 0 and -k2
+    y_q                           u_q strictly between 0 and -d2
+    y_c                           u_c strictly between 0 and -d2
 
 The swept candidates are distances from the point o + b0 d, not from the
-origin. Of the spheres swept between the two ends, y_in is the entry into the
-one that the ray enters first and y_out the exit from the one that it leaves
-last. Each such sphere lies at -w / k2 along the axis (0 at c0, 1 at c1), and
-g is the square of the half chord that the ray cuts in it.
+origin. The spheres swept between the two ends touch the body's surface where
+k2 y^2 + 2 mb y + cb = 0, whose discriminant is dl * d2. y_q and y_c are its
+two roots. The sphere that the ray touches at a root lies at -u / d2 along the
+axis (0 at c0, 1 at c1), so a root counts only when that sphere lies strictly
+between the ends.
 
 The result is the entry into the hull, or its final exit for a ray that
-starts inside, to within the rounding of the operations, with two exceptions.
-For a ray that is close to parallel with a line of the body's cone (k2 close
-to 0 while r0 and r1 differ), the body's root that stays finite loses
-accuracy, because w cancels there and mu grows. With r0 = 1, r1 = 0.3 and a
-length of 10, rays within a relative angle of about 4e-5 of that direction
-give distances up to 30 times r1 in error. A ray that crosses a swept sphere at
-a shallow angle to its axis carries the rounding of c0 - o, about 2^-24 times
-the distance from the origin, divided by that angle (measured up to 2.1 times
-this figure). The figures are from ``python3 tests/swept_probe.py --rays 20000
---band-rays 4000 --seed 2024``. A record whose radius or extent is so large
-that a square overflows (above about 1.8e19) gives infinite intermediate
-values, and the result is what the operations give: a cap of infinite radius,
-for example, reports an entry of -inf and an exit of +inf.
+starts inside, to within the rounding of the operations. This holds for every
+direction of the ray, those close to parallel with a line of the body's cone
+(k2 close to 0 while r0 and r1 differ) included. A ray that crosses a swept
+sphere at a shallow angle to its axis carries the rounding of c0 - o, about
+2^-24 times the distance from the origin, divided by that angle (measured up
+to 1.4 times this figure). The figures are from ``python3 tests/swept_probe.py
+--rays 20000 --band-rays 4000 --seed 2024``. A record whose radius or extent
+is so large that a square overflows (above about 1.8e19) gives infinite
+intermediate values, and the result is what the operations give: a cap of
+infinite radius, for example, reports an entry of -inf and an exit of +inf.
+dld2 is of the sixth power of the body's lengths (its axis, its radii and the
+distance between the ray and c0), so it overflows first, once those lengths
+reach about 2.6e6 together. rt is then +inf, y_q is infinite and invalid, and
+y_c is 0, which counts as a body root at o + b0 d when u_c = bb lies between 0
+and -d2.
 
 Result rule
 -----------
@@ -521,12 +530,12 @@ The ray starts inside it at o = (5, 0, 0), with d = (1, 0, 0) and tmax = 100.
      - 0, 0, +0 (0 / 0 is NaN), 0
    * - disc0, disc1
      - 1, 1
-   * - k2, d2, dl, g
+   * - k2, d2, dl, rt
      - 0, 100, 0, 0
-   * - w_in, w_out, mu
-     - 0, 0, +inf
-   * - Body candidates (y_in, y_out)
-     - NaN, NaN, both invalid (w is not strictly between 0 and -0)
+   * - mb, qb, cb
+     - 0, -0, -100
+   * - Body candidates (y_q, y_c)
+     - NaN (-0 / 0), +inf (-100 / -0), both invalid (u_q is NaN, u_c is -inf)
    * - Cap candidates (-s0, +s0, near1, far1)
      - -1, +1, 9, 11
    * - lo, hi

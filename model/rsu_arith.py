@@ -229,34 +229,40 @@ def _swept(rays, records0, records1):
         dl = add(dlp, z2)
         m2sq = mul(m2, m2)
         d2 = add(m2sq, k2)
-        g = div(dl, d2)
 
-        # roots
+        # body quadratic k2 y^2 + 2 (m2 bb) y + cb = 0, roots from the product
+        dld2 = mul(dl, d2)
+        mb = mul(m2, bb)
+        md = mul(m2sq, disc0)
+        cb = add(-dl, -md)
+        rt = sqrt(dld2)
+        qb = add(-mb, copysign(rt, -mb))
+        y_q = div(qb, k2)
+        y_c = div(cb, qb)
+
+        # sphere of each body root along the axis, as -u / d2
+        myq = mul(m2, y_q)
+        myc = mul(m2, y_c)
+        u_q = sub(bb, myq)
+        u_c = sub(bb, myc)
+
+        # end caps
         s0 = sqrt(disc0)
         s1 = sqrt(disc1)
-        sg = sqrt(g)
-        ms = mul(m2, sg)
-        w_in = add(bb, ms)
-        w_out = sub(bb, ms)
-        mu = div(m2, k2)
-        mwi = mul(mu, w_in)
-        mwo = mul(mu, w_out)
-        y_in = sub(-mwi, sg)
-        y_out = sub(sg, mwo)
         near1 = sub(m2, s1)
         far1 = add(m2, s1)
 
-        # candidates in listed order; a body root holds when its w lies
-        # strictly between 0 and -k2
-        nk2 = -k2
-        in_ok = ((w_in < 0) & (nk2 < w_in)) | ((w_in > 0) & (w_in < nk2))
-        out_ok = ((w_out < 0) & (nk2 < w_out)) | ((w_out > 0) & (w_out < nk2))
+        # candidates in listed order; a body root holds when its u lies
+        # strictly between 0 and -d2
+        nd2 = -d2
+        q_ok = ((u_q < 0) & (nd2 < u_q)) | ((u_q > 0) & (u_q < nd2))
+        c_ok = ((u_c < 0) & (nd2 < u_c)) | ((u_c > 0) & (u_c < nd2))
         cap0_ok = ~np.isnan(s0)
         cap1_ok = ~np.isnan(s1)
         low, high, have = _select([
             (-s0, cap0_ok), (s0, cap0_ok),
             (near1, cap1_ok), (far1, cap1_ok),
-            (y_in, in_ok), (y_out, out_ok),
+            (y_q, q_ok), (y_c, c_ok),
         ])
 
         t_in = add(b0, low)
@@ -267,8 +273,9 @@ def _swept(rays, records0, records1):
              na=na, n=n, hh=hh, r0sq=r0sq, r1sq=r1sq, r01=r01, aq=aq, ll0=ll0,
              disc0h=disc0h, disc0=disc0, qp=qp, x1=x1, y1=y1, ll1=ll1, disc1=disc1,
              rdsq=rdsq, r0rd=r0rd, k2=k2, bb=bb, t1=t1, t2=t2, z=z, dl=dl,
-             m2sq=m2sq, d2=d2, g=g, s0=s0, s1=s1, sg=sg, ms=ms, w_in=w_in,
-             w_out=w_out, mu=mu, y_in=y_in, y_out=y_out, near1=near1, far1=far1,
+             m2sq=m2sq, d2=d2, dld2=dld2, mb=mb, md=md, cb=cb, rt=rt, qb=qb,
+             y_q=y_q, y_c=y_c, myq=myq, myc=myc, u_q=u_q, u_c=u_c, s0=s0, s1=s1,
+             near1=near1, far1=far1,
              lo=low, hi=high, t_in=t_in, t_out=t_out, dist=dist)
     return hit, dist_bits, v
 

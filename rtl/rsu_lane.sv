@@ -496,11 +496,11 @@ module rsu_lane
     .root0 (operand_q[PORT_SELECT]),
     .near1 (operand_q[PORT_SELECT + 1]),
     .far1  (operand_q[PORT_SELECT + 2]),
-    .y_in  (operand_q[PORT_SELECT + 3]),
-    .y_out (operand_q[PORT_SELECT + 4]),
-    .w_in  (operand_q[PORT_SELECT + 5]),
-    .w_out (operand_q[PORT_SELECT + 6]),
-    .k2    (operand_q[PORT_SELECT + 7]),
+    .y_q   (operand_q[PORT_SELECT + 3]),
+    .y_c   (operand_q[PORT_SELECT + 4]),
+    .u_q   (operand_q[PORT_SELECT + 5]),
+    .u_c   (operand_q[PORT_SELECT + 6]),
+    .d2    (operand_q[PORT_SELECT + 7]),
     .low   (source[U_LOW * MAX_INST]),
     .high  (source[U_HIGH * MAX_INST])
   );

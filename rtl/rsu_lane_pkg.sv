@@ -29,7 +29,7 @@ package rsu_lane_pkg;
   localparam int F_FINITE = 5;
 
   // sizes of the tables
-  localparam int MAX_OPS = 96;
+  localparam int MAX_OPS = 104;
   localparam int MAX_INST = 16;
   localparam int MAX_REGS = 16;
   localparam int MAX_STAGES = 40;
@@ -39,7 +39,7 @@ package rsu_lane_pkg;
   localparam int DECIDE_LAT = 1;
 
   // Input fields follow the operations in the source numbering
-  localparam int IN_BASE = 96;
+  localparam int IN_BASE = 104;
   localparam int FIELDS = 15;
   localparam int NONE = 127;
   localparam int I_OX = IN_BASE + 0;
@@ -171,26 +171,28 @@ package rsu_lane_pkg;
   localparam int W_DL = 73;
   localparam int W_M2SQ = 74;
   localparam int W_D2 = 75;
-  localparam int W_G = 76;
-  localparam int W_S0 = 77;
-  localparam int W_S1 = 78;
-  localparam int W_SG = 79;
-  localparam int W_MS = 80;
-  localparam int W_WIN = 81;
-  localparam int W_WOUT = 82;
-  localparam int W_MU = 83;
-  localparam int W_MWI = 84;
-  localparam int W_MWO = 85;
-  localparam int W_YIN = 86;
-  localparam int W_YOUT = 87;
-  localparam int W_NEAR1 = 88;
-  localparam int W_FAR1 = 89;
-  localparam int W_LO = 90;
-  localparam int W_HI = 91;
-  localparam int W_TIN = 92;
-  localparam int W_TOUT = 93;
-  localparam int W_TOKEN = 94;
-  localparam int W_OPS = 95;
+  localparam int W_DLD2 = 76;
+  localparam int W_MB = 77;
+  localparam int W_MD = 78;
+  localparam int W_CB = 79;
+  localparam int W_S0 = 80;
+  localparam int W_S1 = 81;
+  localparam int W_RT = 82;
+  localparam int W_QB = 83;
+  localparam int W_YQ = 84;
+  localparam int W_YC = 85;
+  localparam int W_MYQ = 86;
+  localparam int W_MYC = 87;
+  localparam int W_UQ = 88;
+  localparam int W_UC = 89;
+  localparam int W_NEAR1 = 90;
+  localparam int W_FAR1 = 91;
+  localparam int W_LO = 92;
+  localparam int W_HI = 93;
+  localparam int W_TIN = 94;
+  localparam int W_TOUT = 95;
+  localparam int W_TOKEN = 96;
+  localparam int W_OPS = 97;
 
   // Operation word: [2:0] kind, [5:3] form, [6+7j +: 7] source j
   function automatic logic [63:0] op(input int kind, input int form, input int s0, input int s1,
@@ -336,22 +338,24 @@ package rsu_lane_pkg;
       W_DL: return op2(U_ADD, F_ADD, W_DLP, W_Z2);
       W_M2SQ: return op2(U_MUL, F_ADD, W_M2, W_M2);
       W_D2: return op2(U_ADD, F_ADD, W_M2SQ, W_K2);
-      W_G: return op2(U_DIV, F_ADD, W_DL, W_D2);
+      W_DLD2: return op2(U_MUL, F_ADD, W_DL, W_D2);
+      W_MB: return op2(U_MUL, F_ADD, W_M2, W_BB);
+      W_MD: return op2(U_MUL, F_ADD, W_M2SQ, W_DISC0);
+      W_CB: return op2(U_ADD, F_NEG_SUB, W_DL, W_MD);
       W_S0: return op2(U_SQRT, F_ADD, W_DISC0, NONE);
       W_S1: return op2(U_SQRT, F_ADD, W_DISC1, NONE);
-      W_SG: return op2(U_SQRT, F_ADD, W_G, NONE);
-      W_MS: return op2(U_MUL, F_ADD, W_M2, W_SG);
-      W_WIN: return op2(U_ADD, F_ADD, W_BB, W_MS);
-      W_WOUT: return op2(U_ADD, F_SUB, W_BB, W_MS);
-      W_MU: return op2(U_DIV, F_ADD, W_M2, W_K2);
-      W_MWI: return op2(U_MUL, F_ADD, W_MU, W_WIN);
-      W_MWO: return op2(U_MUL, F_ADD, W_MU, W_WOUT);
-      W_YIN: return op2(U_ADD, F_NEG_SUB, W_MWI, W_SG);
-      W_YOUT: return op2(U_ADD, F_SUB, W_SG, W_MWO);
+      W_RT: return op2(U_SQRT, F_ADD, W_DLD2, NONE);
+      W_QB: return op2(U_ADD, F_NEG_COPY, W_MB, W_RT);
+      W_YQ: return op2(U_DIV, F_ADD, W_QB, W_K2);
+      W_YC: return op2(U_DIV, F_ADD, W_CB, W_QB);
+      W_MYQ: return op2(U_MUL, F_ADD, W_M2, W_YQ);
+      W_MYC: return op2(U_MUL, F_ADD, W_M2, W_YC);
+      W_UQ: return op2(U_ADD, F_SUB, W_BB, W_MYQ);
+      W_UC: return op2(U_ADD, F_SUB, W_BB, W_MYC);
       W_NEAR1: return op2(U_ADD, F_SUB, W_M2, W_S1);
       W_FAR1: return op2(U_ADD, F_ADD, W_M2, W_S1);
-      W_LO: return op(U_LOW, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YIN, W_YOUT, W_WIN, W_WOUT, W_K2);
-      W_HI: return op(U_HIGH, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YIN, W_YOUT, W_WIN, W_WOUT, W_K2);
+      W_LO: return op(U_LOW, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YQ, W_YC, W_UQ, W_UC, W_D2);
+      W_HI: return op(U_HIGH, F_ADD, W_S0, W_NEAR1, W_FAR1, W_YQ, W_YC, W_UQ, W_UC, W_D2);
       W_TIN: return op2(U_ADD, F_ADD, W_B0, W_LO);
       W_TOUT: return op2(U_ADD, F_ADD, W_B0, W_HI);
       W_TOKEN: return op(U_DECIDE, F_ADD, W_TIN, W_TOUT, I_TMAX, NONE, NONE, NONE, NONE, NONE);
@@ -380,10 +384,6 @@ package rsu_lane_pkg;
     return 12 / muls;
   endfunction
 
-  function automatic int period(input int prog, input int muls);
-    return (prog == P_SPHERE) ? 12 / muls : 36 / muls;
-  endfunction
-
   function automatic int kind_ops(input int prog, input int kind);
     int count;
     count = 0;
@@ -395,12 +395,33 @@ package rsu_lane_pkg;
     return count;
   endfunction
 
+  // Operation counts, evaluated once
+  localparam int SWEPT_MULTIPLIES = kind_ops(P_SWEPT, U_MUL);
+  localparam int SWEPT_DIVIDES = kind_ops(P_SWEPT, U_DIV);
+  localparam int SWEPT_ROOTS = kind_ops(P_SWEPT, U_SQRT);
+  localparam int SWEPT_ROLLED = (SWEPT_DIVIDES > SWEPT_ROOTS) ? SWEPT_DIVIDES : SWEPT_ROOTS;
+  localparam int SWEPT_ADDS = kind_ops(P_SWEPT, U_ADD);
+  localparam int SPHERE_ADDS = kind_ops(P_SPHERE, U_ADD);
+
+  // A swept test takes as many cycles as its multiplies need on MULS multipliers, and at
+  // least one interval for each operation of the square root and the divider.
+  function automatic int period(input int prog, input int muls);
+    int multiply;
+    int rolled;
+    if (prog == P_SPHERE) begin
+      return 12 / muls;
+    end
+    multiply = (SWEPT_MULTIPLIES + muls - 1) / muls;
+    rolled = SWEPT_ROLLED * interval(muls);
+    return (multiply > rolled) ? multiply : rolled;
+  endfunction
+
   // Adders: enough slots for the busier program
   function automatic int adders(input int muls);
     int sphere;
     int swept;
-    sphere = (kind_ops(P_SPHERE, U_ADD) + period(P_SPHERE, muls) - 1) / period(P_SPHERE, muls);
-    swept = (kind_ops(P_SWEPT, U_ADD) + period(P_SWEPT, muls) - 1) / period(P_SWEPT, muls);
+    sphere = (SPHERE_ADDS + period(P_SPHERE, muls) - 1) / period(P_SPHERE, muls);
+    swept = (SWEPT_ADDS + period(P_SWEPT, muls) - 1) / period(P_SWEPT, muls);
     return (sphere > swept) ? sphere : swept;
   endfunction
 
@@ -437,10 +458,17 @@ package rsu_lane_pkg;
     return int'(sched[16*k+8 +: 4]);
   endfunction
 
+  // Two phases at least a spacing apart, both ways round the period
+  function automatic bit spaced(input int first, input int second, input int ii, input int spacing);
+    int ahead;
+    ahead = (second - first + ii) % ii;
+    return ahead >= spacing && ii - ahead >= spacing;
+  endfunction
+
   // Modulo list schedule. Operations are placed in order of their latest start on the
   // critical path, each at the first cycle after its operands in which a unit of its kind
-  // is free modulo the period. Square root and divide issues keep a fixed spacing of one
-  // interval so that the rolled units never see two operations closer than that.
+  // is free modulo the period. Square root and divide issues stay at least one interval
+  // apart modulo the period, since a rolled unit takes a new operation only after that.
   function automatic logic [SCHED_W-1:0] schedule(input int prog, input int muls);
     int n;
     int ii;
@@ -547,7 +575,7 @@ package rsu_lane_pkg;
             found = u;
             if (kind == U_SQRT || kind == U_DIV) begin
               for (int r = 0; r < ii; r++) begin
-                if (busy[base + r] && ((r - (t % ii) + ii) % spacing) != 0) begin
+                if (busy[base + r] && !spaced(r, t % ii, ii, spacing)) begin
                   found = -1;
                 end
               end
@@ -567,7 +595,7 @@ package rsu_lane_pkg;
   endfunction
 
   // Check a schedule: valid units, operands born before use, no two operations on one
-  // unit in one phase, rolled units spaced by whole intervals
+  // unit in one phase, rolled units at least an interval apart
   function automatic bit schedule_ok(input int prog, input int muls, input logic [SCHED_W-1:0] sched);
     logic [63:0] word;
     logic [63:0] other;
@@ -596,7 +624,7 @@ package rsu_lane_pkg;
             ok = 1'b0;
           end
           if ((op_kind(word) == U_SQRT || op_kind(word) == U_DIV) &&
-              (at_time(sched, c) - at_time(sched, k)) % interval(muls) != 0) begin
+              !spaced(at_time(sched, c) % ii, at_time(sched, k) % ii, ii, interval(muls))) begin
             ok = 1'b0;
           end
         end

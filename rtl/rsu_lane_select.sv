@@ -6,11 +6,11 @@ module rsu_lane_select (
   input  logic [31:0] root0,
   input  logic [31:0] near1,
   input  logic [31:0] far1,
-  input  logic [31:0] y_in,
-  input  logic [31:0] y_out,
-  input  logic [31:0] w_in,
-  input  logic [31:0] w_out,
-  input  logic [31:0] k2,
+  input  logic [31:0] y_q,
+  input  logic [31:0] y_c,
+  input  logic [31:0] u_q,
+  input  logic [31:0] u_c,
+  input  logic [31:0] d2,
   output logic [31:0] low,
   output logic [31:0] high
 );
@@ -36,11 +36,11 @@ module rsu_lane_select (
     return result & ~is_nan(x) & ~is_nan(y);
   endfunction
 
-  // Body root test: w strictly between 0 and -k, false for NaN
-  function automatic logic between(input logic [31:0] w, input logic [31:0] k);
+  // Body root test: u strictly between 0 and -d, false for NaN
+  function automatic logic between(input logic [31:0] u, input logic [31:0] d);
     logic [31:0] bound;
-    bound = {~k[31], k[30:0]};
-    return (less(w, 32'd0) & less(bound, w)) | (less(32'd0, w) & less(w, bound));
+    bound = {~d[31], d[30:0]};
+    return (less(u, 32'd0) & less(bound, u)) | (less(32'd0, u) & less(u, bound));
   endfunction
 
   // Interval word: [64] valid, [63:32] high, [31:0] low. A later interval replaces a bound
@@ -60,8 +60,8 @@ module rsu_lane_select (
   logic cap0_valid;
   logic near1_valid;
   logic far1_valid;
-  logic in_valid;
-  logic out_valid;
+  logic q_valid;
+  logic c_valid;
   logic [64:0] cap0_q;
   logic [64:0] cap1_q;
   logic [64:0] body_q;
@@ -69,14 +69,14 @@ module rsu_lane_select (
   assign cap0_valid = swept & ~is_nan(root0);
   assign near1_valid = ~is_nan(near1);
   assign far1_valid = ~is_nan(far1);
-  assign in_valid = swept & between(w_in, k2) & ~is_nan(y_in);
-  assign out_valid = swept & between(w_out, k2) & ~is_nan(y_out);
+  assign q_valid = swept & between(u_q, d2) & ~is_nan(y_q);
+  assign c_valid = swept & between(u_c, d2) & ~is_nan(y_c);
 
   always_ff @(posedge clk) begin
     cap0_q <= merge({cap0_valid, {~root0[31], root0[30:0]}, {~root0[31], root0[30:0]}},
                     {cap0_valid, root0, root0});
     cap1_q <= merge({near1_valid, near1, near1}, {far1_valid, far1, far1});
-    body_q <= merge({in_valid, y_in, y_in}, {out_valid, y_out, y_out});
+    body_q <= merge({q_valid, y_q, y_q}, {c_valid, y_c, y_c});
   end
 
   // Stage 2: end caps together

@@ -153,8 +153,9 @@ CAPSULE = (record_bits((0, 0, 0), 1), record_bits((10, 0, 0), 1))
 
 def test_swept_worked_example():
     # l0 = 0 and ap = 0, so p = q = 0, al = 0 / 0 taken as +0, hh = 0,
-    # disc0 = disc1 = 1, rdsq = 2 - 2 = 0, k2 = +0, d2 = 100, dl = 0, g = 0,
-    # w_in = w_out = 0, mu = 10 / +0 = +inf, y_in = -(inf * 0) - 0 = NaN,
+    # disc0 = disc1 = 1, rdsq = 2 - 2 = 0, k2 = +0, d2 = 100, dl = 0, rt = 0,
+    # mb = 10 * 0 = 0, qb = -0 + -0 = -0, cb = -0 + -100 = -100,
+    # y_q = -0 / +0 = NaN, y_c = -100 / -0 = +inf, u_c = 0 - inf = -inf,
     # caps -1, +1, 9, 11, t_in = -5 + -1 = -6, t_out = -5 + 11 = 6
     ray = ray_bits((5, 0, 0), (1, 0, 0), 100)
     trace = swept_trace(ray, *CAPSULE)
@@ -164,10 +165,12 @@ def test_swept_worked_example():
     assert trace["hh"] == 0x00000000
     assert trace["k2"] == 0x00000000
     assert trace["d2"] == 0x42C80000
-    assert trace["g"] == 0x00000000
-    assert trace["mu"] == 0x7F800000
-    assert math.isnan(arith.b2f(trace["y_in"]))
-    assert math.isnan(arith.b2f(trace["y_out"]))
+    assert trace["dl"] == 0x00000000
+    assert trace["qb"] == 0x80000000
+    assert trace["cb"] == 0xC2C80000
+    assert math.isnan(arith.b2f(trace["y_q"]))
+    assert trace["y_c"] == 0x7F800000
+    assert trace["u_c"] == 0xFF800000
     assert trace["near1"] == 0x41100000
     assert trace["far1"] == 0x41300000
     assert trace["t_in"] == 0xC0C00000
@@ -178,9 +181,9 @@ def test_swept_body_from_outside():
     # b0 = 5, l0 = (-5,0,0), m2 = 0, ap = (10,0,0), p = 100, q = -50, al = -0.5,
     # n = l0 - (-5,0,0) = 0, hh = 0, aq = 25, disc0 = 1 - 25 = -24,
     # x1 = -0.5 * 50 = -25, ll1 = 25, disc1 = -24, rdsq = r0rd = 0, k2 = 100,
-    # bb = -50, dl = 100 * 1 + 0 + (-0 + -0) = 100, d2 = 100, g = 1, ms = 0,
-    # w_in = w_out = -50 in (-100, 0), mu = 0, y_in = -(-0) - 1 = -1,
-    # y_out = 1 - (-0) = 1, t_in = 5 + -1 = 4
+    # bb = -50, dl = 100 * 1 + 0 + (-0 + -0) = 100, d2 = 100, rt = 100,
+    # mb = 0 * -50 = -0, qb = +0 + 100 = 100, md = -0, cb = -100 + +0 = -100,
+    # y_q = 1, y_c = -1, u_q = u_c = -50 in (-100, 0), t_in = 5 + -1 = 4
     ray = ray_bits((5, -5, 0), (0, 1, 0), 100)
     trace = swept_trace(ray, *CAPSULE)
     assert trace["q"] == 0xC2480000
@@ -188,10 +191,13 @@ def test_swept_body_from_outside():
     assert trace["hh"] == 0x00000000
     assert trace["disc0"] == 0xC1C00000
     assert trace["k2"] == 0x42C80000
-    assert trace["g"] == 0x3F800000
-    assert trace["w_in"] == 0xC2480000
-    assert trace["y_in"] == 0xBF800000
-    assert trace["y_out"] == 0x3F800000
+    assert trace["rt"] == 0x42C80000
+    assert trace["qb"] == 0x42C80000
+    assert trace["cb"] == 0xC2C80000
+    assert trace["y_q"] == 0x3F800000
+    assert trace["y_c"] == 0xBF800000
+    assert trace["u_q"] == 0xC2480000
+    assert trace["u_c"] == 0xC2480000
     assert swept_test(ray, *CAPSULE) == (True, 0x40800000)
 
 
@@ -200,9 +206,9 @@ def test_swept_cap1_only():
     # q = -130, al = RN(-1.3) = 0xBFA66666, al * 10 is a tie that rounds to
     # -13, so n = 0 and hh = 0; aq = RN(al * -130) = 169, disc0 = 25 - 169 < 0,
     # qp = -30, x1 = RN(al * -30) = 39, y1 = 9, disc1 = 25 - 9 = 16,
-    # near1 = -4, far1 = 4; k2 = 100, bb = -130, g = 2500 / 100 = 25, mu = 0,
-    # w_in = -130 lies past -k2, so the body roots -5 and 5 are invalid,
-    # t_in = 20 - 4 = 16
+    # near1 = -4, far1 = 4; k2 = 100, bb = -130, dl = 2500, d2 = 100,
+    # rt = 500, qb = 500, cb = -2500, y_q = 5, y_c = -5, and u_q = u_c = -130
+    # lies past -d2, so both body roots are invalid; t_in = 20 - 4 = 16
     ray = ray_bits((13, -20, 0), (0, 1, 0), 100)
     ends = (record_bits((0, 0, 0), 5), record_bits((10, 0, 0), 5))
     trace = swept_trace(ray, *ends)
@@ -213,10 +219,26 @@ def test_swept_cap1_only():
     assert trace["disc1"] == 0x41800000
     assert trace["near1"] == 0xC0800000
     assert trace["far1"] == 0x40800000
-    assert trace["g"] == 0x41C80000
-    assert trace["w_in"] == 0xC3020000
-    assert trace["y_in"] == 0xC0A00000
+    assert trace["rt"] == 0x43FA0000
+    assert trace["y_q"] == 0x40A00000
+    assert trace["y_c"] == 0xC0A00000
+    assert trace["u_q"] == 0xC3020000
+    assert trace["u_c"] == 0xC3020000
     assert swept_test(ray, *ends) == (True, 0x41800000)
+
+
+def test_swept_cone_line():
+    # Ends r0 = 1 at the origin and r1 = 0.3 at (10, 0, 0), rays close to
+    # parallel with a line of the cone. The hull's entry of the first ray and
+    # the exit of the second (it starts inside), computed in double precision
+    # on these inputs, are 13.07112 and 1.56808.
+    ends = ((0, 0, 0, 0x3F800000), (0x41200000, 0, 0, 0x3E99999A))
+    entering = (0x41B7D5DC, 0xBF940389, 0xBEC6B30A, 0xBF7F5F3D, 0x3D885499, 0x3CB15E01, POS_INF)
+    leaving = (0x4106C000, 0xBE100000, 0x3E100000, 0x3F7F5F3B, 0xBD8714A9, 0x3CC018EC, POS_INF)
+    hit, dist = swept_test(entering, *ends)
+    assert hit and abs(arith.b2f(dist) - 13.07112) < 1e-4
+    hit, dist = swept_test(leaving, *ends)
+    assert hit and abs(arith.b2f(dist) - 1.56808) < 1e-4
 
 
 def test_swept_miss():

@@ -41,6 +41,9 @@ endmodule
 
 F32 = np.float32
 
+# cycles between swept tests at each MULS
+SWEPT_PERIOD = {2: 19, 3: 13, 4: 10}
+
 
 def bits(x):
     return int(np.array([x], dtype=np.float32).view(np.uint32)[0])
@@ -263,6 +266,39 @@ def thin_strand_tests():
     return tests
 
 
+def cone_line_tests():
+    """Rays close to parallel with a line of the body's cone, r0 = 1 and r1 = 0.3 ten apart."""
+    ends = ((0, 0, 0, 0x3F800000), (0x41200000, 0, 0, 0x3E99999A))
+    rays = [
+        (0x41B7D5DC, 0xBF940389, 0xBEC6B30A, 0xBF7F5F3D, 0x3D885499, 0x3CB15E01, 0x7F800000),
+        (0x4106C000, 0xBE100000, 0x3E100000, 0x3F7F5F3B, 0xBD8714A9, 0x3CC018EC, 0x7F800000),
+    ]
+    tests = [bounded(Test(ray, *ends, swept=True, ctx=k % 4, row=80 + k)) for k, ray in enumerate(rays)]
+
+    # aim at a point near the axis, at the cone's angle within a relative 1e-4, from both sides
+    rng = np.random.default_rng(91)
+    line = np.arcsin(0.7 / 10.0)
+    for swap in (False, True):
+        rec0, rec1 = (ends[1], ends[0]) if swap else ends
+        c0 = np.array([10.0, 0.0, 0.0]) if swap else np.zeros(3)
+        c1 = np.zeros(3) if swap else np.array([10.0, 0.0, 0.0])
+        r0, r1 = (0.3, 1.0) if swap else (1.0, 0.3)
+        for inside in (False, True):
+            for _ in range(3):
+                s = rng.uniform(0.0, 1.0)
+                radius = r0 + s * (r1 - r0)
+                point = c0 + s * (c1 - c0) + 0.5 * radius * rng.uniform(0.0, 1.0) * np.array([0.0, 0.6, 0.8])
+                angle = line * (1.0 + rng.uniform(-1e-4, 1e-4))
+                roll = rng.uniform(0.0, 2.0 * np.pi)
+                sense = rng.choice([-1.0, 1.0])
+                direction = np.array([sense * np.cos(angle), np.sin(angle) * np.cos(roll), np.sin(angle) * np.sin(roll)])
+                origin = point if inside else point - rng.uniform(15.0, 25.0) * direction
+                k = len(tests)
+                ray = ray_words(origin.astype(F32), direction.astype(F32), np.inf)
+                tests.append(bounded(Test(ray, rec0, rec1, swept=True, ctx=k % 4, row=80 + k)))
+    return tests
+
+
 def directed_tests():
     """The worked example and hand-picked cases."""
     tests = []
@@ -285,6 +321,7 @@ def directed_tests():
         tests.append(Test(ray_words(o, d, tmax), arith.record_bits(c, r), ctx=ctx % 4,
                           row=ctx, bank=ctx & 1))
     tests += thin_strand_tests()
+    tests += cone_line_tests()
     last = [None] * 4
     for test in tests:
         test.fresh = last[test.ctx] != test.ray
@@ -431,8 +468,7 @@ def main():
                 first = min(accepts.values())
                 last = max(accepts.values())
                 rate = 1000.0 * (len(accepts) - 1) / max(1, last - first)
-                per = 12 if not tests[0].swept else 36
-                peak = 1000.0 * muls / per
+                peak = 1000.0 * muls / 12 if not tests[0].swept else 1000.0 / SWEPT_PERIOD[muls]
                 detail += f", {rate:.1f} tests per 1000 cycles (peak {peak:.1f})"
                 report.append((muls, name, rate, peak))
                 if rate < 0.999 * peak:

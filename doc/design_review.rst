@@ -7,7 +7,10 @@ a second review later worked four more cases through it (R2 rows). A change
 of the floorplan after the first full pass was reviewed the same way (R3
 rows), a reading of the signed-off 980 ps databases and their scripts
 found seven more (R4 rows), and a reading of the swept test and of the 940 ps
-revision's checks found two more (R5 rows). Each row is
+revision's checks found two more (R5 rows). The swept body's roots were then
+changed for rays close to parallel with a line of its cone, and a review of
+the changed test worked its degenerate, tapered and scaled cases (R6 rows).
+Each row is
 a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
 or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
 
@@ -334,8 +337,8 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
      - high
      - The swept test now works across the ray with the common perpendicular
        of the ray and the axis, and takes the body's roots from the sphere of
-       the swept family that the ray meets, within the same 36 multiplies, 3
-       square roots and 3 divides.
+       the swept family that the ray meets. Its body roots were changed
+       again with R6-1.
      - tests/test_swept_accuracy.py against a geometric reference in double
        precision, the lane's directed tests at MULS = 2, 3 and 4, and the
        bench's swept run with distance bounds
@@ -348,3 +351,60 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        level (flat-timing-eco, vt-share-eco, idle-power-eco), and a failure
        fails make signoff.
      - make eco-revision
+   * - R6-1
+     - Ends r0 = 1 at (0, 0, 0) and r1 = 0.3 at (10, 0, 0). A ray from
+       (22.979424, -1.1563579, -0.38808471) close to parallel with a line of
+       the cone reported 22.08848, a point inside the hull (the entry is
+       13.07112), and a ray starting inside at (8.421875, -0.140625,
+       0.140625) reported no hit (the exit is 1.56808). One of bb +- m2 sg
+       cancelled to the order of k2 and was then divided by k2.
+     - high
+     - The body's roots come from k2 y^2 + 2 mb y + cb = 0 in product form,
+       qb / k2 and cb / qb, and a root counts when its sphere -u / d2 lies
+       between the ends.
+     - the lane's directed tests at MULS = 2, 3 and 4, tests/test_model.py,
+       tests/test_swept_accuracy.py and the bench's swept run against the
+       geometric reference
+   * - R6-2
+     - r0 = 1, r1 = 1 - 2^-13, the axis rising 2^-12 over 10, and a ray along
+       +x at y = 1 + 2^-15 reported 29.986 against 22.49999 (7.5 r1).
+       (r0sq + r1sq) - 2 r0 r1 cancelled to +0.
+     - high
+     - rd = r0 - r1 is formed first and squared.
+     - the lane's directed tests
+   * - R6-3
+     - r0 = 4, r1 = 2^-10 and a length of 1000, crossed at right angles near
+       end 1, reported 4.0 against 3.998624 (1.4 r1). dl summed terms near
+       p r0^2 = 1.6e7 to a result near 1.9.
+     - medium
+     - dl = p rn^2 - k2 hh with rn = r0 + al rd, the radius at the common
+       perpendicular, which cancels only for a grazing ray.
+     - the lane's directed tests
+   * - R6-4
+     - A capsule of radius 1e6 and length 5e6 reported its axis point, a ray
+       1.4e6 outside a body of about 3e6 reported a hit, and a capsule of
+       radius 1e-7 and length 1e-6 reported its axis point. The product
+       dl * d2 overflowed or was flushed.
+     - medium
+     - rt = sqrt(dl) * sqrt(d2), so that no value grows beyond the fourth
+       power of the body's lengths. This takes a fourth square root and sets
+       the swept period to four intervals (R6-5).
+     - the lane's directed tests
+   * - R6-5
+     - The swept test needs four issues of the square-root unit, one test
+       every 48 / MULS cycles (16 at MULS = 3) against the specification's
+       36 / MULS (12).
+     - medium
+     - None within the rate: each body root takes a divide so that it does
+       not cancel, and the discriminant's range takes a square root of each
+       factor. The miss stands in signoff/pending (swept_rate).
+     - the lane test's swept rate at MULS = 2, 3 and 4
+   * - R6-6
+     - A family-B strand seen from about 3000 at an angle of about 1e-3 to
+       its axis reported 2877.4536 against 2877.3534 (2.0 times the smaller
+       radius).
+     - low
+     - None: the error is the rounding of c0 - o, about 2^-24 times the
+       distance, divided by the angle, which the FP32 inputs carry. The
+       interface states it.
+     - tests/swept_probe.py

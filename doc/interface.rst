@@ -320,8 +320,7 @@ Throughput
 ==========
 
 Each slice's lane starts one sphere test every 12 / MULS cycles and one swept
-test every 19, 13 or 10 cycles at MULS = 2, 3 or 4, where MULS is read from
-CONFIG. The eight lanes
+test every 48 / MULS cycles, where MULS is read from CONFIG. The eight lanes
 together therefore peak at 8000 x MULS / 12 sphere tests per thousand clk_core
 cycles. With rays of eight sphere leaves of 16 records, each ray's leaves sent
 back to back and the next ray right after, up to four rays in flight, about a
@@ -388,7 +387,7 @@ for a thin swept sphere seen from afar. The body's two roots come from a
 quadratic in the same form as the sphere's, the larger one as a quotient by
 its leading coefficient and the other from the product of the roots, so that
 neither cancels for a ray close to parallel with a line of the body's cone.
-38 multiplies, 3 square roots and 3 divides:
+40 multiplies, 4 square roots and 3 divides:
 
 ::
 
@@ -415,9 +414,7 @@ neither cancels for a ray close to parallel with a line of the body's cone.
 
     r0sq = r0 * r0
     r1sq = r1 * r1
-    r01  = r0 * r1
     aq   = al * q
-    ll0  = hh + aq
     disc0h = r0sq - hh
     disc0 = disc0h - aq
     qp   = q + p
@@ -426,24 +423,28 @@ neither cancels for a ray close to parallel with a line of the body's cone.
     ll1  = hh + y1
     disc1 = r1sq - ll1
 
-    rdsq = (r0sq + r1sq) - (r01 + r01)
-    r0rd = r0sq - r01
+    rd   = r0 - r1
+    rdsq = rd * rd
+    r0rd = r0 * rd
     k2   = p - rdsq
     bb   = r0rd + q
-    t1   = p * disc0h
-    t2   = rdsq * ll0
-    z    = r0rd * q
-    dl   = (t1 + t2) + (z + z)
+    ard  = al * rd
+    rn   = r0 + ard
+    rnsq = rn * rn
+    prn  = p * rnsq
+    khh  = k2 * hh
+    dl   = prn - khh
     m2sq = m2 * m2
     d2   = m2sq + k2
-    dld2 = dl * d2
     mb   = m2 * bb
     md   = m2sq * disc0
     cb   = (-dl) - md
 
     s0   = sqrt(disc0)
     s1   = sqrt(disc1)
-    rt   = sqrt(dld2)
+    sdl  = sqrt(dl)
+    sd2  = sqrt(d2)
+    rt   = sdl * sd2
     qb   = (-mb) + copysign(rt, -mb)
     y_q  = qb / k2
     y_c  = cb / qb
@@ -462,10 +463,15 @@ neither cancels for a ray close to parallel with a line of the body's cone.
 
 The swept candidates are distances from the point o + b0 d, not from the
 origin. The spheres swept between the two ends touch the body's surface where
-k2 y^2 + 2 mb y + cb = 0, whose discriminant is dl * d2. y_q and y_c are its
-two roots. The sphere that the ray touches at a root lies at -u / d2 along the
-axis (0 at c0, 1 at c1), so a root counts only when that sphere lies strictly
-between the ends.
+k2 y^2 + 2 mb y + cb = 0, whose discriminant is dl * d2, and y_q and y_c are
+its two roots. The sphere that the ray touches at a root lies at -u / d2 along
+the axis (0 at c0, 1 at c1), so a root counts only when that sphere lies
+strictly between the ends. rn is the radius of the swept sphere centred at the
+foot of the common perpendicular, and dl is formed from it so that it does not
+cancel for a strongly tapered body. rd is formed before it is squared, so that
+nearly equal radii keep their difference. The discriminant takes a square root
+of each factor, so that no value grows beyond the fourth power of the body's
+lengths.
 
 The result is the entry into the hull, or its final exit for a ray that
 starts inside, to within the rounding of the operations. This holds for every
@@ -478,11 +484,9 @@ to 1.4 times this figure). The figures are from ``python3 tests/swept_probe.py
 is so large that a square overflows (above about 1.8e19) gives infinite
 intermediate values, and the result is what the operations give: a cap of
 infinite radius, for example, reports an entry of -inf and an exit of +inf.
-dld2 is of the sixth power of the body's lengths (its axis, its radii and the
-distance between the ray and c0), so it overflows first, once those lengths
-reach about 2.6e6 together. rt is then +inf, y_q is infinite and invalid, and
-y_c is 0, which counts as a body root at o + b0 d when u_c = bb lies between 0
-and -d2.
+Of the body's values, dl grows fastest, with the fourth power of its lengths,
+and it overflows first. A capsule of radius 1e9 and length 5e9 is still tested
+exactly, and one of twice that size misses.
 
 Result rule
 -----------
@@ -531,7 +535,7 @@ The ray starts inside it at o = (5, 0, 0), with d = (1, 0, 0) and tmax = 100.
    * - disc0, disc1
      - 1, 1
    * - k2, d2, dl, rt
-     - 0, 100, 0, 0
+     - 0, 100, 0, 0 (0 * 10)
    * - mb, qb, cb
      - 0, -0, -100
    * - Body candidates (y_q, y_c)

@@ -247,16 +247,15 @@ MULS = 4), one square-root unit and one divider. Both programs, sphere and swept
 written as operation lists in rsu_lane_pkg. Constant functions in that package
 compute a static modulo schedule for each program from the unit latencies,
 assign every value to a register and size the storage, so the schedule follows
-MULS without hand editing. A sphere test starts every 12 / MULS cycles. A swept
-test starts every 19, 13 or 10 cycles at MULS = 2, 3 or 4, the cycles that its
-38 multiplies need on MULS multipliers, which leaves room for its three square
-roots and three divides. This misses the specification's 36 / MULS cycles (12
-at MULS = 3) by one cycle at every MULS. The body's two roots take a divide
-each, one by the quadratic's leading coefficient and one through the product of
-the roots, so that neither cancels for a ray close to parallel with a line of
-the body's cone, and with three divides in all the program needs 38 multiplies.
-The scheduler keeps the issues of the square root and the divider at least one
-interval apart around the period, which is all that the rolled units need.
+MULS without hand editing. A sphere test starts every 12 / MULS cycles and a
+swept test every 48 / MULS cycles, four issues of the square-root unit. This
+misses the specification's 36 / MULS cycles (12 at MULS = 3). The body's two
+roots take a divide each, one by the quadratic's leading coefficient and one
+through the product of the roots, so that neither cancels for a ray close to
+parallel with a line of the body's cone. Their discriminant takes two square
+roots, one of each factor, so that no value grows beyond the fourth power of
+the body's lengths, and with the two end caps that makes four. The 40
+multiplies fit in the period at every MULS.
 
 .. list-table::
    :header-rows: 1
@@ -289,12 +288,12 @@ candidates are selected in 3 register stages. Subnormal operands and results
 are flushed as specified in *Arbutus-RSU interface*, section *Lane
 arithmetic*, and a NaN result is always 0x7fc00000, which never reaches a port.
 
-At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 210 for
-a swept pair (181 at MULS = 3 and 175 at MULS = 4). The lane switches between
+At MULS = 2 a test takes 83 cycles from issue to token for a sphere and 178 for
+a swept pair (157 at MULS = 3 and 153 at MULS = 4). The lane switches between
 the programs only when it is empty, and it keeps each test until the issue
 period in which its token leaves has ended, so a swept test after a sphere
-waits up to 84 cycles and a sphere after a swept test up to 228 cycles. The lane has one token register,
-and tokens leave in issue order.
+waits up to 84 cycles and a sphere after a swept test up to 192 cycles. The
+lane has one token register, and tokens leave in issue order.
 
 The lane accepts a test on test_valid and test_ready and gives at most one
 token a cycle. While the slice holds hold at 1, the lane's clock gates are

@@ -203,9 +203,7 @@ def _swept(rays, records0, records1):
         # end caps
         r0sq = mul(r0, r0)
         r1sq = mul(r1, r1)
-        r01 = mul(r0, r1)
         aq = mul(al, q)
-        ll0 = add(hh, aq)
         disc0h = sub(r0sq, hh)
         disc0 = sub(disc0h, aq)
         qp = add(q, p)
@@ -214,28 +212,29 @@ def _swept(rays, records0, records1):
         ll1 = add(hh, y1)
         disc1 = sub(r1sq, ll1)
 
-        # body
-        r01d = add(r01, r01)
-        rs = add(r0sq, r1sq)
-        rdsq = sub(rs, r01d)
-        r0rd = sub(r0sq, r01)
+        # body; the radius of the sphere nearest the common perpendicular is r0 + al rd
+        rd = sub(r0, r1)
+        rdsq = mul(rd, rd)
+        r0rd = mul(r0, rd)
         k2 = sub(p, rdsq)
         bb = add(r0rd, q)
-        t1 = mul(p, disc0h)
-        t2 = mul(rdsq, ll0)
-        z = mul(r0rd, q)
-        z2 = add(z, z)
-        dlp = add(t1, t2)
-        dl = add(dlp, z2)
+        ard = mul(al, rd)
+        rn = add(r0, ard)
+        rnsq = mul(rn, rn)
+        prn = mul(p, rnsq)
+        khh = mul(k2, hh)
+        dl = sub(prn, khh)
         m2sq = mul(m2, m2)
         d2 = add(m2sq, k2)
 
-        # body quadratic k2 y^2 + 2 (m2 bb) y + cb = 0, roots from the product
-        dld2 = mul(dl, d2)
+        # body quadratic k2 y^2 + 2 (m2 bb) y + cb = 0 with discriminant
+        # dl d2, roots from the product
         mb = mul(m2, bb)
         md = mul(m2sq, disc0)
         cb = add(-dl, -md)
-        rt = sqrt(dld2)
+        sdl = sqrt(dl)
+        sd2 = sqrt(d2)
+        rt = mul(sdl, sd2)
         qb = add(-mb, copysign(rt, -mb))
         y_q = div(qb, k2)
         y_c = div(cb, qb)
@@ -270,10 +269,11 @@ def _swept(rays, records0, records1):
         hit, dist_bits, dist = _decide(t_in, t_out, have, tmax)
 
     v.update(f0=f0, b0=b0, e=e, l0=l0, a=a, m2=m2, h=h, ap=ap, p=p, q=q, al=al,
-             na=na, n=n, hh=hh, r0sq=r0sq, r1sq=r1sq, r01=r01, aq=aq, ll0=ll0,
+             na=na, n=n, hh=hh, r0sq=r0sq, r1sq=r1sq, aq=aq,
              disc0h=disc0h, disc0=disc0, qp=qp, x1=x1, y1=y1, ll1=ll1, disc1=disc1,
-             rdsq=rdsq, r0rd=r0rd, k2=k2, bb=bb, t1=t1, t2=t2, z=z, dl=dl,
-             m2sq=m2sq, d2=d2, dld2=dld2, mb=mb, md=md, cb=cb, rt=rt, qb=qb,
+             rd=rd, rdsq=rdsq, r0rd=r0rd, k2=k2, bb=bb, ard=ard, rn=rn, rnsq=rnsq,
+             prn=prn, khh=khh, dl=dl, m2sq=m2sq, d2=d2, mb=mb, md=md, cb=cb,
+             sdl=sdl, sd2=sd2, rt=rt, qb=qb,
              y_q=y_q, y_c=y_c, myq=myq, myc=myc, u_q=u_q, u_c=u_c, s0=s0, s1=s1,
              near1=near1, far1=far1,
              lo=low, hi=high, t_in=t_in, t_out=t_out, dist=dist)

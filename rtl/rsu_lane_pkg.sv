@@ -29,7 +29,7 @@ package rsu_lane_pkg;
   localparam int F_FINITE = 5;
 
   // sizes of the tables
-  localparam int MAX_OPS = 104;
+  localparam int MAX_OPS = 96;
   localparam int MAX_INST = 16;
   localparam int MAX_REGS = 16;
   localparam int MAX_STAGES = 40;
@@ -39,7 +39,7 @@ package rsu_lane_pkg;
   localparam int DECIDE_LAT = 1;
 
   // Input fields follow the operations in the source numbering
-  localparam int IN_BASE = 104;
+  localparam int IN_BASE = 96;
   localparam int FIELDS = 15;
   localparam int NONE = 127;
   localparam int I_OX = IN_BASE + 0;
@@ -147,52 +147,50 @@ package rsu_lane_pkg;
   localparam int W_HH = 49;
   localparam int W_R0SQ = 50;
   localparam int W_R1SQ = 51;
-  localparam int W_R01 = 52;
-  localparam int W_AQ = 53;
-  localparam int W_LL0 = 54;
-  localparam int W_D0H = 55;
-  localparam int W_DISC0 = 56;
-  localparam int W_QPS = 57;
-  localparam int W_X1 = 58;
-  localparam int W_Y1 = 59;
-  localparam int W_LL1 = 60;
-  localparam int W_DISC1 = 61;
-  localparam int W_R01D = 62;
-  localparam int W_RS = 63;
-  localparam int W_RDSQ = 64;
-  localparam int W_R0RD = 65;
-  localparam int W_K2 = 66;
-  localparam int W_BB = 67;
-  localparam int W_T1 = 68;
-  localparam int W_T2 = 69;
-  localparam int W_Z = 70;
-  localparam int W_Z2 = 71;
-  localparam int W_DLP = 72;
-  localparam int W_DL = 73;
-  localparam int W_M2SQ = 74;
-  localparam int W_D2 = 75;
-  localparam int W_DLD2 = 76;
-  localparam int W_MB = 77;
-  localparam int W_MD = 78;
-  localparam int W_CB = 79;
-  localparam int W_S0 = 80;
-  localparam int W_S1 = 81;
-  localparam int W_RT = 82;
-  localparam int W_QB = 83;
-  localparam int W_YQ = 84;
-  localparam int W_YC = 85;
-  localparam int W_MYQ = 86;
-  localparam int W_MYC = 87;
-  localparam int W_UQ = 88;
-  localparam int W_UC = 89;
-  localparam int W_NEAR1 = 90;
-  localparam int W_FAR1 = 91;
-  localparam int W_LO = 92;
-  localparam int W_HI = 93;
-  localparam int W_TIN = 94;
-  localparam int W_TOUT = 95;
-  localparam int W_TOKEN = 96;
-  localparam int W_OPS = 97;
+  localparam int W_AQ = 52;
+  localparam int W_D0H = 53;
+  localparam int W_DISC0 = 54;
+  localparam int W_QPS = 55;
+  localparam int W_X1 = 56;
+  localparam int W_Y1 = 57;
+  localparam int W_LL1 = 58;
+  localparam int W_DISC1 = 59;
+  localparam int W_RD = 60;
+  localparam int W_RDSQ = 61;
+  localparam int W_R0RD = 62;
+  localparam int W_K2 = 63;
+  localparam int W_BB = 64;
+  localparam int W_ARD = 65;
+  localparam int W_RN = 66;
+  localparam int W_RNSQ = 67;
+  localparam int W_PRN = 68;
+  localparam int W_KHH = 69;
+  localparam int W_DL = 70;
+  localparam int W_M2SQ = 71;
+  localparam int W_D2 = 72;
+  localparam int W_MB = 73;
+  localparam int W_MD = 74;
+  localparam int W_CB = 75;
+  localparam int W_S0 = 76;
+  localparam int W_S1 = 77;
+  localparam int W_SDL = 78;
+  localparam int W_SD2 = 79;
+  localparam int W_RT = 80;
+  localparam int W_QB = 81;
+  localparam int W_YQ = 82;
+  localparam int W_YC = 83;
+  localparam int W_MYQ = 84;
+  localparam int W_MYC = 85;
+  localparam int W_UQ = 86;
+  localparam int W_UC = 87;
+  localparam int W_NEAR1 = 88;
+  localparam int W_FAR1 = 89;
+  localparam int W_LO = 90;
+  localparam int W_HI = 91;
+  localparam int W_TIN = 92;
+  localparam int W_TOUT = 93;
+  localparam int W_TOKEN = 94;
+  localparam int W_OPS = 95;
 
   // Operation word: [2:0] kind, [5:3] form, [6+7j +: 7] source j
   function automatic logic [63:0] op(input int kind, input int form, input int s0, input int s1,
@@ -314,9 +312,7 @@ package rsu_lane_pkg;
       W_HH: return op2(U_ADD, F_ADD, W_HHP, W_NNZ);
       W_R0SQ: return op2(U_MUL, F_ADD, I_R0, I_R0);
       W_R1SQ: return op2(U_MUL, F_ADD, I_R1, I_R1);
-      W_R01: return op2(U_MUL, F_ADD, I_R0, I_R1);
       W_AQ: return op2(U_MUL, F_ADD, W_AL, W_Q);
-      W_LL0: return op2(U_ADD, F_ADD, W_HH, W_AQ);
       W_D0H: return op2(U_ADD, F_SUB, W_R0SQ, W_HH);
       W_DISC0: return op2(U_ADD, F_SUB, W_D0H, W_AQ);
       W_QPS: return op2(U_ADD, F_ADD, W_Q, W_P);
@@ -324,27 +320,27 @@ package rsu_lane_pkg;
       W_Y1: return op2(U_ADD, F_ADD, W_X1, W_QPS);
       W_LL1: return op2(U_ADD, F_ADD, W_HH, W_Y1);
       W_DISC1: return op2(U_ADD, F_SUB, W_R1SQ, W_LL1);
-      W_R01D: return op2(U_ADD, F_ADD, W_R01, W_R01);
-      W_RS: return op2(U_ADD, F_ADD, W_R0SQ, W_R1SQ);
-      W_RDSQ: return op2(U_ADD, F_SUB, W_RS, W_R01D);
-      W_R0RD: return op2(U_ADD, F_SUB, W_R0SQ, W_R01);
+      W_RD: return op2(U_ADD, F_SUB, I_R0, I_R1);
+      W_RDSQ: return op2(U_MUL, F_ADD, W_RD, W_RD);
+      W_R0RD: return op2(U_MUL, F_ADD, I_R0, W_RD);
       W_K2: return op2(U_ADD, F_SUB, W_P, W_RDSQ);
       W_BB: return op2(U_ADD, F_ADD, W_R0RD, W_Q);
-      W_T1: return op2(U_MUL, F_ADD, W_P, W_D0H);
-      W_T2: return op2(U_MUL, F_ADD, W_RDSQ, W_LL0);
-      W_Z: return op2(U_MUL, F_ADD, W_R0RD, W_Q);
-      W_Z2: return op2(U_ADD, F_ADD, W_Z, W_Z);
-      W_DLP: return op2(U_ADD, F_ADD, W_T1, W_T2);
-      W_DL: return op2(U_ADD, F_ADD, W_DLP, W_Z2);
+      W_ARD: return op2(U_MUL, F_ADD, W_AL, W_RD);
+      W_RN: return op2(U_ADD, F_ADD, I_R0, W_ARD);
+      W_RNSQ: return op2(U_MUL, F_ADD, W_RN, W_RN);
+      W_PRN: return op2(U_MUL, F_ADD, W_P, W_RNSQ);
+      W_KHH: return op2(U_MUL, F_ADD, W_K2, W_HH);
+      W_DL: return op2(U_ADD, F_SUB, W_PRN, W_KHH);
       W_M2SQ: return op2(U_MUL, F_ADD, W_M2, W_M2);
       W_D2: return op2(U_ADD, F_ADD, W_M2SQ, W_K2);
-      W_DLD2: return op2(U_MUL, F_ADD, W_DL, W_D2);
       W_MB: return op2(U_MUL, F_ADD, W_M2, W_BB);
       W_MD: return op2(U_MUL, F_ADD, W_M2SQ, W_DISC0);
       W_CB: return op2(U_ADD, F_NEG_SUB, W_DL, W_MD);
       W_S0: return op2(U_SQRT, F_ADD, W_DISC0, NONE);
       W_S1: return op2(U_SQRT, F_ADD, W_DISC1, NONE);
-      W_RT: return op2(U_SQRT, F_ADD, W_DLD2, NONE);
+      W_SDL: return op2(U_SQRT, F_ADD, W_DL, NONE);
+      W_SD2: return op2(U_SQRT, F_ADD, W_D2, NONE);
+      W_RT: return op2(U_MUL, F_ADD, W_SDL, W_SD2);
       W_QB: return op2(U_ADD, F_NEG_COPY, W_MB, W_RT);
       W_YQ: return op2(U_DIV, F_ADD, W_QB, W_K2);
       W_YC: return op2(U_DIV, F_ADD, W_CB, W_QB);
@@ -404,16 +400,19 @@ package rsu_lane_pkg;
   localparam int SPHERE_ADDS = kind_ops(P_SPHERE, U_ADD);
 
   // A swept test takes as many cycles as its multiplies need on MULS multipliers, and at
-  // least one interval for each operation of the square root and the divider.
+  // least one interval for each operation of the square root and the divider, rounded up
+  // to whole intervals, so that the issues of each rolled unit stay whole intervals apart.
   function automatic int period(input int prog, input int muls);
     int multiply;
     int rolled;
+    int cycles;
     if (prog == P_SPHERE) begin
       return 12 / muls;
     end
     multiply = (SWEPT_MULTIPLIES + muls - 1) / muls;
     rolled = SWEPT_ROLLED * interval(muls);
-    return (multiply > rolled) ? multiply : rolled;
+    cycles = (multiply > rolled) ? multiply : rolled;
+    return (cycles + interval(muls) - 1) / interval(muls) * interval(muls);
   endfunction
 
   // Adders: enough slots for the busier program
@@ -458,17 +457,10 @@ package rsu_lane_pkg;
     return int'(sched[16*k+8 +: 4]);
   endfunction
 
-  // Two phases at least a spacing apart, both ways round the period
-  function automatic bit spaced(input int first, input int second, input int ii, input int spacing);
-    int ahead;
-    ahead = (second - first + ii) % ii;
-    return ahead >= spacing && ii - ahead >= spacing;
-  endfunction
-
   // Modulo list schedule. Operations are placed in order of their latest start on the
   // critical path, each at the first cycle after its operands in which a unit of its kind
-  // is free modulo the period. Square root and divide issues stay at least one interval
-  // apart modulo the period, since a rolled unit takes a new operation only after that.
+  // is free modulo the period. Square root and divide issues keep a fixed spacing of one
+  // interval so that the rolled units never see two operations closer than that.
   function automatic logic [SCHED_W-1:0] schedule(input int prog, input int muls);
     int n;
     int ii;
@@ -575,7 +567,7 @@ package rsu_lane_pkg;
             found = u;
             if (kind == U_SQRT || kind == U_DIV) begin
               for (int r = 0; r < ii; r++) begin
-                if (busy[base + r] && !spaced(r, t % ii, ii, spacing)) begin
+                if (busy[base + r] && ((r - (t % ii) + ii) % spacing) != 0) begin
                   found = -1;
                 end
               end
@@ -595,7 +587,7 @@ package rsu_lane_pkg;
   endfunction
 
   // Check a schedule: valid units, operands born before use, no two operations on one
-  // unit in one phase, rolled units at least an interval apart
+  // unit in one phase, rolled units spaced by whole intervals
   function automatic bit schedule_ok(input int prog, input int muls, input logic [SCHED_W-1:0] sched);
     logic [63:0] word;
     logic [63:0] other;
@@ -624,7 +616,7 @@ package rsu_lane_pkg;
             ok = 1'b0;
           end
           if ((op_kind(word) == U_SQRT || op_kind(word) == U_DIV) &&
-              !spaced(at_time(sched, c) % ii, at_time(sched, k) % ii, ii, interval(muls))) begin
+              (at_time(sched, c) - at_time(sched, k)) % interval(muls) != 0) begin
             ok = 1'b0;
           end
         end

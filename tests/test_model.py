@@ -153,7 +153,7 @@ CAPSULE = (record_bits((0, 0, 0), 1), record_bits((10, 0, 0), 1))
 
 def test_swept_worked_example():
     # l0 = 0 and ap = 0, so p = q = 0, al = 0 / 0 taken as +0, hh = 0,
-    # disc0 = disc1 = 1, rdsq = 2 - 2 = 0, k2 = +0, d2 = 100, dl = 0, rt = 0,
+    # disc0 = disc1 = 1, rd = 0, k2 = +0, d2 = 100, dl = 0 - 0 = 0, rt = 0 * 10,
     # mb = 10 * 0 = 0, qb = -0 + -0 = -0, cb = -0 + -100 = -100,
     # y_q = -0 / +0 = NaN, y_c = -100 / -0 = +inf, u_c = 0 - inf = -inf,
     # caps -1, +1, 9, 11, t_in = -5 + -1 = -6, t_out = -5 + 11 = 6
@@ -181,7 +181,7 @@ def test_swept_body_from_outside():
     # b0 = 5, l0 = (-5,0,0), m2 = 0, ap = (10,0,0), p = 100, q = -50, al = -0.5,
     # n = l0 - (-5,0,0) = 0, hh = 0, aq = 25, disc0 = 1 - 25 = -24,
     # x1 = -0.5 * 50 = -25, ll1 = 25, disc1 = -24, rdsq = r0rd = 0, k2 = 100,
-    # bb = -50, dl = 100 * 1 + 0 + (-0 + -0) = 100, d2 = 100, rt = 100,
+    # bb = -50, rn = 1, dl = 100 * 1 - 100 * 0 = 100, d2 = 100, rt = 10 * 10,
     # mb = 0 * -50 = -0, qb = +0 + 100 = 100, md = -0, cb = -100 + +0 = -100,
     # y_q = 1, y_c = -1, u_q = u_c = -50 in (-100, 0), t_in = 5 + -1 = 4
     ray = ray_bits((5, -5, 0), (0, 1, 0), 100)
@@ -206,8 +206,8 @@ def test_swept_cap1_only():
     # q = -130, al = RN(-1.3) = 0xBFA66666, al * 10 is a tie that rounds to
     # -13, so n = 0 and hh = 0; aq = RN(al * -130) = 169, disc0 = 25 - 169 < 0,
     # qp = -30, x1 = RN(al * -30) = 39, y1 = 9, disc1 = 25 - 9 = 16,
-    # near1 = -4, far1 = 4; k2 = 100, bb = -130, dl = 2500, d2 = 100,
-    # rt = 500, qb = 500, cb = -2500, y_q = 5, y_c = -5, and u_q = u_c = -130
+    # near1 = -4, far1 = 4; k2 = 100, bb = -130, rn = 5, dl = 2500, d2 = 100,
+    # rt = 50 * 10 = 500, qb = 500, cb = -2500, y_q = 5, y_c = -5, and u_q = u_c = -130
     # lies past -d2, so both body roots are invalid; t_in = 20 - 4 = 16
     ray = ray_bits((13, -20, 0), (0, 1, 0), 100)
     ends = (record_bits((0, 0, 0), 5), record_bits((10, 0, 0), 5))
@@ -225,6 +225,18 @@ def test_swept_cap1_only():
     assert trace["u_q"] == 0xC3020000
     assert trace["u_c"] == 0xC3020000
     assert swept_test(ray, *ends) == (True, 0x41800000)
+
+
+def test_swept_nearly_equal_radii():
+    # r0 = 1, r1 = 1 - 2^-13, the axis rising 2^-12 over 10, a ray along +x at
+    # y = 1 + 2^-15: rd = 2^-13 is exact, and the ray crosses the cone's upper
+    # line at x = 2.5 (distance 22.49999 in extended precision)
+    ray = (0xC1A00000, 0x3F800100, 0, 0x3F800000, 0, 0, POS_INF)
+    ends = ((0, 0, 0, 0x3F800000), (0x41200000, 0x39800000, 0, 0x3F7FF800))
+    trace = swept_trace(ray, *ends)
+    assert trace["rd"] == 0x39000000
+    hit, dist = swept_test(ray, *ends)
+    assert hit and abs(arith.b2f(dist) - 22.49999) < 1e-4
 
 
 def test_swept_cone_line():

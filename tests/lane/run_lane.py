@@ -42,7 +42,7 @@ endmodule
 F32 = np.float32
 
 # cycles between swept tests at each MULS
-SWEPT_PERIOD = {2: 19, 3: 13, 4: 10}
+SWEPT_PERIOD = {2: 24, 3: 16, 4: 12}
 
 
 def bits(x):
@@ -274,6 +274,31 @@ def cone_line_tests():
         (0x4106C000, 0xBE100000, 0x3E100000, 0x3F7F5F3B, 0xBD8714A9, 0x3CC018EC, 0x7F800000),
     ]
     tests = [bounded(Test(ray, *ends, swept=True, ctx=k % 4, row=80 + k)) for k, ray in enumerate(rays)]
+
+    # nearly equal radii along a line of the cone, a strong taper, and bodies of 1e6 and 1e-6
+    cases = [
+        ((0xC1A00000, 0x3F800100, 0, 0x3F800000, 0, 0, 0x7F800000),
+         (0, 0, 0, 0x3F800000), (0x41200000, 0x39800000, 0, 0x3F7FF800)),
+        ((0x41D92AEA, 0xBF418EF9, 0xBF2792B7, 0xBF800000, 0x36FE984E, 0x36DC6A55, 0x7F800000),
+         (0, 0, 0, 0x3F800000), (0x41200000, 0, 0, 0x3F7FF972)),
+        ((0x4479F99A, 0xC0800000, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x40800000), (0x447A0000, 0, 0, 0x3A800000)),
+        ((0x4479F99A, 0xC0A00000, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x42C80000), (0x447A0000, 0, 0, 0x3A83126F)),
+        ((0x4A189680, 0xCA989680, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x49742400), (0x4A989680, 0, 0, 0x49742400)),
+        ((0x350637BD, 0xB50637BD, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x33D6BF95), (0x358637BD, 0, 0, 0x33D6BF95)),
+    ]
+    for ray, rec0, rec1 in cases:
+        k = len(tests)
+        tests.append(bounded(Test(ray, rec0, rec1, swept=True, ctx=k % 4, row=80 + k)))
+
+    # a ray that passes 1.4e6 outside a body of about 3e6 misses
+    k = len(tests)
+    tests.append(Test((0xCA92A353, 0xC989249D, 0xCA4066AF, 0xBE114ED9, 0x3E78CF90, 0x3F75A818, 0x7F800000),
+                      (0x47DF8202, 0x4641F63A, 0xC803FE31, 0x4803A074),
+                      (0xCA53DB02, 0x49235D83, 0x4A305CA9, 0x4944131C), swept=True, ctx=k % 4, row=80 + k))
 
     # aim at a point near the axis, at the cone's angle within a relative 1e-4, from both sides
     rng = np.random.default_rng(91)

@@ -164,6 +164,8 @@ module arbutus_rsu_tb;
   int bound_count [RAY_DEPTH];
   int bounds = 0;
   int bounds_checked = 0;
+  int bounds_missed = 0;
+  string first_bound_miss = "";
 
   // rays
   int ray_count = 0;
@@ -276,8 +278,13 @@ module arbutus_rsu_tb;
     longint release_cycle;
   } snapshot_t;
 
+  // The simulator lets the calling block run on to its next wait after
+  // $finish, so a failure is also flagged to keep BENCH PASS from following it.
+  logic failed = 1'b0;
+
   task automatic fail(input string text);
     $display("BENCH FAIL [%s] cycle %0d, %0t ps: %s", test_name, cyc, $time, text);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -477,10 +484,13 @@ module arbutus_rsu_tb;
     end
   endtask
 
-  // check that every bounded primitive of the ray has a hit within its bounds
+  // Check that every bounded primitive of the ray has a hit within its bounds.
+  // A miss is printed and counted, and the run fails at its end, so that one
+  // run shows every distance that is out of bounds.
   task automatic check_bounds(input int r, input int beats);
     logic [127:0] bound;
     logic found;
+    string text;
     for (int k = bound_first[r]; k < bound_first[r] + bound_count[r]; k++) begin
       bound = bound_mem[k];
       found = 1'b0;
@@ -492,8 +502,12 @@ module arbutus_rsu_tb;
       if (!found) begin
         for (int b = 0; b < beats && b < 8; b++)
           $display("ray %0d beat %0d: %h", r, b, current_words[b]);
-        fail($sformatf("ray %0d tag %h: no hit of primitive %0d within %h..%h, 0.1 times the smaller radius around the geometric distance",
-                       r, ray_tag(r), bound[75:64], bound[31:0], bound[63:32]));
+        text = $sformatf("ray %0d tag %h: no hit of primitive %0d within %h..%h, 0.1 times the smaller radius around the geometric distance",
+                         r, ray_tag(r), bound[75:64], bound[31:0], bound[63:32]);
+        $display("bound miss [%s] cycle %0d: %s", test_name, cyc, text);
+        if (bounds_missed == 0)
+          first_bound_miss = text;
+        bounds_missed = bounds_missed + 1;
       end
       bounds_checked = bounds_checked + 1;
     end
@@ -1324,9 +1338,14 @@ module arbutus_rsu_tb;
              test_name, rays_checked, beats_checked, rays_dropped, opens_checked, polls, cyc);
     if (bounds_checked != bounds && rays_dropped == 0)
       fail($sformatf("%0d of %0d bounded distances checked", bounds_checked, bounds));
-    if (bounds > 0)
-      $display("run %s: %0d distances within their geometric bounds", test_name, bounds_checked);
-    $display("BENCH PASS");
+    if (bounds_missed > 0)
+      fail($sformatf("%0d of %0d bounded distances outside their geometric bounds, first %s", bounds_missed,
+                     bounds_checked, first_bound_miss));
+    if (!failed) begin
+      if (bounds > 0)
+        $display("run %s: %0d distances within their geometric bounds", test_name, bounds_checked);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

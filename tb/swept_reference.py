@@ -314,3 +314,66 @@ def words(origin, direction, tmax, c0, r0, c1, r1):
     records0 = values_to_words(np.concatenate([c0, np.asarray(r0)[:, None]], axis=1))
     records1 = values_to_words(np.concatenate([c1, np.asarray(r1)[:, None]], axis=1))
     return rays, records0, records1
+
+
+# Rays along a line of the cone
+
+CONE_LENGTH = 10.0
+CONE_SPREAD = 5.0
+CONE_RADII = {"full": (1.0, 0.3), "tenth": (0.1, 0.03)}
+# The lowest band reaches down to 1e-8, below what an FP32 direction resolves.
+CONE_BANDS = ((1e-8, 1e-4), (1e-4, 1e-3), (1e-3, 1e-2))
+CONE_BACK = (15.0, 25.0)
+
+
+def cone_deviations(rng, band, count):
+    """Relative deviations of random sign, log-uniform in magnitude over the band."""
+    low, high = band
+    magnitude = np.exp(rng.uniform(np.log(low), np.log(high), count))
+    return np.where(rng.random(count) < 0.5, magnitude, -magnitude)
+
+
+def cone_case(rng, radii, band, count, inside=False):
+    """FP32 words of count rays at theta (1 + dev) to the axis of a swept sphere.
+
+    theta = asin(|r0 - r1| / length) is the angle of a line of the body's cone,
+    taken from the FP32 ends. Even rows have the larger radius at end 0, odd
+    rows at end 1. Every ray passes within half the local radius of the axis,
+    from 15 to 25 units back, or starts there when inside is set. Returns
+    (rays (count, 7), records0 (count, 4), records1 (count, 4)) as uint32.
+    """
+    large, small = CONE_RADII[radii]
+    larger_first = np.arange(count) % 2 == 0
+    r0 = _f32(np.where(larger_first, large, small))
+    r1 = _f32(np.where(larger_first, small, large))
+    axis = _unit(rng.normal(size=(count, 3)))
+    c0 = _f32(rng.uniform(-CONE_SPREAD, CONE_SPREAD, (count, 3)))
+    c1 = _f32(c0 + CONE_LENGTH * axis)
+
+    # direction from the rounded ends
+    axis = c1 - c0
+    length = np.linalg.norm(axis, axis=1)
+    axis /= length[:, None]
+    angle = np.arcsin(np.abs(r0 - r1) / length) * (1.0 + cone_deviations(rng, band, count))
+    sign = np.where(rng.random(count) < 0.5, 1.0, -1.0)
+    direction = (sign * np.cos(angle))[:, None] * axis + np.sin(angle)[:, None] * _across(rng, axis)
+
+    points = aim_points(rng, c0, r0, c1, r1)
+    if inside:
+        origin = _f32(points)
+    else:
+        origin = _f32(points - rng.uniform(*CONE_BACK, count)[:, None] * direction)
+    return words(origin, _f32(_unit(direction)), np.full(count, np.inf), c0, r0, c1, r1)
+
+
+def cone_deviation_of(rays, records0, records1):
+    """Relative deviation of each FP32 ray from the angle of a line of its cone."""
+    ray = words_to_values(rays).reshape(-1, 7)
+    c0 = words_to_values(records0).reshape(-1, 4)
+    c1 = words_to_values(records1).reshape(-1, 4)
+    axis = c1[:, 0:3] - c0[:, 0:3]
+    direction = ray[:, 3:6]
+    across = np.linalg.norm(np.cross(direction, axis), axis=1)
+    along = np.abs(np.einsum("ij,ij->i", direction, axis))
+    theta = np.arcsin(np.abs(c0[:, 3] - c1[:, 3]) / np.linalg.norm(axis, axis=1))
+    return np.arctan2(across, along) / theta - 1.0

@@ -117,6 +117,21 @@ def probe_cone(rng, count):
         row(f"|dev| 1e{decade} to 1e{decade + 1}", hit, error)
 
 
+# Cone bands of the accuracy tests
+
+def probe_cone_bands(rng, count):
+    print("(d) rays at theta (1 + dev) to a random axis, ends 10 apart, both orders of the radii,")
+    print("    the bands of tests/test_swept_accuracy.py, error in units of min(r0, r1)")
+    header()
+    for radii, (large, small) in ref.CONE_RADII.items():
+        for low, high in ref.CONE_BANDS:
+            for inside in (False, True):
+                rays, records0, records1 = ref.cone_case(rng, radii, (low, high), count, inside=inside)
+                hit, error, _ = measure(rays, records0, records1, small)
+                side = "in" if inside else "out"
+                row(f"{large:g}/{small:g} {high:g} {side}", hit, error)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rays", type=int, default=20000, help="rays in each row of (a)")
@@ -130,6 +145,7 @@ def main():
     probe_families(rng, args.rays)
     probe_shallow(rng, args.band_rays)
     probe_cone(rng, args.band_rays)
+    probe_cone_bands(rng, args.band_rays)
     return 0
 
 

@@ -21,6 +21,14 @@ STRAND = ((0, 0, 0, 0x3BA3D70A), (0x41200000, 0, 0, 0x3BA3D70A))
 ISSUE_RAY = (arith.f2b(-13), arith.f2b(-13), arith.f2b(-4), 0x3F4C3EFA, 0x3F1382D1, 0x3E358D50, 0x7F800000)
 ISSUE_DISTANCE = 0x41B46C01
 
+# ends (0, 0, 0) radius 1 and (10, 0, 0) radius 0.3, and two rays along a line of their cone
+CONE = ((0, 0, 0, 0x3F800000), (0x41200000, 0, 0, 0x3E99999A))
+CONE_LINE_RAYS = {
+    "A": (0x41B7D5DC, 0xBF940389, 0xBEC6B30A, 0xBF7F5F3D, 0x3D885499, 0x3CB15E01, 0x7F800000),
+    "B": (0x4106C000, 0xBE100000, 0x3E100000, 0x3F7F5F3B, 0xBD8714A9, 0x3CC018EC, 0x7F800000),
+}
+CONE_CASE_RAYS = 2000
+
 
 def towards(origin, target):
     """FP32 ray words from origin through target, unit direction rounded to FP32, tmax +inf."""
@@ -189,3 +197,85 @@ def test_inside_thin_strand():
     hit, error, _ = errors_in_radii(rays, records0, records1)
     assert hit.all()
     assert (error <= 0.1).all(), f"worst {error.max():.4f} radii"
+
+
+# Rays along a line of the cone
+
+def test_reference_cone_against_dense_sampling():
+    # every ball of a fine grid of s, solved directly, for rays of every band
+    rng = np.random.default_rng(606)
+    s = np.linspace(0.0, 1.0, 100001)
+    checked = 0
+    for radii in ref.CONE_RADII:
+        for band in ref.CONE_BANDS:
+            for inside in (False, True):
+                rays, records0, records1 = ref.cone_case(rng, radii, band, 2, inside=inside)
+                t_in, t_out = ref.reference_from_words(rays, records0, records1)
+                ray = ref.words_to_values(rays)
+                end0 = ref.words_to_values(records0)
+                end1 = ref.words_to_values(records1)
+                for k in range(len(ray)):
+                    origin, direction = ray[k, 0:3], ray[k, 3:6]
+                    centre = end0[k, 0:3] + s[:, None] * (end1[k, 0:3] - end0[k, 0:3])
+                    radius = end0[k, 3] + s * (end1[k, 3] - end0[k, 3])
+                    f = centre - origin
+                    dd = direction @ direction
+                    b = f @ direction
+                    disc = b * b - dd * (np.einsum("ij,ij->i", f, f) - radius * radius)
+                    real = disc >= 0
+                    assert real.any()
+                    root = np.sqrt(np.where(real, disc, 0.0))
+                    smaller = min(end0[k, 3], end1[k, 3])
+                    assert t_in[k] == pytest.approx(((b - root) / dd)[real].min(), abs=1e-3 * smaller)
+                    assert t_out[k] == pytest.approx(((b + root) / dd)[real].max(), abs=1e-3 * smaller)
+                    checked += 1
+    assert checked == 2 * len(ref.CONE_RADII) * len(ref.CONE_BANDS) * 2
+
+
+@pytest.mark.parametrize("name, entry, exit_", [("A", 13.07112, None), ("B", None, 1.56808)], ids=["A", "B"])
+def test_cone_line_ray(capsys, name, entry, exit_):
+    ray = CONE_LINE_RAYS[name]
+    t_in, t_out = ref.reference_from_words(ray, *CONE)
+    if entry is not None:
+        assert t_in[0] == pytest.approx(entry, abs=1e-5)
+    else:
+        assert t_in[0] < 0
+        assert t_out[0] == pytest.approx(exit_, abs=1e-5)
+    expected = ref.expected_distance(t_in, t_out)[0]
+    hit, dist = arith.swept_test(ray, *CONE)
+    distance = arith.b2f(dist) if hit else float("nan")
+    report(capsys, f"cone line ray {name}: hit {hit}, dist {distance:.6f}, reference {expected:.6f}, "
+                   f"deviation {ref.cone_deviation_of(ray, *CONE)[0]:.2e}")
+    assert hit, f"ray {name} misses, the reference gives {expected:.6f}"
+    assert abs(distance - expected) <= 0.1 * 0.3, f"ray {name}: {distance:.6f} against {expected:.6f}"
+
+
+CONE_CASES = [(radii, band, inside) for radii in ref.CONE_RADII for band in ref.CONE_BANDS
+              for inside in (False, True)]
+
+
+@pytest.mark.parametrize("number, radii, band, inside", [(k, *case) for k, case in enumerate(CONE_CASES)],
+                         ids=[f"{radii}-{band[1]:g}-{'inside' if inside else 'outside'}"
+                              for radii, band, inside in CONE_CASES])
+def test_cone_line_family(capsys, number, radii, band, inside):
+    rng = np.random.default_rng(700 + number)
+    rays, records0, records1 = ref.cone_case(rng, radii, band, CONE_CASE_RAYS, inside=inside)
+    hit, error, expected = errors_in_radii(rays, records0, records1)
+    t_in, _ = ref.reference_from_words(rays, records0, records1)
+    assert not np.isnan(expected).any(), "the reference misses a ray aimed inside"
+    if inside:
+        assert (t_in < 0).all(), "an origin is not inside its swept sphere"
+    else:
+        assert (t_in > 0).all(), "an origin is inside its swept sphere"
+    deviation = np.abs(ref.cone_deviation_of(rays, records0, records1))
+    worst = int(np.argmax(np.where(hit, error, -1.0)))
+    report(capsys, f"cone {radii}, |dev| {band[0]:g} to {band[1]:g} (measured {deviation.min():.1e} to "
+                   f"{deviation.max():.1e}), {'from inside' if inside else 'from outside'}: "
+                   f"{int(hit.sum())} of {CONE_CASE_RAYS} hit, worst error {error[worst]:.4f} radii, "
+                   f"{int((hit & (error > 0.1)).sum())} hits over 0.1")
+    missed = np.flatnonzero(~hit)
+    assert missed.size == 0, (f"{missed.size} rays miss, ray {missed[0]}: "
+                              f"{[hex(int(w)) for w in rays[missed[0]]]}")
+    over = np.flatnonzero(error > 0.1)
+    assert over.size == 0, (f"{over.size} hits more than 0.1 radii off, ray {over[0]}: "
+                            f"{[hex(int(w)) for w in rays[over[0]]]}")

@@ -488,6 +488,34 @@ def thin_strand(stream):
         stream.drain()
 
 
+def cone_line_rays(stream):
+    """Rays A and B along a line of the cone of a swept sphere, as from reset.
+
+    Ray A enters the body at 13.07112. Ray B starts inside and leaves through
+    the body at 1.56808.
+    """
+    ends = ((0, 0, 0, 0x3F800000), (0x41200000, 0, 0, 0x3E99999A))
+    pair = 1280
+    rays = [(0x41B7D5DC, 0xBF940389, 0xBEC6B30A, 0xBF7F5F3D, 0x3D885499, 0x3CB15E01, 0x7F800000),
+            (0x4106C000, 0xBE100000, 0x3E100000, 0x3F7F5F3B, 0xBD8714A9, 0x3CC018EC, 0x7F800000)]
+
+    # both resets, then wait for the ports to open
+    stream.core_reset_on()
+    stream.cfg_reset_on()
+    stream.core_reset_off()
+    stream.cfg_reset_off(read_after=True)
+    stream.read(CONTROL, 0x7)
+    stream.gap(64)
+
+    # one fill beat, job A 10 cycles later and job B 2 cycles after it
+    stream.fill(pair, *ends)
+    for delay, bits in zip((10, 12), rays):
+        number = stream.new_ray(bits)
+        stream.leaf(number, 2 * pair, 2, swept=True, last=True, delay=delay)
+        stream.bound(number, 2 * pair, *ends)
+    stream.drain()
+
+
 def strand_families(stream, base, rays):
     """Rays of both thin-strand families, each through the eight strands of one leaf."""
     built = []
@@ -511,10 +539,30 @@ def strand_families(stream, base, rays):
     stream.drain()
 
 
+def cone_families(stream, base, rays):
+    """Rays at the angle of a line of the cone, for every radius pair, band and side, one pair each."""
+    built = []
+    for radii in geometry.CONE_RADII:
+        for band in geometry.CONE_BANDS:
+            for inside in (False, True):
+                built += list(zip(*geometry.cone_case(stream.rng, radii, band, rays, inside=inside)))
+    indices, values = [], []
+    for k, (_, even, odd) in enumerate(built):
+        indices += [base + 2 * k, base + 2 * k + 1]
+        values += [tuple(int(x) for x in even), tuple(int(x) for x in odd)]
+    stream.fill_indices(indices, values)
+    stream.sync()
+    for k, (bits, even, odd) in enumerate(built):
+        number = stream.whole_ray(bits, [(base + 2 * k, 2, True)])
+        stream.bound(number, base + 2 * k, even, odd)
+    stream.drain()
+
+
 def run_swept():
     stream = Stream("swept", 21)
     rng = stream.rng
     thin_strand(stream)
+    cone_line_rays(stream)
     stream.mode(RES_RANDOM | JOB_GAPS | POLL)
     malformed_seen = False
     for block in range(6):
@@ -574,6 +622,7 @@ def run_swept():
         stream.whole_ray(bits, [(1536 + 32 * k, 16, True), (1536 + 32 * k + 16, 16, True)])
     stream.drain()
     strand_families(stream, 2048, 16)
+    cone_families(stream, 2576, 4)
 
     if malformed_seen:
         stream.read(ERROR, 0x1)

@@ -271,7 +271,7 @@ def test_cone_line_family(capsys, number, radii, band, inside):
     worst = int(np.argmax(np.where(hit, error, -1.0)))
     report(capsys, f"cone {radii}, |dev| {band[0]:g} to {band[1]:g} (measured {deviation.min():.1e} to "
                    f"{deviation.max():.1e}), {'from inside' if inside else 'from outside'}: "
-                   f"{int(hit.sum())} of {CONE_CASE_RAYS} hit, worst error {error[worst]:.4f} radii, "
+                   f"{int(hit.sum())} of {CONE_CASE_RAYS} hit, worst error {error[worst]:.2e} radii, "
                    f"{int((hit & (error > 0.1)).sum())} hits over 0.1")
     missed = np.flatnonzero(~hit)
     assert missed.size == 0, (f"{missed.size} rays miss, ray {missed[0]}: "

@@ -84,10 +84,13 @@ class Strand:
         if hint is not None:
             grid = np.sort(np.concatenate([grid, np.clip(hint, low, high)[:, None]], axis=1), axis=1)
         values = np.stack([function(grid[:, k]) for k in range(grid.shape[1])], axis=1)
-        best = np.argmin(values, axis=1)
-        rows = np.arange(self.count)
-        left = grid[rows, np.maximum(best - 1, 0)]
-        right = grid[rows, np.minimum(best + 1, grid.shape[1] - 1)]
+        best = grid[np.arange(self.count), np.argmin(values, axis=1)][:, None]
+
+        # take the nearest distinct samples on either side
+        # A hint on a grid point or on an end is in the grid twice, and argmin takes the
+        # first of the pair; neighbours by index would then close the bracket on one side.
+        left = np.max(np.where(grid < best, grid, low[:, None]), axis=1)
+        right = np.min(np.where(grid > best, grid, high[:, None]), axis=1)
         return left, right
 
     def _golden(self, function, low, high):

@@ -124,6 +124,49 @@ def test_reference_against_dense_sampling():
         assert t_out[k] == pytest.approx(((b + root) / dd)[real].max(), abs=1e-6)
 
 
+# Hint on a grid point
+
+# ends (0, 0, 0) radius 0 and (10, 0, 0) radius 1; the ray along y at x = 5, z = 0.5
+# touches the ball at s = 0.5, the hint, and enters deepest at s = 50 / 99
+HINT_ENDS = ((0, 0, 0, 0), (0x41200000, 0, 0, 0x3F800000))
+HINT_RAY = (0x40A00000, 0xC0A00000, 0x3F000000, 0, 0x3F800000, 0, 0x7F800000)
+HINT_DISTANCE = 0x409E6456
+
+
+def test_reference_hint_on_grid_point(capsys):
+    t_in, t_out = ref.reference_from_words(HINT_RAY, *HINT_ENDS)
+    half = 1.0 / np.sqrt(396.0)
+    hit, dist = arith.swept_test(HINT_RAY, *HINT_ENDS)
+    report(capsys, f"hint on a grid point: reference {t_in[0]:.7f} to {t_out[0]:.7f}, exact "
+                   f"{5.0 - half:.7f} to {5.0 + half:.7f}, model {dist:#010x} ({arith.b2f(dist):.7f})")
+    assert (t_in[0], t_out[0]) == pytest.approx((5.0 - half, 5.0 + half), abs=1e-9)
+    assert hit and dist == HINT_DISTANCE
+    assert abs(arith.b2f(dist) - t_in[0]) <= 1e-6
+
+
+@pytest.mark.parametrize("step", [1, 16, 48])
+def test_reference_hint_on_other_grid_points(step):
+    # the same touching ray at s = step / 64: half chord s / sqrt(99) at 100 s / 99
+    s = step / (ref.GRID - 1)
+    t_in, t_out = ref.entry_exit((10.0 * s, -5.0, s), (0, 1, 0), (0, 0, 0), 0.0, (10, 0, 0), 1.0)
+    half = s / np.sqrt(99.0)
+    assert (t_in[0], t_out[0]) == pytest.approx((5.0 - half, 5.0 + half), abs=1e-9)
+
+
+@pytest.mark.parametrize("end", [0, 1])
+def test_reference_hint_clipped_to_an_end(end):
+    # The ray crosses y at the small end, 1 off the axis, so the hint is clipped onto
+    # that end; the radius grows faster than the distance to the axis, so the ray
+    # enters deepest at s = 0.6 r / (200 - 0.18) from that end, inside the first grid step.
+    small, large = 0.9998, 1.2998
+    c_small, c_large = (0, 0, 0), (10, 0, 0)
+    ends = (c_small, small, c_large, large) if end == 0 else (c_large, large, c_small, small)
+    t_in, t_out = ref.entry_exit((0, -5, 1), (0, 1, 0), *ends)
+    s = 0.6 * small / (200.0 - 0.18)
+    half = np.sqrt((small + (large - small) * s) ** 2 - (10.0 * s) ** 2 - 1.0)
+    assert (t_in[0], t_out[0]) == pytest.approx((5.0 - half, 5.0 + half), abs=1e-9)
+
+
 # Thin strand seen from outside
 
 def test_thin_strand(capsys):

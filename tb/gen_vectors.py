@@ -43,6 +43,9 @@ IDLE_START, IDLE_END, MULTIPLIERS = 1, 2, 3
 ID, CONFIG, CONTROL, STATUS, ERROR = 0x00, 0x04, 0x08, 0x0C, 0x10
 JOBS, TESTS, HITS, LISTS = 0x14, 0x18, 0x1C, 0x20
 
+# Cone rays for each radius pair and side in the lowest band of deviation
+LOWEST_BAND_RAYS = 64
+
 F32 = np.float32
 INF = float("inf")
 NAN = float("nan")
@@ -539,13 +542,8 @@ def strand_families(stream, base, rays):
     stream.drain()
 
 
-def cone_families(stream, base, rays):
-    """Rays at the angle of a line of the cone, for every radius pair, band and side, one pair each."""
-    built = []
-    for radii in geometry.CONE_RADII:
-        for band in geometry.CONE_BANDS:
-            for inside in (False, True):
-                built += list(zip(*geometry.cone_case(stream.rng, radii, band, rays, inside=inside)))
+def bounded_pairs(stream, base, built):
+    """Rays (bits, end 0, end 1) on pairs from record base on, one pair each, every distance bounded."""
     indices, values = [], []
     for k, (_, even, odd) in enumerate(built):
         indices += [base + 2 * k, base + 2 * k + 1]
@@ -556,6 +554,39 @@ def cone_families(stream, base, rays):
         number = stream.whole_ray(bits, [(base + 2 * k, 2, True)])
         stream.bound(number, base + 2 * k, even, odd)
     stream.drain()
+
+
+def cone_families(stream, base, rays, bands=geometry.CONE_BANDS):
+    """Rays at the angle of a line of the cone, for every radius pair, band and side, one pair each."""
+    built = []
+    for radii in geometry.CONE_RADII:
+        for band in bands:
+            for inside in (False, True):
+                built += list(zip(*geometry.cone_case(stream.rng, radii, band, rays, inside=inside)))
+    bounded_pairs(stream, base, built)
+
+
+def extreme_bodies(stream, base):
+    """Swept spheres at the edges of the lane's range, one ray each.
+
+    Radii 1 and 1 - 2^-13 with the ray along a line of the cone, a taper
+    from 4 to 2^-10 over 1000, and capsules of radius 1e6 and 1e-7.
+    """
+    built = [
+        # nearly equal radii: entry 22.49999
+        ((0xC1A00000, 0x3F800100, 0, 0x3F800000, 0, 0, 0x7F800000),
+         (0, 0, 0, 0x3F800000), (0x41200000, 0x39800000, 0, 0x3F7FF800)),
+        # strong taper: entry 3.998624
+        ((0x4479F99A, 0xC0800000, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x40800000), (0x447A0000, 0, 0, 0x3A800000)),
+        # radius 1e6: entry 4e6
+        ((0x4A189680, 0xCA989680, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x49742400), (0x4A989680, 0, 0, 0x49742400)),
+        # radius 1e-7: entry 4e-7
+        ((0x350637BD, 0xB50637BD, 0, 0, 0x3F800000, 0, 0x7F800000),
+         (0, 0, 0, 0x33D6BF95), (0x358637BD, 0, 0, 0x33D6BF95)),
+    ]
+    bounded_pairs(stream, base, built)
 
 
 def run_swept():
@@ -623,6 +654,11 @@ def run_swept():
     stream.drain()
     strand_families(stream, 2048, 16)
     cone_families(stream, 2576, 4)
+
+    # add the extreme bodies and more rays of the lowest band
+    # They come last, so that the rays and records before them keep their values.
+    extreme_bodies(stream, 2672)
+    cone_families(stream, 2688, LOWEST_BAND_RAYS - 4, bands=geometry.CONE_BANDS[:1])
 
     if malformed_seen:
         stream.read(ERROR, 0x1)

@@ -293,6 +293,32 @@ def test_cone_line_ray(capsys, name, entry, exit_):
     assert abs(distance - expected) <= 0.1 * 0.3, f"ray {name}: {distance:.6f} against {expected:.6f}"
 
 
+# bodies at the edges of the lane's range, with their entries
+EXTREME_BODIES = {
+    "nearly equal radii": ((0xC1A00000, 0x3F800100, 0, 0x3F800000, 0, 0, 0x7F800000),
+                           (0, 0, 0, 0x3F800000), (0x41200000, 0x39800000, 0, 0x3F7FF800), 22.49999),
+    "strong taper": ((0x4479F99A, 0xC0800000, 0, 0, 0x3F800000, 0, 0x7F800000),
+                     (0, 0, 0, 0x40800000), (0x447A0000, 0, 0, 0x3A800000), 3.998624),
+    "radius 1e6": ((0x4A189680, 0xCA989680, 0, 0, 0x3F800000, 0, 0x7F800000),
+                   (0, 0, 0, 0x49742400), (0x4A989680, 0, 0, 0x49742400), 4e6),
+    "radius 1e-7": ((0x350637BD, 0xB50637BD, 0, 0, 0x3F800000, 0, 0x7F800000),
+                    (0, 0, 0, 0x33D6BF95), (0x358637BD, 0, 0, 0x33D6BF95), 4e-7),
+}
+
+
+@pytest.mark.parametrize("name", list(EXTREME_BODIES))
+def test_extreme_body(capsys, name):
+    ray, end0, end1, entry = EXTREME_BODIES[name]
+    t_in, t_out = ref.reference_from_words(ray, end0, end1)
+    assert t_in[0] == pytest.approx(entry, rel=1e-6)
+    hit, dist = arith.swept_test(ray, end0, end1)
+    distance = arith.b2f(dist) if hit else float("nan")
+    error = abs(distance - t_in[0]) / ref.tolerance(end0, end1, fraction=1.0)[0]
+    report(capsys, f"{name}: hit {hit}, dist {distance:.7g}, reference {t_in[0]:.7g}, {error:.2e} radii")
+    assert hit, f"{name}: the model misses, the reference gives {t_in[0]:.7g}"
+    assert error <= 0.1, f"{name}: {distance:.7g} against {t_in[0]:.7g}"
+
+
 CONE_CASES = [(radii, band, inside) for radii in ref.CONE_RADII for band in ref.CONE_BANDS
               for inside in (False, True)]
 

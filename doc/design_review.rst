@@ -9,10 +9,10 @@ rows), a reading of the signed-off 980 ps databases and their scripts
 found seven more (R4 rows), and a reading of the swept test and of the 940 ps
 revision's checks found two more (R5 rows). The swept body's roots were then
 changed for rays close to parallel with a line of its cone, and a review of
-the changed test worked its degenerate, tapered and scaled cases (R6 rows).
-Each row is
-a fault shown on a concrete case, with its fix, now in *Arbutus-RSU interface*
-or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
+the changed test worked its degenerate, tapered and scaled cases and its
+reference (R6 rows). Each row is a fault shown on a concrete case, with its
+fix, now in *Arbutus-RSU interface* or *Arbutus-RSU implementation plan*, and
+the runs and tests that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +408,12 @@ or *Arbutus-RSU implementation plan*, and the runs and tests that cover it.
        distance, divided by the angle, which the FP32 inputs carry. The
        interface states it.
      - tests/swept_probe.py
+   * - R6-7
+     - The testbench's geometric reference called a hit a miss when the
+       closest approach of ray and axis fell on one of its grid points: ray
+       from (5, -5, 0.5) along +y, end 0 of radius 0 at the origin, end 1 of
+       radius 1 at (10, 0, 0), entry 4.9497481.
+     - low
+     - The bracket around the smallest sample takes its neighbours by value,
+       so a repeated point no longer hides the deepest one.
+     - tests/test_swept_accuracy.py

@@ -371,7 +371,8 @@ the runs and tests that cover it.
        (r0sq + r1sq) - 2 r0 r1 cancelled to +0.
      - high
      - rd = r0 - r1 is formed first and squared.
-     - the lane's directed tests
+     - the lane's directed tests, the bench's swept run and
+       tests/test_swept_accuracy.py
    * - R6-3
      - r0 = 4, r1 = 2^-10 and a length of 1000, crossed at right angles near
        end 1, reported 4.0 against 3.998624 (1.4 r1). dl summed terms near
@@ -379,7 +380,8 @@ the runs and tests that cover it.
      - medium
      - dl = p rn^2 - k2 hh with rn = r0 + al rd, the radius at the common
        perpendicular, which cancels only for a grazing ray.
-     - the lane's directed tests
+     - the lane's directed tests, the bench's swept run and
+       tests/test_swept_accuracy.py
    * - R6-4
      - A capsule of radius 1e6 and length 5e6 reported its axis point, a ray
        1.4e6 outside a body of about 3e6 reported a hit, and a capsule of
@@ -389,7 +391,8 @@ the runs and tests that cover it.
      - rt = sqrt(dl) * sqrt(d2), so that no value grows beyond the fourth
        power of the body's lengths. This takes a fourth square root and sets
        the swept period to four intervals (R6-5).
-     - the lane's directed tests
+     - the lane's directed tests, the bench's swept run and
+       tests/test_swept_accuracy.py
    * - R6-5
      - The swept test needs four issues of the square-root unit, one test
        every 48 / MULS cycles (16 at MULS = 3) against the specification's

@@ -1167,6 +1167,35 @@ def run_special():
     stream.sync()
     for bits in overflow_rays:
         stream.whole_ray(bits, [(320, 16, True)])
+
+    # The cases below come after the earlier ones, so that those keep their values.
+
+    # Swept pairs that the ray passes by, with tmax = +inf, in every slice. Until here,
+    # every swept test of the bench with tmax = +inf hits. A test without a valid
+    # candidate must stay a miss however far tmax reaches.
+    block = 2048
+    passing = []
+    for k in range(2):
+        origin = rng.uniform(-3, 3, size=3)
+        direction = unit(rng.normal(size=3))
+        ends = []
+        for pair in range(8):
+            side = perpendicular(direction, rng)
+            across = unit(np.cross(direction, side))
+            middle = origin + rng.uniform(5.0, 30.0) * direction + rng.uniform(5.0, 8.0) * side
+            length = rng.uniform(0.0, 8.0)
+            axis = unit(rng.uniform(-1, 1) * direction + across) if pair % 2 else across
+            r0, r1 = rng.uniform(0.5, 2.0, size=2)
+            ends += [arith.record_bits(middle - 0.5 * length * axis, r0),
+                     arith.record_bits(middle + 0.5 * length * axis, r1)]
+        bits = arith.ray_bits(origin, direction, INF)
+        if any(arith.swept_test(bits, ends[2 * j], ends[2 * j + 1])[0] for j in range(8)):
+            raise ValueError("a swept pair beside the ray is hit")
+        stream.fill_indices(list(range(block + 16 * k, block + 16 * k + 16)), ends)
+        passing.append((bits, block + 16 * k))
+    stream.sync()
+    for bits, first in passing:
+        stream.whole_ray(bits, [(first, 16, True)])
     stream.regs()
     stream.finish()
 

@@ -763,8 +763,10 @@ take under 40 s together.
      - A tag reused while its list is pending, four open rays with a fifth
        waiting, and jobs joining open rays.
    * - special
-     - Subnormal, zero, infinite and NaN fields, and rays starting inside
-       spheres with both signs of b, against hand-computed distances.
+     - Subnormal, zero, infinite and NaN fields of rays and of sphere and
+       swept records, swept pairs that the ray passes by with tmax = +inf,
+       rays starting inside spheres with both signs of b, and hand-computed
+       distances.
    * - errors
      - A malformed swept job sent as a last leaf, a wrapping job, and ERROR
        read and cleared.

@@ -1196,6 +1196,70 @@ def run_special():
     stream.sync()
     for bits, first in passing:
         stream.whole_ray(bits, [(first, 16, True)])
+
+    # special values in swept pairs: one field of a crossed capsule in each pair, and a
+    # second field in every third pair, against rays with tmax = +inf and 1e30
+    block = 2080
+    origin = np.zeros(3)
+    direction = unit([0.25, 1.0, -0.5])
+    swept_rays = [arith.ray_bits(origin, direction, tmax) for tmax in (INF, 1e30)]
+    records = []
+    for k in range(8 * len(specials)):
+        even, odd = (list(end) for end in capsule(stream, origin, direction, inside=False))
+        ends = even + odd
+        field = k % 8
+        ends[field] = specials[(k // 8) % len(specials)]
+        if k % 3 == 0:
+            ends[(field + 1 + (k // 24) % 7) % 8] = specials[(5 * k + 2) % len(specials)]
+        records += [tuple(ends[:4]), tuple(ends[4:])]
+    stream.fill_indices(list(range(block, block + len(records))), records)
+    stream.sync()
+    for bits in swept_rays:
+        for j in range(len(records) // 16):
+            stream.whole_ray(bits, [(block + 16 * j, 16, True)])
+
+    # special values in rays against swept leaves
+    block = 2384
+    normal = []
+    for k in range(4):
+        origin = rng.uniform(-3, 3, size=3)
+        direction = unit(rng.normal(size=3))
+        ends = []
+        for pair in range(8):
+            ends += list(capsule(stream, origin, direction, inside=pair % 4 == 0))
+        normal.append((arith.ray_bits(origin, direction, INF if k % 2 else 1e30), block + 16 * k))
+        stream.fill_indices(list(range(block + 16 * k, block + 16 * k + 16)), ends)
+    stream.sync()
+    for k in range(48):
+        bits, first = normal[k % 4]
+        fields = list(bits)
+        fields[k % 7] = specials[(k + 2) % len(specials)]
+        if k % 5 == 0:
+            fields[(k + 3) % 7] = specials[(k * 3 + 1) % len(specials)]
+        stream.whole_ray(fields, [(first, 16, True)])
+
+    # End 0 whose radius squares to +inf, next to an axis across the ray so long that
+    # q = l0 . ap overflows while hh stays finite, in every slice. al = inf / inf is taken
+    # as +0, so aq = +0 * inf is NaN, and disc0 = +inf - NaN is NaN: cap 0 is not valid.
+    # Cap 1 and the body are NaN as well, so the pair is a miss, also for tmax = +inf.
+    block = 2448
+    big_radii = [0x5F800000, 0xDF800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x7F800000, 0xFF800000,
+                 arith.f2b(2e19), arith.f2b(-1e30)]
+    along_x = [arith.ray_bits((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), tmax) for tmax in (INF, 1e30)]
+    for k in range(8):
+        c0 = (6.0 + k, 2.0 + k % 3, 0.5)
+        c1 = (9.0 + k, 3e38 if k % 2 else -3e38, -1.0)
+        ends = (arith.record_bits(c0, 1.0)[:3] + (big_radii[k],), arith.record_bits(c1, 1.0))
+        trace = arith.swept_trace(along_x[0], *ends)
+        if abs(arith.b2f(trace["q"])) != INF or not np.isfinite(arith.b2f(trace["hh"])) \
+                or (trace["r0sq"], trace["disc0h"]) != (0x7F800000, 0x7F800000) or trace["al"] != 0:
+            raise ValueError("end 0 does not give q = inf, al = +0 and disc0h = +inf with a finite hh")
+        if [arith.swept_test(bits, *ends) for bits in along_x] != [(False, 0), (False, 0)]:
+            raise ValueError("the pair with an infinite disc0h is not a miss")
+        stream.fill(block // 2 + k, *ends)
+    stream.sync()
+    for bits in along_x:
+        stream.whole_ray(bits, [(block, 16, True)])
     stream.regs()
     stream.finish()
 

@@ -628,17 +628,19 @@ seen, and it changes no synthesized logic. From now on an RTL change needs a
 reason from a report, a review or a failing test, and each one is recorded in
 runs/.
 
-Three changes have been made since. The result word now leaves from its own
+Four changes have been made since. The result word now leaves from its own
 register, built a cycle ahead, because T10's sign-off run missed the output
 budget of res_data by 88 ps through the entry select (commit 8549dc7,
 runs/sixth_pass.rst). The ports behave as before. The list's context select
 is registered decoded, one copy for each list slot (commit a8b0ced,
 runs/twelfth_pass.rst). The swept test was rewritten because it missed rays
-through thin swept spheres (commit 3a39b56, runs/thirteenth_pass.rst), which
-added 611.5 um² to a slice at synthesis. The slice keeps its frozen core, and
-with the new lane it starts at 55.1% of it by the floorplan's measure (cells
-with their scan twins and the SRAMs, over the core) and at 53.9% by the
-floorplan check's measure of the placed cells (S15's global placement).
+through thin swept spheres (commit 3a39b56, runs/thirteenth_pass.rst), and
+its body roots and discriminant were changed again because it lost rays
+close to parallel with a line of a tapered body's cone (commit bd68929,
+runs/seventeenth_pass.rst). The slice keeps its frozen core, and with the
+present lane it starts at 53.0% of it by the floorplan's measure (cells
+with their scan twins and the SRAMs, over the core) and at 51.9% by the
+floorplan check's measure of the placed cells (S19's global placement).
 
 The outline follows from the synthesized areas and the partitions' starting
 utilization of 52%. A slice has 7,564.5 um² of standard cells and 2,809 um² of

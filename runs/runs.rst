@@ -656,6 +656,34 @@ records are in trial_placement.rst.
      - 0
      - 154 and 115 of 62,485 instances changed (0.25%, 0.18%), largest move 1.30 um
 
+   * - S18
+     - rsu_slice
+     - from synthesis with the product-form body (commit ef33612) on the outline fixed at RTL freeze, 8 threads; stopped in detailed routing once that lane was found to fail on nearly equal radii, strong tapers and scaled bodies
+     -
+     -
+     -
+     -
+     - not finished
+     - 58,709 cells, 10,409 um2 at synthesis
+   * - S19
+     - rsu_slice
+     - from synthesis with the lane of commit bd68929 on the outline fixed at RTL freeze (make slice-finish, 8 threads, 2 h 13 min, detailed route 1 h 48 min), GDS, sign-off's timing, slew and clock checks (no repair round); a first try was ended with its machine in detailed routing
+     - +2.4 (sign-off, SS)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (router); worst slew 286.9 ps, clock slew 58.9 ps at TT, port skew 21.9 ps
+     - 55,480 cells, 9,903.6 um2 at synthesis; 51.9% at global placement
+   * - t19
+     - arbutus_rsu
+     - trial on S19's views before its repair round (variant trial19, 6 threads), synthesis to global route, beside R19; not the revision's top, which is built on the repaired slice's views
+     - -60.90 at the tree stage, -110.33 before the global route's repair, +0.11 after (estimate)
+     - -29.08 before the global route's repair, 0 after (estimate)
+     - +14.14 at the tree stage (estimate)
+     - 0
+     - not routed
+     - 844,742 um of wire at global route
+
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
 first_pass.rst, those of S7 to T5 in second_pass.rst, those of S9 to T6 in
@@ -670,4 +698,5 @@ E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
 T16 and S15 in thirteenth_pass.rst, those of R16, T17, t17b and T18's tree
 stage in fourteenth_pass.rst, and those of T18 routed and its repair rounds,
 and E6, in fifteenth_pass.rst, and those of T18-r1's full sign-off run,
-T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst.
+T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst, and those of S18, S19 and t19 in
+seventeenth_pass.rst.

@@ -11,93 +11,87 @@ register port on its own clock holds enables, status and counters.
 
 ![Routed top level](runs/img/arbutus_rsu_routed.png)
 
-*The top level after its third repair round after routing (T18-r3, runs/sixteenth_pass.rst): eight slices in two rows around the spine, the job and result links from
+*The top level with the lane of commit 3a39b56 after its third repair round after routing (T18-r3, runs/sixteenth_pass.rst): eight slices in two rows around the spine, the job and result links from
 the north edge over the two middle north slices on M7, and the clock and register port from the
 south edge up the middle channel.*
 
-**State.** The machine that held the earlier databases (S11, F18, E3, G1, G2)
-was replaced, and every result is being rebuilt from the repository. At this
-commit:
+**State.** The machines that held the earlier databases were replaced, the
+last time with the layouts of the lane of commit 3a39b56, and every result is
+being rebuilt from the repository. At this commit:
 
-- The lane's swept test was rewritten (commit 3a39b56), because it missed
-  rays through thin swept spheres seen from afar (1 to 13% of the rays aimed
-  at their axis, runs/thirteenth_pass.rst). Against a geometric reference in
-  double precision it now misses none of 2000 rays in either family tested
-  (worst 0.042 of the smaller radius); two known limits are stated in
-  `doc/interface.rst`, section *Swept test*. Sign-off's bench, coverage and
-  mutant checks pass at both levels on the new RTL.
-- The slice with the new lane on the outline fixed at RTL freeze, R16, gives
-  **SIGNOFF PASS** at 980 ps (27 checks, setup +8.9 ps, hold +10.4 ps). It is
-  S15 after the slice's repair round after routing (`make repair-slice`),
-  which repairs on sign-off's extraction and splits the clock leaves that
-  reach more than 40 um, and which removed S15's two misses (slew 330.9 ps on
-  one lane net, clock slew 64.4 ps at TT). The slice's signed-off database is
-  the flow variant `final` (runs/fourteenth_pass.rst).
-- The top's 980 ps revision is **not signed off**. T18, the top with the
-  new lane on the frozen outline and its upper clock tree drawn along the
-  spine (flow/scripts/clock_spine.tcl), routes without violations and, before
-  any repair round, meets the clock targets through the hierarchy (skew
-  93.0 ps, insertion up to 509.7 ps at SS). Three repair rounds after routing
-  have run on it (`make repair-top`), each on sign-off's extraction of the
-  one before. The second (T18-r2, variant repair_2) met setup at sign-off
-  (+1.2 ps) once the core reset's buffer chain had an express trunk, and
-  missed hold by 14.6 ps. The third (T18-r3, variant final) reads -17.0 ps of
-  setup, -22.9 ps of hold at FF, 4 slew pins and a port skew of 52.9 ps
-  against 49 (rows in `signoff/pending`). Each round routes every net again,
-  and each came out 9 to 43 ps below its estimate (runs/sixteenth_pass.rst).
-  A full sign-off run on T18-r1 passed every layout, deck and RTL check,
-  DRC and LVS among them.
-- The 940 ps revision is **open**. The slice's two ECO rounds on R16 give
-  **SIGNOFF PASS** at 940 ps (E6, 28 checks, setup +16.0 ps, hold +6.5 ps,
-  154 and 115 instances changed). The top's rounds wait for a top that
-  closes at 980 ps.
-  `make eco-revision` now also runs flat timing, the SLVT share and idle
-  power on the revision's last round of each level (commit 3a8f926).
-- `make signoff` from a clean checkout has not been completed. Its chain (the
-  slice to GDS in about 165 minutes on 8 threads beside the top's flow (S14),
-  its repair round in about 3 hours on 7 threads (R16),
-  the top's flow in about 2 hours, three repair rounds of 1 h 45 min to
-  2 h 20 min each, then both levels' ECO rounds) is longer than
-  one working session on this machine, and every run ends with the session.
-- Of the project's own checks, the clock through the hierarchy (clock_tree)
-  and flat timing stand in `signoff/pending` with T18-r3's figures, measured
-  with R16. On T18-r3 the clock misses the specification's skew (122.2 ps
-  against 100, met on T18 before the repair rounds).
+- The lane's swept test has changed twice since RTL freeze. Commit 3a39b56
+  mended rays through thin swept spheres seen from afar
+  (runs/thirteenth_pass.rst). Commit bd68929 mended rays close to parallel
+  with a line of a tapered body's cone, which lost hits or reported points
+  up to 30 radii inside the hull (runs/seventeenth_pass.rst). Against a
+  geometric reference in double precision, no ray of 24,000 at the cone's
+  angle misses or lies more than 0.005 of the smaller radius from the hull,
+  and the thin-strand families stay within 0.05. A swept test now starts
+  every 48 / MULS cycles, against the specification's 36 / MULS
+  (`signoff/pending`, swept_rate). Sign-off's bench, coverage and mutant
+  checks pass at both levels on this RTL.
+- The slice from the present lane on the outline fixed at RTL freeze, S19,
+  routes with no violations and passes sign-off's timing, slew and clock
+  checks before any repair round (setup +2.4 ps, hold +7.3 ps at FF,
+  runs/seventeenth_pass.rst). Its repair round after routing (R19, `make
+  repair-slice`) and a full sign-off run have not finished, so the slice's
+  980 ps revision with the present lane is **not yet signed off**.
+- The last finished layouts carry the lane of commit 3a39b56. The slice R16
+  gave **SIGNOFF PASS** at 980 ps (setup +8.9 ps, hold +10.4 ps) and its two
+  ECO rounds E6 **SIGNOFF PASS** at 940 ps (setup +16.0 ps, hold +6.5 ps).
+  The top T18-r3, recorded at commit 3b32155 after three repair rounds
+  after routing, is not signed off: setup -17.0 ps, hold -22.9 ps at FF,
+  4 slew pins, port skew 52.9 ps against 49 and clock skew through the
+  hierarchy 122.2 ps against 100. The top's rows of `signoff/pending` and
+  the top's figures in the table below are T18-r3's, measured with R16.
+- The top has not been laid out with the present lane, so its 980 ps
+  revision is **not signed off**. The 940 ps rounds have not run with the
+  present lane at either level, so the whole design's SLVT share, idle
+  power and flat timing at 940 ps are **not measured**
+  (`signoff/pending`, eco940_checks).
+- `make signoff` from a clean checkout has not been completed. Its chain
+  (the slice to GDS in about 2 hours 10 minutes on 8 threads (S19), its
+  repair round in about 3 hours (R16), the top's flow in about 2 hours,
+  three repair rounds of 1 h 45 min to 2 h 20 min each, then both levels'
+  ECO rounds) is longer than one working session on this machine, and
+  every run ends with the session.
 
 The RTL is frozen at commit 4a5f812, with a die of 647.424 x 323.730 um (2.00:1); the outline
-and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Three changes have been
+and the figures of the first full pass are in `doc/plan.rst` (RTL freeze). Four changes have been
 made since, each with its reason: the registered result word (commit 8549dc7), the list's
-context select registered decoded, one copy for each list slot (commit a8b0ced), and the swept
-test rewritten for thin swept spheres (commit 3a39b56).
+context select registered decoded, one copy for each list slot (commit a8b0ced), the swept
+test rewritten for thin swept spheres (commit 3a39b56), and its body roots and discriminant
+changed for rays along a line of the cone (commit bd68929).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +8.9 ps, sign-off, SIGNOFF PASS, new lane on the frozen outline after the repair round (R16; S15 before it +17.4 ps) | R16 in runs/runs.rst, runs/fourteenth_pass.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +10.4 ps, sign-off (S15: +6.4 ps) | R16 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
-| clk_core period (after ECO), slice | 940 ps | +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
-| clk_core period (after ECO), top | 940 ps | open: G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
-| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit b380e88 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +2.4 ps at sign-off before the repair round, present lane on the frozen outline (S19, timing, slew and clock checks only); with the lane of 3a39b56, +8.9 ps and SIGNOFF PASS after the repair round (R16) | S19 and R16 in runs/runs.rst, runs/seventeenth_pass.rst, runs/fourteenth_pass.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +7.3 ps at sign-off (S19); +10.4 ps with the lane of 3a39b56 (R16) | S19, R16 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off, not laid out with the present lane; with the lane of 3a39b56: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | with the lane of 3a39b56: -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
+| clk_core period (after ECO), slice | 940 ps | not run with the present lane; with the lane of 3a39b56, +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
+| clk_core period (after ECO), top | 940 ps | not run with the present lane nor with the lane of 3a39b56, so the whole design's SLVT share, idle power and flat timing at 940 ps are not measured; with an earlier lane, G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
+| Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 158fee8 |
+| Swept test rate | one every 36 / MULS cycles (12 at MULS = 3) | one every 48 / MULS cycles (24 at MULS = 2, 16 at MULS = 3), missed (`signoff/pending`, swept_rate) | tests/lane/run_lane.py, runs/seventeenth_pass.rst |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
-| Mutants, top | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants`, commit b380e88 |
+| Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit 4bcec46 |
 | Mutants, slice | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | same |
-| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, RTL of commit 3a39b56 |
-| Slice size | about 26,000 cells with two SRAMs | 57,656 (synthesis, MULS = 2, new lane; 54,430 before it) | S14, runs/thirteenth_pass.rst |
+| Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, commit 158fee8 |
+| Slice size | about 26,000 cells with two SRAMs | 55,480 (synthesis, MULS = 2, present lane; 57,656 with the lane of 3a39b56, 54,430 before it) | S19, runs/seventeenth_pass.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass | R16 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass with the lane of 3a39b56; not run on S19 | R16 |
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
-| Slice static IR drop | 2% of the 3% | 0.43% (S14: 0.45%, S13: 0.42%) | R16 |
+| Slice static IR drop | 2% of the 3% | 0.43% with the lane of 3a39b56 (S14: 0.45%, S13: 0.42%); not run on S19 | R16 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
-| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | skew missed on T18-r3: 122.2 ps at SS, insertion 380.5 to 534.0 ps (met); T18 before any repair round met both (93.0 ps, up to 509.7 ps); the latest pin is under the job gate's leaf that took the clock tuning's strays; the plan's share inside a slice (35 ps) is missed at SS with 52.1 to 52.9 ps | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
-| Flat timing of the hierarchy | slack at least 0 | setup -16.95 ps at SS (inside the top; crossings +10.25 ps), hold -1.51 ps at SS and -22.94 ps at FF; T18-r3 with R16 | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
-| Slice port-register skew | 5% of the period | 12.3 ps at SS, functional mode (49 allowed) | R16 |
-| SLVT share | at most 32% | 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6); 25.1% of the whole design with T18-r3 | `scripts/vt_share.py` |
-| Partition utilization | 52% at the start | slice 53.9% at global placement on the frozen core with the new lane (S15; the floorplan check allows 49 to 55%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S15, `scripts/utilization.py` on S11 and F18 |
-| Idle standard-cell power | at most 15% of full load | 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16, and E6 at 940 ps) | `scripts/idle_power.py` on T18 and R16 |
-| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 9,277 flops (R16); top 9 chains, each of the eight through its slice (T18-r3 with R16) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/sixteenth_pass.rst |
+| Clock skew and insertion | 100 ps, 595 ps through the hierarchy | with the lane of 3a39b56, skew missed on T18-r3: 122.2 ps at SS, insertion 380.5 to 534.0 ps (met); T18 before any repair round met both (93.0 ps, up to 509.7 ps); the latest pin is under the job gate's leaf that took the clock tuning's strays; the plan's share inside a slice (35 ps) is missed at SS with 52.1 to 52.9 ps | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
+| Flat timing of the hierarchy | slack at least 0 | with the lane of 3a39b56, setup -16.95 ps at SS (inside the top; crossings +10.25 ps), hold -1.51 ps at SS and -22.94 ps at FF; T18-r3 with R16 | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
+| Slice port-register skew | 5% of the period | 21.9 ps at SS, functional mode (49 allowed; R16 12.3 ps) | S19 |
+| SLVT share | at most 32% | 29.1% of the slice alone with the present lane (S19); with the lane of 3a39b56, 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6) and 25.1% of the whole design with T18-r3 | `scripts/vt_share.py` |
+| Partition utilization | 52% at the start | slice 51.9% at global placement on the frozen core with the present lane (S19; the floorplan check allows 49 to 55%; S15 53.9%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S19, `scripts/utilization.py` on S11 and F18 |
+| Idle standard-cell power | at most 15% of full load | with the lane of 3a39b56 (not measured with the present lane): 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16, and E6 at 940 ps) | `scripts/idle_power.py` on T18 and R16 |
+| Scan shift, every chain | flush and pattern out of every scan_out | pass on the routed netlists: slice one chain of 8,643 flops (S19; R16 9,277); top 9 chains, each of the eight through its slice (T18-r3 with R16) | `scripts/scan_shift.py`, runs/fourteenth_pass.rst and runs/sixteenth_pass.rst |
 
 ## Tools
 
@@ -169,31 +163,32 @@ What is not met stands in `signoff/pending`. Beyond those rows, these are known 
   and, since the gate balance moved that tree to the gates' mean, the insertion past 595 ps;
   two trials of the tree builder's own settings did not narrow it (runs/twelfth_pass.rst).
 - Both levels are well above their cell estimates (runs/rtl_size.rst).
-- Mutants that no port shows, in the last draws (signoff 1.6d, default seed). At the top,
-  27 of 30 are caught (16 of 20 in control logic); at the slice, 27 of 30 (20 of 20).
-  - A reset bit of a record bus register (top 2): the slice reads the bus one cycle after
-    its early valid, when the first send has already replaced the reset value.
+- Mutants that no port shows, in the last draws (signoff 1.6d, default seed, RTL of commit
+  bd68929 with the bench of commit 4bcec46). At the top, 26 of 30 are caught (17 of 20 in
+  control logic); at the slice, 27 of 30 (20 of 20).
+  - A reset bit of a record bus register (top 1): the slice's queue loads it only after a
+    send, so the reset value is never read.
   - The token credit count (top 20): it delays a token by at most a cycle, which the
     interface leaves to internal timing.
   - The divider's sticky remainder bit (top 28): a quotient of two 24-bit significands is
     never exactly halfway between two FP32 values.
-  - A load term of register chain 0 at a stage beyond the sphere program's depth (top 90):
-    that stage loads every cycle in the sphere program, where no operand reads it, and the
-    lane changes program only when it is empty.
+  - The sign of a square root of zero (top 32): the sphere's q and the body's rt take the
+    magnitude only (copysign), and the caps' roots compare -0 and +0 as equal, so the sign
+    reaches a candidate only as a distance of zero, which is never a hit.
   - Token buffer and token queue entries written by every token, and a hold-path bit of the
-    queue's output (top 95 and 109, slice 5): a lane sends at most one token every six
+    queue's output (top 94 and 108, slice 5): a lane sends at most one token every six
     cycles, so no entry is overwritten while it waits.
-  - The slice's clock-gating enable stuck open (top 97, slice 11): it changes only power.
+  - The slice's clock-gating enable stuck open (top 96, slice 11): it changes only power.
   - The divider taking an infinite dividend as NaN (slice 8): no quotient of either program
     with an infinite dividend and a finite divisor reaches a candidate (al takes its finite
-    form, mu and g are NaN or leave w outside its bounds either way, and t2 = +-inf only
-    where the other root decides). The divider's own unit test catches it, but the mutants
-    check counts only the bench.
+    form, and y_q and y_c infinite or NaN leave u outside its bounds either way). The
+    divider's own unit test catches it, but the mutants check counts only the bench.
 
-  These reasons are read from the RTL, not proved, except that a search of the model over
-  2.4 million random tests found no output changed by the divider mutant. Only the token
-  occupancy was measured, with a probe that is not part of the repository: at most one token
-  waited in any queue or buffer in the twelve runs. The bench's hand-computed swept cases sit
+  These reasons are read from the RTL, not proved, except that, on the lane of commit 3a39b56, a search of the
+  model over 2.4 million random tests found no output changed by the divider mutant; it has
+  not been repeated on the present lane. Only the token occupancy was measured, on an earlier
+  bench, with a probe that is not part of the repository: at most one token waited in any
+  queue or buffer in the twelve runs. The bench's hand-computed swept cases sit
   in slices 4 to 6, so the slice-level mutants, drawn in slice 0, see them only through the
   random and family cases.
 - A change between the sphere and swept programs waits for the lane to drain, so mixed

@@ -272,15 +272,19 @@ Revisions
        the period, the reset and crossing bounds, the port budgets and the
        slice's spine budget (588 to 564 ps) to the new period
    * - Slice database
-     - R16, S15 after its repair round after routing, SIGNOFF PASS, setup
-       +8.9 ps, hold +10.4 ps, on the outline fixed at RTL freeze
-     - E6, two ECO rounds on R16, SIGNOFF PASS at 940 ps, setup +16.0 ps,
-       hold +6.5 ps
+     - none signed off with the present lane yet: S19, routed on the
+       outline fixed at RTL freeze, passes sign-off's timing, slew and
+       clock checks before its repair round (setup +2.4 ps, hold +7.3 ps,
+       runs/seventeenth_pass.rst). With the lane of commit 3a39b56, R16
+       gave SIGNOFF PASS (setup +8.9 ps, hold +10.4 ps).
+     - none with the present lane. With the lane of commit 3a39b56, E6,
+       two ECO rounds on R16, gave SIGNOFF PASS at 940 ps (setup +16.0 ps,
+       hold +6.5 ps).
    * - Top database
-     - none signed off: T18, built with the spine clock distribution on
-       R16's views and routed, setup -14.9 ps and hold -5.7 ps before any
-       repair round; after its third repair round (T18-r3, the variant
-       final) it reads -17.0 ps and -22.9 ps (runs/sixteenth_pass.rst)
+     - none signed off, and none laid out with the present lane. With the
+       lane of commit 3a39b56, T18-r3 (the variant final after three
+       repair rounds after routing) read -17.0 ps of setup and -22.9 ps
+       of hold (runs/sixteenth_pass.rst).
      - none yet
    * - Flow variants
      - rsu_slice final, arbutus_rsu final

@@ -272,11 +272,14 @@ Revisions
        the period, the reset and crossing bounds, the port budgets and the
        slice's spine budget (588 to 564 ps) to the new period
    * - Slice database
-     - none signed off with the present lane yet: S19, routed on the
-       outline fixed at RTL freeze, passes sign-off's timing, slew and
-       clock checks before its repair round (setup +2.4 ps, hold +7.3 ps,
-       runs/seventeenth_pass.rst). With the lane of commit 3a39b56, R16
-       gave SIGNOFF PASS (setup +8.9 ps, hold +10.4 ps).
+     - none signed off with the present lane: R19, S19 after its repair
+       round after routing (the variant final), on the outline fixed at
+       RTL freeze, misses only the slew limit on 5 pins by up to 1.9 ps
+       (setup +17.7 ps, hold +6.2 ps, runs/seventeenth_pass.rst). S19
+       before the round, the variant base, gives SIGNOFF PASS (setup
+       +2.4 ps, hold +7.3 ps). With the
+       lane of commit 3a39b56, R16 gave SIGNOFF PASS (setup +8.9 ps, hold
+       +10.4 ps).
      - none with the present lane. With the lane of commit 3a39b56, E6,
        two ECO rounds on R16, gave SIGNOFF PASS at 940 ps (setup +16.0 ps,
        hold +6.5 ps).

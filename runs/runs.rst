@@ -674,6 +674,24 @@ records are in trial_placement.rst.
      - 0
      - 0 (router); worst slew 286.9 ps, clock slew 58.9 ps at TT, port skew 21.9 ps
      - 55,480 cells, 9,903.6 um2 at synthesis; 51.9% at global placement
+   * - R19
+     - rsu_slice
+     - S19's repair round after routing (make repair-slice, variant final, 8 threads, 2 h 7 min): three wide clock leaves split over 9 buffers, repair on sign-off's extraction, every net routed again, GDS, full sign-off run with --record: SIGNOFF FAIL on slew alone (5 pins over at SS, worst 321.9 ps; 14 at FF, worst 338.1 ps), 26 checks pass
+     - +18.84 estimated, +17.7 at sign-off (SS)
+     - 0
+     - +5.27 estimated, +6.2 at sign-off (FF)
+     - 0
+     - 0 (router); clock slew 28.5 ps at TT (S19 58.9 ps), port skew 23.4 ps
+     - 42 of 61,084 instances changed (0.07%); 8,467.8 um2 of cells
+   * - S19 full
+     - rsu_slice
+     - full sign-off run on S19 (-D variant=base, -j4, no --record), 40 minutes: SIGNOFF PASS (28 checks)
+     - +2.4 (sign-off, SS)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (DRC on 45 of 224 windows); IR drop 0.42% VDD, 0.49% VSS
+     - 8,463.0 um2 of cells
    * - t19
      - arbutus_rsu
      - trial on S19's views before its repair round (variant trial19, 6 threads), synthesis to global route, beside R19; not the revision's top, which is built on the repaired slice's views
@@ -698,5 +716,5 @@ E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
 T16 and S15 in thirteenth_pass.rst, those of R16, T17, t17b and T18's tree
 stage in fourteenth_pass.rst, and those of T18 routed and its repair rounds,
 and E6, in fifteenth_pass.rst, and those of T18-r1's full sign-off run,
-T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst, and those of S18, S19 and t19 in
+T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst, and those of S18, S19, R19 and t19 in
 seventeenth_pass.rst.

@@ -197,6 +197,49 @@ clock slew before its repair round. S19 meets both, but with 2.4 ps of
 setup and 1.1 ps of clock slew to spare, so the repair round of ``make
 signoff`` runs on it as on S15.
 
+R19, the slice's repair round
+=============================
+
+``make repair-slice NUM_CORES=8`` on S19 took 2 hours 7 minutes. It split
+three clock leaves that reach beyond 40 um over 9 buffers, repaired on
+sign-off's extraction and routed every net again from its guides::
+
+    parasitics: changed nets from the global route, the others from sign-off's extraction, setup 2.36 ps (TNS 0.00), hold -0.95 ps
+    after repair (changed nets estimated): setup 18.84 ps (TNS 0.00), hold 5.27 ps
+    changes: 38 added, 3 removed, 1 resized, 0 moved, 42 of 61084 instances (0.07%), largest move 0.00 um
+
+The full sign-off run (``signoff run signoff/rsu_slice.toml --record
+-j4``, 34 minutes)::
+
+    FAIL  electrical   7 of 13 items passed, 462 s
+            fail slew/func/SS: 5 pins over; worst u_lane/_24340_/A2 0.3219 ns (at most 0.32), u_lane/_28252_/B1 0.3218 ns (at most 0.32)
+            fail slew/func/FF: 14 pins over; worst u_lane/_24340_/A2 0.3381 ns (at most 0.32), u_lane/_28252_/B1 0.338 ns (at most 0.32)
+    SIGNOFF FAIL rsu_slice (not signed off): 26 passed; failed: electrical
+
+Setup is +17.7 ps and hold +6.2 ps at FF, clock slew falls from 58.9 to
+28.5 ps at TT, and DRC, LVS, equivalence, gate-level simulation, IR drop
+(0.43% VDD, 0.49% VSS) and mutants (27 of 30) pass. Every pin over the
+limit is a load of one lane net, u_lane/net5852 (a BUFx10 placement buffer
+with 43 loads), which S19 drove within 287 ps. The round left its driver
+and loads as they were; its wires came out slower when every net was
+routed again, as T18's rounds moved paths that they did not
+touch (runs/sixteenth_pass.rst).
+
+S19's full sign-off run
+=======================
+
+Since S19 met the timing, slew and clock checks before the round, the full
+sign-off run was made on it too (``signoff run signoff/rsu_slice.toml -D
+variant=base -j4``, 40 minutes, beside the top's flow)::
+
+    SIGNOFF PASS rsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +2.4 ps, hold +7.3 ps at FF, IR drop 0.42% (VDD) and 0.49% (VSS),
+mutants 27 of 30. So the slice with the present lane has a database that
+signs off at 980 ps, the flow variant base, while the variant final that
+``make signoff`` and the slice's sign-off configuration name, R19, misses
+on slew. The top's revision run was started on R19's views.
+
 t19, the top on S19's views
 ===========================
 

@@ -27,18 +27,18 @@ rsu_slice,bench_round_robin_tests_per_kcycle,1153.5
 rsu_slice,bench_tests_per_kcycle,1333
 rsu_slice,bench_workload_end_ns,7496.5
 rsu_slice,bench_workload_start_ns,2979.7
-rsu_slice,cell_area_um2,8813.03
+rsu_slice,cell_area_um2,8467.79
 rsu_slice,core_area_um2,19950.6
 rsu_slice,die_area_um2,21215.4
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,2
-rsu_slice,hold_slack_ns,0.010401
+rsu_slice,hold_slack_ns,0.006156
 rsu_slice,period_ns,0.98
-rsu_slice,power_mw,37.9208
-rsu_slice,setup_slack_ns,0.008875
-rsu_slice,synth_cells,57656
-rsu_slice,timed_endpoints,47933
-rsu_slice,wire_length_um,352683
+rsu_slice,power_mw,37.4616
+rsu_slice,setup_slack_ns,0.017699
+rsu_slice,synth_cells,55478
+rsu_slice,timed_endpoints,44763
+rsu_slice,wire_length_um,343209
 rsu_slice_eco940,bench_idle_end_ns,9393.8
 rsu_slice_eco940,bench_idle_start_ns,8414
 rsu_slice_eco940,bench_multipliers,2

@@ -30,12 +30,18 @@ being rebuilt from the repository. At this commit:
   every 48 / MULS cycles, against the specification's 36 / MULS
   (`signoff/pending`, swept_rate). Sign-off's bench, coverage and mutant
   checks pass at both levels on this RTL.
-- The slice from the present lane on the outline fixed at RTL freeze, S19,
-  routes with no violations and passes sign-off's timing, slew and clock
-  checks before any repair round (setup +2.4 ps, hold +7.3 ps at FF,
-  runs/seventeenth_pass.rst). Its repair round after routing (R19, `make
-  repair-slice`) and a full sign-off run have not finished, so the slice's
-  980 ps revision with the present lane is **not yet signed off**.
+- The slice from the present lane on the outline fixed at RTL freeze has
+  one database that signs off and one that does not. S19 routes with no violations and passes sign-off's
+  timing, slew and clock checks before any repair round (setup +2.4 ps,
+  hold +7.3 ps at FF), and a full sign-off run on it (`-D variant=base`)
+  gives **SIGNOFF PASS** (28 checks). Its repair round after routing, R19 (`make
+  repair-slice`, the variant `final`), gives setup +17.7 ps and hold
+  +6.2 ps, and SIGNOFF FAIL on slew alone: 5 pins over 320 ps at SS by up
+  to 1.9 ps, all loads of one lane net whose wires came out slower when
+  every net was routed again (runs/seventeenth_pass.rst, `signoff/pending`).
+  R19 is the variant that `make signoff` and `signoff/rsu_slice.toml`
+  name, so the slice's revision as the repository builds it is **not
+  signed off**.
 - The last finished layouts carry the lane of commit 3a39b56. The slice R16
   gave **SIGNOFF PASS** at 980 ps (setup +8.9 ps, hold +10.4 ps) and its two
   ECO rounds E6 **SIGNOFF PASS** at 940 ps (setup +16.0 ps, hold +6.5 ps).
@@ -67,8 +73,8 @@ changed for rays along a line of the cone (commit bd68929).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slice | 980 ps, slack at least 0 | +2.4 ps at sign-off before the repair round, present lane on the frozen outline (S19, timing, slew and clock checks only); with the lane of 3a39b56, +8.9 ps and SIGNOFF PASS after the repair round (R16) | S19 and R16 in runs/runs.rst, runs/seventeenth_pass.rst, runs/fourteenth_pass.rst |
-| clk_core hold, slice | slack at least 0 at the fast corner | +7.3 ps at sign-off (S19); +10.4 ps with the lane of 3a39b56 (R16) | S19, R16 |
+| clk_core setup, slice | 980 ps, slack at least 0 | +2.4 ps at sign-off before the repair round, present lane on the frozen outline, SIGNOFF PASS (S19, variant base); +17.7 ps after it, SIGNOFF FAIL on 5 slew pins (R19, variant final); with the lane of 3a39b56, +8.9 ps and SIGNOFF PASS (R16) | R19, S19 and R16 in runs/runs.rst, runs/seventeenth_pass.rst, runs/fourteenth_pass.rst |
+| clk_core hold, slice | slack at least 0 at the fast corner | +6.2 ps at sign-off (R19; S19 +7.3 ps); +10.4 ps with the lane of 3a39b56 (R16) | R19, S19, R16 |
 | clk_core setup, top | 980 ps, slack at least 0 | not signed off, not laid out with the present lane; with the lane of 3a39b56: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
 | clk_core hold, top | slack at least 0 at the fast corner | with the lane of 3a39b56: -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
 | clk_core period (after ECO), slice | 940 ps | not run with the present lane; with the lane of 3a39b56, +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
@@ -77,17 +83,17 @@ changed for rays along a line of the cone (commit bd68929).
 | Swept test rate | one every 36 / MULS cycles (12 at MULS = 3) | one every 48 / MULS cycles (24 at MULS = 2, 16 at MULS = 3), missed (`signoff/pending`, swept_rate) | tests/lane/run_lane.py, runs/seventeenth_pass.rst |
 | Four rays round robin | reported, no goal | 1153.5 tests per kcycle (86.5%) | same run |
 | Mutants, top | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit 4bcec46 |
-| Mutants, slice | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | same |
+| Mutants, slice | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | same, and R19's sign-off run |
 | Coverage, top bench | 90% of lines and branches | 99.5% lines, 99.3% branches | `signoff run --only coverage`, commit 158fee8 |
 | Slice size | about 26,000 cells with two SRAMs | 55,480 (synthesis, MULS = 2, present lane; 57,656 with the lane of 3a39b56, 54,430 before it) | S19, runs/seventeenth_pass.rst |
 | Top size | about 16,000 cells | 29,990 (yosys, slices as black boxes) | runs/rtl_size.rst |
-| Slice DRC, LVS | no class of error beyond a stock block's | both pass with the lane of 3a39b56; not run on S19 | R16 |
+| Slice DRC, LVS | no class of error beyond a stock block's | both pass (R19) | R19 |
 | Top DRC, LVS | no class of error beyond a stock block's | both pass (earlier machine) | F18 |
-| Slice static IR drop | 2% of the 3% | 0.43% with the lane of 3a39b56 (S14: 0.45%, S13: 0.42%); not run on S19 | R16 |
+| Slice static IR drop | 2% of the 3% | 0.49% (VSS), 0.43% (VDD) (R16 0.43%) | R19 |
 | Top static IR drop | 1% of the 3% | 0.69% (VSS), 0.40% (VDD) (earlier machine) | F18, sign-off |
 | Clock skew and insertion | 100 ps, 595 ps through the hierarchy | with the lane of 3a39b56, skew missed on T18-r3: 122.2 ps at SS, insertion 380.5 to 534.0 ps (met); T18 before any repair round met both (93.0 ps, up to 509.7 ps); the latest pin is under the job gate's leaf that took the clock tuning's strays; the plan's share inside a slice (35 ps) is missed at SS with 52.1 to 52.9 ps | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
 | Flat timing of the hierarchy | slack at least 0 | with the lane of 3a39b56, setup -16.95 ps at SS (inside the top; crossings +10.25 ps), hold -1.51 ps at SS and -22.94 ps at FF; T18-r3 with R16 | `scripts/flat_timing.py`, runs/sixteenth_pass.rst |
-| Slice port-register skew | 5% of the period | 21.9 ps at SS, functional mode (49 allowed; R16 12.3 ps) | S19 |
+| Slice port-register skew | 5% of the period | 23.4 ps at SS, functional mode (49 allowed; S19 21.9 ps, R16 12.3 ps) | R19 |
 | SLVT share | at most 32% | 29.1% of the slice alone with the present lane (S19); with the lane of 3a39b56, 25.4% of the slice alone (R16), 25.6% after the ECO rounds (E6) and 25.1% of the whole design with T18-r3 | `scripts/vt_share.py` |
 | Partition utilization | 52% at the start | slice 51.9% at global placement on the frozen core with the present lane (S19; the floorplan check allows 49 to 55%; S15 53.9%); S11 48.1% routed, spine 21.4% of its free area (earlier machine) | `scripts/check_floorplan.py` on S19, `scripts/utilization.py` on S11 and F18 |
 | Idle standard-cell power | at most 15% of full load | with the lane of 3a39b56 (not measured with the present lane): 9.4% of the whole design, T18 before any repair round with R16 (the top alone 51% of its own 6.2 mW); 8.5% of the eight slices alone (R16, and E6 at 940 ps) | `scripts/idle_power.py` on T18 and R16 |

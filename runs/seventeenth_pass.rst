@@ -99,8 +99,8 @@ found that keeps both roots free of cancellation and the discriminant in
 range, so the miss stands in signoff/pending (swept_rate). The longer
 period leaves the schedule more room, and the swept latency falls from 200
 to 178 cycles at MULS = 2 (157 at MULS = 3, 153 at MULS = 4). The slice
-synthesizes to fewer cells than with the lane of 3a39b56, because fewer
-values are in flight in the longer period.
+synthesizes to 2,178 fewer cells than with the lane of 3a39b56; the cause
+was not analysed.
 
 Tests
 =====
@@ -117,6 +117,15 @@ entry or final exit. On the RTL of 3a39b56 (commit 14314b9) the run failed
 with 4 of 309 distances out of bounds, and the model of that lane puts 75 of
 the 553 out. On the product-form RTL the run fails on exactly the four
 extreme bodies. On bd68929 it passes.
+
+The new RTL draws a new set of mutants, and at the top only 25 of 30 were
+caught (85% needed). The bench's special run now also sends swept pairs
+that the ray passes by with tmax = +inf, swept records with special
+values and rays with special values against swept leaves, in every slice
+(commit 4bcec46). A swept test with no valid candidate has NaN bounds, and
+an adder that read a NaN operand as a number turned t_out into +inf, a hit
+at +inf. That catches mutant 33 (NaN detection of adder 0 of slice 6): top
+26 of 30 (17 of 20 in control logic), slice 27 of 30 (20 of 20).
 
 tests/swept_probe.py (seed 2024, 4,000 rays a row), worst error in units of
 the smaller radius:

@@ -187,6 +187,12 @@ global route has no overflow (444,932 um of wire). Detailed routing took
 1 hour 48 minutes and ended with 0 violations, and the whole run 2 hours 13
 minutes.
 
+.. image:: img/rsu_slice_s19_routed.png
+
+*S19 routed, from the flow's final report: the two banks at the west and
+east edges with their pins facing the lane between them, and the pins on
+the north edge.*
+
 Sign-off's timing, slew and clock checks on it, before any repair round
 (``signoff run signoff/rsu_slice.toml -D variant=base --only
 parasitics,slack,electrical,clocks -j4``)::

@@ -701,6 +701,15 @@ records are in trial_placement.rst.
      - 0
      - not routed
      - 844,742 um of wire at global route
+   * - T19
+     - arbutus_rsu
+     - from synthesis on R19's views, the revision's chain (make views-slice, synth-top, top-finish, 8 threads, 2 h 1 min, detailed route 1 h 29 min), GDS, sign-off's timing, slew and clock checks (no repair round after routing)
+     - -15.4 at sign-off (25 endpoints, res_ready to u_output/res_data[39])
+     - -0.160 at sign-off
+     - -18.2 at FF (27 endpoints, job_data[222] to u_intake/ray_data[222])
+     - 0
+     - 0 (router); 48 slew pins over at SS (worst res_data[26] 461.2 ps), clock slew 86.0 ps at TT on 4 pins, port skew passes
+     -
 
 From S5 on, timing is that of the flow's own constraints (``*_flow.sdc``),
 except where the sign-off run is named. The records of S5 to T3 are in
@@ -716,5 +725,5 @@ E5, T15, T15b, T15b-r1, t15c and t15d in twelfth_pass.rst, those of S14,
 T16 and S15 in thirteenth_pass.rst, those of R16, T17, t17b and T18's tree
 stage in fourteenth_pass.rst, and those of T18 routed and its repair rounds,
 and E6, in fifteenth_pass.rst, and those of T18-r1's full sign-off run,
-T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst, and those of S18, S19, R19 and t19 in
+T18-r2, T18-r3 and T18-r3k in sixteenth_pass.rst, and those of S18, S19, R19, t19 and T19 in
 seventeenth_pass.rst.

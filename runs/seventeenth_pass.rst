@@ -287,3 +287,23 @@ The worst endpoints before the repair were a fill link register
 (u_fill/port_data[129]) and then slice 7's fill_data pins. Sign-off's early checks pass on
 S19's placement and on t19's synthesized netlist (constraints and taps).
 t19 was not routed.
+
+T19, the top on R19's views
+===========================
+
+The revision's chain went on from R19 (``make views-slice``, ``make
+synth-top``, ``make top-finish NUM_CORES=8``): 2 hours 1 minute, detailed
+routing 1 hour 29 minutes with 0 violations. Sign-off's timing, slew and
+clock checks, before any repair round (``signoff run
+signoff/arbutus_rsu.toml -D variant=base --only
+parasitics,slack,electrical,clocks -j8``)::
+
+    fail setup/func/SS: -0.015433 ns (at least 0), res_ready to u_output/res_data[39]$_SDFFE_PN0P_/D; 25 of 14108 endpoints miss, by 0.16 ns in all
+    fail hold/func/FF: -0.018204 ns (at least 0), job_data[222] to u_intake/ray_data[222]$_SDFFE_PN0P_/D; 27 of 14108 endpoints miss, by 0.1289 ns in all
+    fail slew/func/SS: 48 pins over; worst res_data[26] 0.4612 ns (at most 0.32), place16503/A 0.4409 ns (at most 0.32)
+    fail slew/func/TT: 86.036 ps (at most 60), u_intake/ray_data[221]$_SDFFE_PN0P_/CLK; 4 of 4994 pins over
+
+T18 on R16's views read -14.9 ps of setup, -5.7 ps of hold at FF and 50
+slew pins at the same stage. The top's repair rounds (``make repair-top``)
+have not run on T19, and its flat timing and clock through the hierarchy
+were not measured.

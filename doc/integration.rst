@@ -284,7 +284,8 @@ Revisions
        two ECO rounds on R16, gave SIGNOFF PASS at 940 ps (setup +16.0 ps,
        hold +6.5 ps).
    * - Top database
-     - none signed off, and none laid out with the present lane. With the
+     - none signed off. T19, on R19's views and routed, misses setup
+       (-15.4 ps) and hold (-18.2 ps) before any repair round. With the
        lane of commit 3a39b56, T18-r3 (the variant final after three
        repair rounds after routing) read -17.0 ps of setup and -22.9 ps
        of hold (runs/sixteenth_pass.rst).

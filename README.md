@@ -50,8 +50,12 @@ being rebuilt from the repository. At this commit:
   4 slew pins, port skew 52.9 ps against 49 and clock skew through the
   hierarchy 122.2 ps against 100. The top's rows of `signoff/pending` and
   the top's figures in the table below are T18-r3's, measured with R16.
-- The top has not been laid out with the present lane, so its 980 ps
-  revision is **not signed off**. The 940 ps rounds have not run with the
+- The top with the present lane, T19, is built on R19's views and routes
+  with no violations, but before any repair round it misses setup
+  (-15.4 ps), hold at FF (-18.2 ps), slew on 48 pins and clock slew on 4
+  at sign-off, as T18 did at that stage (runs/seventeenth_pass.rst). Its
+  repair rounds have not run, so its 980 ps revision is **not signed
+  off**. The 940 ps rounds have not run with the
   present lane at either level, so the whole design's SLVT share, idle
   power and flat timing at 940 ps are **not measured**
   (`signoff/pending`, eco940_checks).
@@ -75,8 +79,8 @@ changed for rays along a line of the cone (commit bd68929).
 |---|---|---|---|
 | clk_core setup, slice | 980 ps, slack at least 0 | +2.4 ps at sign-off before the repair round, present lane on the frozen outline, SIGNOFF PASS (S19, variant base); +17.7 ps after it, SIGNOFF FAIL on 5 slew pins (R19, variant final); with the lane of 3a39b56, +8.9 ps and SIGNOFF PASS (R16) | R19, S19 and R16 in runs/runs.rst, runs/seventeenth_pass.rst, runs/fourteenth_pass.rst |
 | clk_core hold, slice | slack at least 0 at the fast corner | +6.2 ps at sign-off (R19; S19 +7.3 ps); +10.4 ps with the lane of 3a39b56 (R16) | R19, S19, R16 |
-| clk_core setup, top | 980 ps, slack at least 0 | not signed off, not laid out with the present lane; with the lane of 3a39b56: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
-| clk_core hold, top | slack at least 0 at the fast corner | with the lane of 3a39b56: -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
+| clk_core setup, top | 980 ps, slack at least 0 | not signed off: -15.4 ps at sign-off before any repair round with the present lane (T19); with the lane of 3a39b56: -14.9 ps at sign-off before any repair round (T18), -23.0 ps after the first (T18-r1), +1.2 ps after the second (T18-r2), -17.0 ps on 22 endpoints after the third (T18-r3) | T18 to T18-r3 in runs/runs.rst, runs/fifteenth_pass.rst, runs/sixteenth_pass.rst |
+| clk_core hold, top | slack at least 0 at the fast corner | -18.2 ps before any repair round with the present lane (T19); with the lane of 3a39b56: -5.7 ps at sign-off before any repair round (T18), -13.0 ps after the first (T18-r1), -14.6 ps after the second (T18-r2), -22.9 ps on 13 endpoints after the third (T18-r3) | T18 to T18-r3 |
 | clk_core period (after ECO), slice | 940 ps | not run with the present lane; with the lane of 3a39b56, +16.0 ps setup, +6.5 ps hold at sign-off, SIGNOFF PASS (28 checks); two rounds on R16 changed 154 and 115 instances (0.25%, 0.18%), largest move 1.30 um (E5 on S13 with the earlier lane: +17.4 ps, +9.3 ps) | E6 in runs/runs.rst, runs/fifteenth_pass.rst |
 | clk_core period (after ECO), top | 940 ps | not run with the present lane nor with the lane of 3a39b56, so the whole design's SLVT share, idle power and flat timing at 940 ps are not measured; with an earlier lane, G1 (earlier machine) -48.2 ps setup at sign-off (17 endpoints); G2 with a fresh global route passed its repair (+29.84 ps estimated) and was cut off in detailed routing | G1 and G2 in runs/runs.rst |
 | Lane throughput, workload run | at least 90% of 8000 x MULS / 12 = 1333 tests per kcycle | 1333 (100%) | `signoff run --only bench`, commit 158fee8 |
